@@ -49,9 +49,22 @@ CTU's first beat. A value above 51 is taken as 51.
 CTUs arrive in raster order. The frame width ``W`` (1 to 51 CTUs) comes from
 the configuration. A CTU with ``src_sof`` is at CTU position (0, 0). Every
 other CTU follows the previous one in its row, and after ``W`` CTUs a new row
-starts. The block does not know the frame height. Every CTU is complete, so
-an encoder whose picture height is not a multiple of 32 luma rows pads the
-last CTU row.
+starts. The block does not know the frame height, and it counts CTUs only by
+beats, so the source must send 16 beats for every CTU.
+
+A picture whose height is not a multiple of 32 luma rows ends inside its last
+CTU row. A 720p picture has 360 decimated rows, 22 full CTU rows and 8 rows
+over. The source then repeats the picture's last row in every row below it
+up to the end of the CTU. For a PU inside the picture this gives exactly the
+references of H.265 clause 8.4.4.2.2 with the picture height known. The only
+samples below the picture that such a PU reads are the left CTU's rows of its
+left column, which the clause fills from the last available sample above
+them, the same picture row that the source repeats. Inside the current CTU a
+unit below row 7 never precedes a PU above it. The block outputs all 21 PUs
+of such a CTU, and the encoder ignores the PUs that are not wholly inside the
+picture, including the CTU's 32x32 PU. A source that sends only the picture's
+rows shifts every later CTU of the frame by half a CTU, which the block cannot
+detect.
 
 Source window
 ~~~~~~~~~~~~~
@@ -67,7 +80,11 @@ leftmost in bits 7:0. Word (row ``r``, word column ``c``) of the CTU in slot
 A beat then writes four different banks, and both a 4-row by 8-sample tile
 and an 8-row by 4-sample tile read eight different banks.
 
-``src_ready`` is low while all 32 slots are in use, and during a core reset.
+``src_ready`` is low while all 32 slots are in use, during a core reset, and
+in the first two ``core_clk`` cycles after the core leaves reset. The first
+beat after a core reset is therefore taken on the third rising edge after the
+core leaves reset at the earliest, once the request synchronizer (see
+`Configuration ring`_) has sampled the ring's request with its clock running.
 A slot is in use from the first beat written into it until it is released.
 The slot of CTU ``k-1`` is released when CTU ``k-1`` has issued its last
 source read and its bottom-row copy to the line buffer is done, and CTU ``k``
@@ -88,10 +105,23 @@ address            contents
                    column ``c`` (0 to 3) of map row 3 of that CTU
 =================  ==========================================================
 
-CTU ``k`` writes its bottom row into its column after its first
-line-buffer read, which also latches the corner sample (byte 15 of its own
-column) for CTU ``k+1``. It writes the mode bytes once its sixteen 8x8 PUs
-have been ranked. The loader never writes the line buffer.
+Before CTU ``k`` starts, one read of the line buffer copies the 16 samples of
+its own column (the row above the CTU), the 16 of the next column (above
+right, when that column is inside the frame) and the four mode bytes of its
+own column into line registers. Every PU of CTU ``k`` takes its above and
+above-right references and its above modes from these registers. The corner
+``p[-1][-1]`` of CTU ``k`` is byte 15 of CTU ``k-1``'s above row, which moves
+into a corner register of its own as CTU ``k``'s read starts, before the line
+registers take the new row. Both are reloaded for CTU ``k+1`` only once the
+last PU of CTU ``k`` that reads them (the 16x16 PU at (8, 0), which runs
+third from last) has its references in the reference store.
+
+CTU ``k`` writes its bottom row into the buffer in its first PU, and its mode
+bytes once its sixteen 8x8 PUs have been ranked. These writes go to the
+buffer only, never to the line registers, so they cannot change a reference
+of CTU ``k``. The read for CTU ``k+1`` waits until both writes are done,
+which matters when ``W`` is 1 and CTU ``k+1`` reads the column that CTU ``k``
+has just written. The loader never writes the line buffer.
 
 Prediction units and availability
 ---------------------------------
@@ -151,9 +181,8 @@ computed from the substituted references as follows, with ``k = log2(N)``.
   dc = (sum of p[x][-1] for x < N + sum of p[-1][y] for y < N + N) >> (k+1)
 
 **Angular (modes 2 to 34)** as in H.265 clause 8.4.4.2.6, without the edge
-filters of modes 10 and 26, and with the close-reference approximation of the
-approximate angular prediction paper (Section III). The angle ``A`` and the
-inverse angle ``B`` of each mode are as in H.265 Tables 8-4 and 8-5:
+filters of modes 10 and 26. The angle ``A`` and the inverse angle ``B`` of
+each mode are as in H.265 Tables 8-4 and 8-5:
 
 ======  ======  ======
 mode    A       B
@@ -193,29 +222,29 @@ mode    A       B
 34      32
 ======  ======  ======
 
-A vertical mode (18 to 34) builds the reference array ``ref[i]`` and the
-boundary position ``u(i)`` of each entry:
+A vertical mode (18 to 34) builds the reference array ``ref[i]``:
 
-* ``ref[i] = p[i-1][-1]`` and ``u(i) = i`` for ``i`` = 0 to ``2N``;
+* ``ref[i] = p[i-1][-1]`` for ``i`` = 0 to ``2N``;
 * when ``A < 0`` and ``(N*A) >> 5 < -1``, for ``i`` from ``(N*A) >> 5`` to -1,
-  with ``m = (i*B + 128) >> 8``: ``ref[i] = p[-1][m-1]`` and ``u(i) = -m``.
+  with ``m = (i*B + 128) >> 8``: ``ref[i] = p[-1][m-1]``.
 
-Positions number the boundary from the bottom of the left column to the end
-of the above row, so ``S(0)`` is the corner, ``S(u) = p[u-1][-1]`` for
-``u > 0`` and ``S(u) = p[-1][-u-1]`` for ``u < 0``. Each predicted sample is
-then::
+Each predicted sample is then::
 
   t = (y+1)*A;  d = t >> 5;  f = t & 31
   a = ref[x+d+1];  b = ref[x+d+2]
-  if f != 0 and |u(x+d+2) - u(x+d+1)| > 2:
-      b = S(u(x+d+1) + 2*sign(u(x+d+2) - u(x+d+1)))
   pred[x][y] = a + ((f*(b - a) + 16) >> 5)
 
-All shifts are arithmetic. The approximation only acts where both entries
-come from the projected part (``i < 0``) or where ``a`` is the last projected
-entry and ``b`` the corner. It acts for every block size, including ``N`` = 4
-(modes 13 and 23, one sample each). Without it the formula is exactly
-``((32-f)*a + f*b + 16) >> 5``.
+All shifts are arithmetic, and the result equals
+``((32-f)*a + f*b + 16) >> 5`` of the clause.
+
+The close-reference approximation of the approximate angular prediction paper
+(Section III) is not used. It replaces ``b`` with the boundary sample two
+positions from ``a`` where the two taps are more than two positions apart,
+which saves area in the paper's datapath of shared constant multipliers. Here
+each lane takes ``a`` and ``b - a`` from consecutive entries of a window of
+the reference array, so the substitutes needed registers and selection of
+their own in the projection network and saved nothing. Without them the
+projection network is smaller by the figure given under `RTL freeze`_.
 
 A horizontal mode (2 to 17) uses the same procedure with the above row and
 the left column exchanged (``p[x][y]`` read as ``p[y][x]`` throughout), and
@@ -373,10 +402,17 @@ with either. The core reads ``lambda[q]`` and ``W`` from the live table only
 at the start of a CTU and never while it acknowledges, so it never reads the
 table while it changes.
 
-If a ring reset withdraws the request before the tagged CTU is reached, the
-tag is withdrawn with it, that CTU starts without a handshake and the update
-is lost. The ring master sees this as ``pending`` low with an unchanged
-count. A later update tags the first frame accepted after its own request.
+The loader clears every tag in the window in the cycle after it sees the
+synchronized request fall, whether the fall follows the ring's copy or a ring
+reset. A tag in the window therefore always belongs to the request that is
+high at the time. If a ring reset withdraws the request before the tagged CTU
+is reached, that CTU starts without a handshake and the update is lost. The
+ring master sees this as ``pending`` low with an unchanged count. A later
+update tags the first frame accepted after its own request, even when the
+withdrawn tag's CTU is still waiting in the window. The request stays low for
+at least one ``ring_clk`` cycle after a ring reset, because the ring takes an
+update only on an edge after ``ring_rst_n`` rises, so the core always sees the
+fall.
 
 Reset of one domain
 -------------------
@@ -452,9 +488,8 @@ reference fetch        reference reads from banks and line buffer,
                        reference store, line-buffer writes, corner latch
 source tile path       bank capture, word rotation, transposition, 4x4 source
                        registers
-projection network     reference extension for negative angles and the
-                       approximation, coarse window per tile, fine window per
-                       row, DC sum
+projection network     reference extension for negative angles, coarse
+                       window per tile, fine window per row, DC sum
 interpolation lanes    32 two-tap predictors ``a + ((f*(b-a) + 16) >> 5)``;
                        planar in two passes
 SATD lanes             residual, two Hadamard stages, absolute sum,
@@ -516,8 +551,19 @@ open, bypasses the core reset synchronizer and deselects the macros.
 RTL freeze
 ----------
 
-The RTL in ``rtl/`` is frozen as of commit 25b6136. A later RTL change needs
+The RTL in ``rtl/`` was frozen as of commit 25b6136. A later RTL change needs
 a reason from a report, a review or a failing test, named in its commit.
+
+Two findings of the second review of the plan (S2 and S3 in
+:doc:`design_review`) changed the RTL after the freeze. The source loader
+holds ``src_ready`` low one cycle longer after a core reset, so that the first
+frame sees a pending update, which adds one flop. The projection network lost
+the close-reference substitutes, because they cost area here. Synthesized
+alone, the network has 6,393 cells, 773 flops and 62,235 um2 without them,
+against 6,878 cells, 833 flops and 66,095 um2 with them. In the flat synthesis
+of the whole block the difference is lost in the mapping's variation (35,452
+cells with 8,318 flops, against 34,981 cells with 8,377 flops). The outline
+stays as fixed at the freeze.
 
 Floorplan
 ---------

@@ -27,8 +27,6 @@ INVERSE_ANGLE = {11: -4096, 12: -1638, 13: -910, 14: -630, 15: -482,
                  16: -390, 17: -315, 18: -256, 19: -315, 20: -390, 21: -482,
                  22: -630, 23: -910, 24: -1638, 25: -4096}
 
-APPROXIMATE = True
-
 Config = namedtuple("Config", "lambdas width")
 PuShape = namedtuple("PuShape", "size index x0 y0 n")
 PuDetail = namedtuple("PuDetail", "pu corner above left source satds mpms "
@@ -62,11 +60,17 @@ def z_index(u, v):
 
 # References
 
-def available(width, cx, cy, pu, x, y):
-    """True when CTU-relative sample (x, y) precedes PU pu of CTU (cx, cy)."""
+def available(width, cx, cy, pu, x, y, height=None):
+    """True when CTU-relative sample (x, y) precedes PU pu of CTU (cx, cy).
+
+    The block never knows the picture height. With height given, samples
+    below the picture are unavailable, as in H.265.
+    """
     frame_x = CTU_SIZE * cx + x
     frame_y = CTU_SIZE * cy + y
     if frame_x < 0 or frame_y < 0 or frame_x >= CTU_SIZE * width:
+        return False
+    if height is not None and frame_y >= height:
         return False
     row = frame_y // CTU_SIZE
     column = frame_x // CTU_SIZE
@@ -93,13 +97,13 @@ def substitute(corner, above, left):
     return scan[size], scan[size + 1:], scan[size - 1::-1]
 
 
-def references(frame, width, cx, cy, pu):
+def references(frame, width, cx, cy, pu, height=None):
     """Substituted (corner, above, left) of PU pu; frame is [Y][X]."""
     shape = PU_SHAPES[pu]
     x0, y0, n = shape.x0, shape.y0, shape.n
 
     def fetch(x, y):
-        if not available(width, cx, cy, pu, x, y):
+        if not available(width, cx, cy, pu, x, y, height):
             return None
         return frame[CTU_SIZE * cy + y][CTU_SIZE * cx + x]
 
@@ -107,6 +111,23 @@ def references(frame, width, cx, cy, pu):
     above = [fetch(x0 + x, y0 - 1) for x in range(2 * n)]
     left = [fetch(x0 - 1, y0 + y) for y in range(2 * n)]
     return substitute(corner, above, left)
+
+
+def pad_picture(picture):
+    """Rows of a picture completed to whole CTU rows by repeating its last row.
+
+    This is what the source sends when the picture ends inside a CTU row.
+    """
+    rows = [list(row) for row in picture]
+    while len(rows) % CTU_SIZE:
+        rows.append(list(rows[-1]))
+    return rows
+
+
+def inside_picture(cy, pu, height):
+    """True when PU pu of a CTU in row cy lies wholly above picture row height."""
+    shape = PU_SHAPES[pu]
+    return CTU_SIZE * cy + shape.y0 + shape.n <= height
 
 
 # Predictors
@@ -122,15 +143,13 @@ def boundary_positions(n, mode):
     return positions
 
 
-def angular_taps(n, mode, approximate=None):
+def angular_taps(n, mode):
     """Taps (ua, ub, f) of each sample, taps[y][x], as boundary positions.
 
     A position u stands for S(u) of the vertical procedure. For horizontal
     modes the positions are already exchanged (negated) and the block is
     already transposed, so S is always read with above at u > 0.
     """
-    if approximate is None:
-        approximate = APPROXIMATE
     angle = ANGLE[mode]
     positions = boundary_positions(n, mode)
     taps = [[None] * n for _ in range(n)]
@@ -143,8 +162,6 @@ def angular_taps(n, mode, approximate=None):
             ub = ua
             if f:
                 ub = positions[x + d + 2]
-                if approximate and abs(ub - ua) > 2:
-                    ub = ua + (2 if ub > ua else -2)
             taps[y][x] = (ua, ub, f)
     if mode >= 18:
         return taps
@@ -162,7 +179,7 @@ _TAPS = {}
 
 
 def _taps(n, mode):
-    key = (n, mode, APPROXIMATE)
+    key = (n, mode)
     if key not in _TAPS:
         _TAPS[key] = _flat_taps(n, mode)
     return _TAPS[key]

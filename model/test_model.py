@@ -151,37 +151,39 @@ def test_fractional_angle():
         [12, 22, 32, 42], [13, 23, 33, 43]]
 
 
-def test_approximation_inside_projection():
-    # Mode 22 at N = 16, sample (0, 15): a = ref[-6] at u = -15, b = ref[-5]
-    # at u = -12, so b is replaced by S(-13) = p[-1][12]
+def test_second_tap_inside_projection():
+    # Mode 22 at N = 16, sample (0, 15): a = ref[-6] at u = -15 and
+    # b = ref[-5] at u = -12, three positions apart, and b stays the entry
+    # next to a
     above = [200 - 3 * x for x in range(32)]
     left = [8 * y for y in range(32)]
-    taps = model.angular_taps(16, 22)
-    assert taps[15][0] == (-15, -13, 16)
-    pred = model.predict(77, above, left, 16, 22)
-    assert pred[15][0] == 104
-    assert model.angular_taps(16, 22, approximate=False)[15][0] == (-15, -12,
-                                                                    16)
+    assert model.angular_taps(16, 22)[15][0] == (-15, -12, 16)
+    # a = p[-1][14] = 112, b = p[-1][11] = 88: 112 + ((16*-24 + 16) >> 5)
+    assert model.predict(77, above, left, 16, 22)[15][0] == 100
 
     # Horizontal twin: mode 14 with above and left exchanged, transposed
-    assert model.angular_taps(16, 14)[0][15] == (15, 13, 16)
-    pred = model.predict(77, left, above, 16, 14)
-    assert pred[0][15] == 104
+    assert model.angular_taps(16, 14)[0][15] == (15, 12, 16)
+    assert model.predict(77, left, above, 16, 14)[0][15] == 100
 
 
-def test_approximation_at_the_corner():
+def test_second_tap_at_the_corner():
     # Mode 24 at N = 16, sample (0, 6): a = ref[-1] at u = -6, b = corner
-    taps = model.angular_taps(16, 24)
-    assert taps[6][0] == (-6, -4, 29)
+    assert model.angular_taps(16, 24)[6][0] == (-6, 0, 29)
     above = [100] * 32
     left = [10 * y for y in range(32)]
-    pred = model.predict(200, above, left, 16, 24)
-    # a = p[-1][5] = 50, b = p[-1][3] = 30: 50 + ((29*-20 + 16) >> 5) = 32
-    assert pred[6][0] == 32
+    # a = p[-1][5] = 50, b = 200: 50 + ((29*150 + 16) >> 5) = 186
+    assert model.predict(200, above, left, 16, 24)[6][0] == 186
+
+    # The same at N = 4, mode 23 at (0, 3) and its twin mode 13 at (3, 0)
+    assert model.angular_taps(4, 23)[3][0] == (-4, 0, 28)
+    left = [10 * y for y in range(8)]
+    above = [90] * 8
+    assert model.predict(200, above, left, 4, 23)[3][0] == 179
+    assert model.predict(200, left, above, 4, 13)[0][3] == 179
 
 
 def plain_angular(corner, above, left, n, mode):
-    # H.265 clause 8.4.4.2.6 without filters and without approximation
+    # H.265 clause 8.4.4.2.6 without filters
     angle = model.ANGLE[mode]
     vertical = mode >= 18
     main, side = (above, left) if vertical else (left, above)
@@ -219,18 +221,11 @@ def literal_angular(corner, above, left, n, mode):
             return corner if x == -1 else above[x]
         return left[y]
 
-    def boundary(u):
-        if u == 0:
-            return p(-1, -1)
-        return p(u - 1, -1) if u > 0 else p(-1, -u - 1)
-
     ref = {i: p(i - 1, -1) for i in range(2 * n + 1)}
-    position = {i: i for i in range(2 * n + 1)}
     if angle < 0 and (n * angle) >> 5 < -1:
         for i in range((n * angle) >> 5, 0):
             m = (i * model.INVERSE_ANGLE[mode] + 128) >> 8
             ref[i] = p(-1, m - 1)
-            position[i] = -m
     block = [[0] * n for _ in range(n)]
     for y in range(n):
         t = (y + 1) * angle
@@ -239,10 +234,6 @@ def literal_angular(corner, above, left, n, mode):
         for x in range(n):
             a = ref[x + d + 1]
             b = ref[x + d + 2] if f else a
-            if f:
-                step = position[x + d + 2] - position[x + d + 1]
-                if abs(step) > 2:
-                    b = boundary(position[x + d + 1] + (2 if step > 0 else -2))
             value = a + ((f * (b - a) + 16) >> 5)
             if vertical:
                 block[y][x] = value
@@ -262,51 +253,61 @@ def test_angular_follows_the_procedure():
                 literal_angular(corner, above, left, n, mode), (n, mode)
 
 
-def test_angular_matches_clause_where_approximation_is_idle():
+def test_angular_matches_clause():
     generator = random.Random(5)
-    approximated = {12, 13, 14, 22, 23, 24}
     for n in (4, 8, 16):
         for _ in range(3):
             corner = generator.randrange(256)
             above = [generator.randrange(256) for _ in range(2 * n)]
             left = [generator.randrange(256) for _ in range(2 * n)]
             for mode in range(2, 35):
-                ours = model.predict(corner, above, left, n, mode)
-                plain = plain_angular(corner, above, left, n, mode)
-                if mode not in approximated:
-                    assert ours == plain, (n, mode)
+                assert model.predict(corner, above, left, n, mode) == \
+                    plain_angular(corner, above, left, n, mode), (n, mode)
 
 
-def test_approximation_at_n4():
-    # Only mode 23 at (0, 3) and its twin, mode 13 at (3, 0): a = p[-1][3]
-    # at u = -4 and b the corner, so b becomes S(-2) = p[-1][1]
-    changed = []
-    for mode in range(2, 35):
-        plain = model.angular_taps(4, mode, approximate=False)
-        for y, row in enumerate(model.angular_taps(4, mode)):
-            for x, tap in enumerate(row):
-                if tap != plain[y][x]:
-                    changed.append((mode, x, y, plain[y][x], tap))
-    assert changed == [(13, 3, 0, (4, 0, 28), (4, 2, 28)),
-                       (23, 0, 3, (-4, 0, 28), (-4, -2, 28))]
-
-    left = [10 * y for y in range(8)]
-    above = [90] * 8
-    assert model.predict(200, above, left, 4, 23)[3][0] == 13
-    assert plain_angular(200, above, left, 4, 23)[3][0] == 179
-    assert model.predict(200, left, above, 4, 13)[0][3] == 13
-
-
-def test_approximation_only_in_projected_part():
+def test_tile_taps_fit_the_window():
+    # Each half of the lanes predicts 4 rows by 4 columns and reads its taps
+    # from a window of 8 consecutive reference entries
     for n in (4, 8, 16):
-        for mode in range(18, 35):
-            plain = model.angular_taps(n, mode, approximate=False)
-            for y, row in enumerate(model.angular_taps(n, mode)):
-                for x, (ua, ub, f) in enumerate(row):
-                    raw_b = plain[y][x][1]
-                    if ub != raw_b:
-                        assert ua < 0 and raw_b <= 0
-                        assert ub == ua + 2
+        for mode in range(2, 35):
+            angle = model.ANGLE[mode]
+            for row0 in range(0, n, 4):
+                for column0 in range(0, n, 4):
+                    entries = set()
+                    for y in range(row0, row0 + 4):
+                        t = (y + 1) * angle
+                        for x in range(column0, column0 + 4):
+                            entries.add(x + (t >> 5) + 1)
+                            if t & 31:
+                                entries.add(x + (t >> 5) + 2)
+                    assert max(entries) - min(entries) < 8, (n, mode, row0)
+
+
+# Pictures that end inside a CTU row
+
+def test_repeated_rows_equal_substitution_below_the_picture():
+    generator = random.Random(13)
+    width, height = 3, 24
+    picture = [[generator.randrange(256) for _ in range(16 * width)]
+               for _ in range(height)]
+    padded = model.pad_picture(picture)
+    assert len(padded) == 32 and padded[31] == picture[23]
+    inside = 0
+    for cx in range(width):
+        for pu in range(21):
+            if model.inside_picture(1, pu, height):
+                inside += 1
+                assert model.references(padded, width, cx, 1, pu) == \
+                    model.references(padded, width, cx, 1, pu, height), \
+                    (cx, pu)
+    assert inside == 3 * 10
+
+    # Rows of zeros below the picture give other references
+    zeros = picture + [[0] * (16 * width) for _ in range(8)]
+    assert any(model.references(zeros, width, cx, 1, pu)
+               != model.references(zeros, width, cx, 1, pu, height)
+               for cx in range(width) for pu in range(21)
+               if model.inside_picture(1, pu, height))
 
 
 # SATD
@@ -548,9 +549,9 @@ def mutant(old, new):
 FAULTS = [
     ("key=lambda mode: (costs[mode], mode)",
      "key=lambda mode: (costs[mode], -mode)"),
-    ("APPROXIMATE = True", "APPROXIMATE = False"),
-    ("if approximate and abs(ub - ua) > 2:",
-     "if approximate and n > 4 and abs(ub - ua) > 2:"),
+    ("ub = positions[x + d + 2]", "ub = positions[x + d + 1]"),
+    ("positions[i] = -((i * INVERSE_ANGLE[mode] + 128) >> 8)",
+     "positions[i] = -((i * INVERSE_ANGLE[mode]) >> 8)"),
     ("left_column = [maps[(cx - 1, cy)][row][3] for row in range(4)]",
      "left_column = [maps[(cx - 1, cy)][row][0] for row in range(4)]"),
 ]

@@ -1,8 +1,7 @@
 // Projection network of the predictor. The first stage builds the reference
 // array of the vertical procedure (exchanged for horizontal modes, extended
 // by projection for negative angles) and cuts the tile's window out of it,
-// eight entries per half, with the close-reference substitutes and the DC
-// partial sums beside it. The second stage gives each window entry a its
+// eight entries per half, with the DC partial sums beside it. The second stage gives each window entry a its
 // second tap b, the third turns b into the difference b - a, and in the
 // lanes' cycle the entries are spread over the 32 lanes by row offset.
 module rmd_projection
@@ -29,9 +28,6 @@ module rmd_projection
   // never read, because the lowest tap of a block is one above it.
   localparam int ORIGIN = 15;
   localparam int ENTRIES = 48;
-
-  // Projected entries with substitutes
-  localparam int NEAR = 6;
 
   // Negative angles
   localparam int STEEP_COUNT = 8;
@@ -82,27 +78,6 @@ module rmd_projection
   // that reads it)
   function automatic bit extended(int angle, int i);
     return -i >= ((16 * angle) >>> 5);
-  endfunction
-
-  // Whether tap pair (ref[-i], ref[-i+1]) is more than two positions apart
-  function automatic bit distant(int angle, int i);
-    return extended(angle, i) && projected(angle, i) - projected(angle, i - 1) > 2;
-  endfunction
-
-  // Window slots at which some tile of some mode takes a substitute for
-  // ref[-i], found by walking every mode, size and tile. Half 1 of a split
-  // pair takes its own for ref[-1] at slot 0.
-  function automatic bit near_reach(int h, int j, int i);
-    if (h == 0)
-      case (j)
-        0:       return i inside {1, 2, 3, 4, 6};
-        1:       return i inside {1, 2, 3};
-        2:       return i inside {1, 2, 4};
-        3:       return i == 1;
-        4:       return i == 2;
-        default: return 1'b0;
-      endcase
-    return j == 0 && i == 2;
   endfunction
 
   function automatic int clamp(int index, int last);
@@ -185,14 +160,12 @@ module rmd_projection
     column_next[1] = op.split ? 2'd0 : {right, 1'b1};
   end
 
-  // Window base, the ref index of entry 0 of half 0, and the shift that
-  // cuts the window out of the array. Both come from tables of mode and tile
-  // rather than from the row arithmetic, because they select the shifter in
-  // the cycle the references arrive. A split pair's second PU starts at the
-  // same ref index, held at pair_line[base + 4].
+  // The shift that cuts the window out of the array comes from a table of
+  // mode and tile rather than from the row arithmetic, because it selects
+  // the shifter in the cycle the references arrive. A split pair's second PU
+  // starts its window at the same ref index in pair_line.
   logic [5:0]        shift;
   logic [6:1]        pair_start;
-  logic signed [6:0] base_next;
 
   always_comb begin
     logic signed [6:0] mode_angle;
@@ -211,7 +184,6 @@ module rmd_projection
       if (op.mode == 6'(m))
         pair_start = 6'(1 << (lowest + 4));
     end
-    base_next = 7'(shift) - 7'sd15;
   end
 
   // Stage 1: reference array
@@ -275,25 +247,6 @@ module rmd_projection
     side_next[1] = op.split ? side_pair[4] : side_next[0];
   end
 
-  // Close-reference substitutes S(u(a) + 2), two side positions nearer the
-  // corner. A 4x4 block reads one at most (ref[-1] for angle -9).
-  logic [NEAR:1][7:0] near_next;
-  logic [NEAR:1]      near_valid_next;
-  logic [7:0]         near_pair_next;
-
-  always_comb begin
-    near_next = '0;
-    near_valid_next = '0;
-    near_pair_next = side_pair[1];
-    for (int k = 0; k < STEEP_COUNT; k++)
-      if (angle == 7'(STEEP[k]))
-        for (int i = 1; i <= NEAR; i++)
-          if (distant(STEEP[k], i)) begin
-            near_next[i] = side_line[clamp(projected(STEEP[k], i) - 3, 31)];
-            near_valid_next[i] = 1'b1;
-          end
-  end
-
   // Stage 1: window. Half 1 of a joint operation starts four entries above
   // half 0, except in planar's first pass, where both halves take the rows.
   logic [1:0][7:0][7:0] window_next;
@@ -332,11 +285,7 @@ module rmd_projection
 
   logic [1:0][7:0][7:0] window;
   logic [1:0][7:0]      side;
-  logic [NEAR:1][7:0]   near;
-  logic [NEAR:1]        near_valid;
-  logic [7:0]           near_pair;
   logic [4:0][10:0]     dc_part;
-  logic signed [6:0]    base;
   logic [3:0][4:0]      ext_row_weight;
   logic [3:0][1:0]      ext_row_offset;
   logic [1:0][1:0]      ext_column;
@@ -351,11 +300,7 @@ module rmd_projection
     if (load_extend) begin
       window <= window_next;
       side <= side_next;
-      near <= near_next;
-      near_valid <= near_valid_next;
-      near_pair <= near_pair_next;
       dc_part <= dc_part_next;
-      base <= base_next;
       ext_row_weight <= row_weight_next;
       ext_row_offset <= row_offset_next;
       ext_column <= column_next;
@@ -391,10 +336,7 @@ module rmd_projection
   logic [1:0][6:0][7:0] second_next;
 
   always_comb begin
-    logic signed [6:0] index;
-    logic              pair;
     for (int h = 0; h < 2; h++) begin
-      pair = h == 1 && ext_split;
       for (int j = 0; j < 7; j++) begin
         if (ext_dc && j < 4)
           tap_next[h][j] = dc_value[h];
@@ -403,13 +345,7 @@ module rmd_projection
         else
           tap_next[h][j] = window[h][j];
 
-        index = base + 7'(j) + (h == 1 && !ext_split ? 7'sd4 : 7'sd0);
         second_next[h][j] = window[h][j + 1];
-        for (int i = 1; i <= NEAR; i++)
-          if (!pair && near_reach(h, j, i) && index == -7'(i) && near_valid[i])
-            second_next[h][j] = near[i];
-        if (pair && j == 0 && index == -7'sd1 && near_valid[1])
-          second_next[h][j] = near_pair;
         if (ext_planar)
           second_next[h][j] = side[h];
         if (ext_past_end)

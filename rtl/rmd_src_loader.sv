@@ -34,6 +34,7 @@ module rmd_src_loader (
 
   logic       gated_clk;
   logic       src_ready_q;
+  logic       settled;
   logic       take;
   logic       keep;
   logic       ctu_begin;
@@ -86,11 +87,16 @@ module rmd_src_loader (
   assign used_next  = used + {5'd0, ctu_begin} - {5'd0, slot_release};
   assign ready_next = ~(used_next[5] & (ctu_end | ((row == 4'd0) & ~keep)));
 
+  // After a core reset, ready waits a cycle more, so that the request
+  // synchronizer has sampled the ring through both flops before the first
+  // src_sof can be tagged. A pending update is then never missed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      settled     <= 1'b0;
       src_ready_q <= 1'b0;
     end else begin
-      src_ready_q <= ready_next;
+      settled     <= 1'b1;
+      src_ready_q <= ready_next & settled;
     end
   end
 
