@@ -50,9 +50,12 @@ Source port
 A beat transfers on a rising edge of ``core_clk`` with ``src_valid`` and
 ``src_ready`` both high. ``src_ready`` does not depend on ``src_valid`` in the
 same cycle. ``src_data``, ``src_sof`` and ``src_qp`` are read only with a
-transfer. ``src_ready`` is low during a core reset and while the window holds
+transfer. ``src_ready`` is low during a core reset, in the first two
+``core_clk`` cycles after the core leaves reset, and while the window holds
 32 CTUs. After a core reset, beats are accepted and dropped until one with
-``src_sof``, which becomes the first beat of a CTU.
+``src_sof``, which becomes the first beat of a CTU. The source sends 16 beats
+for every CTU, and repeats the picture's last row below a picture that ends
+inside a CTU row.
 
 Result port
 -----------

@@ -375,7 +375,10 @@ bits   field
 
 Ring reset clears pending, ignored, refused and the count. The chain, the
 staging register and the live table have no reset. The live table is unknown
-at power-up, so the ring must complete one update before the first frame.
+at power-up, so the ring must take one update (``ring_update`` with a valid
+width) more than three ``core_clk`` cycles before the first frame's
+``src_sof`` beat is accepted. That frame then runs under it, even when the
+update was requested while the core was in reset.
 
 **Update.** An update while pending is ignored and sets ``ignored``. An update
 whose width field is outside 1 to 51 is refused, sets ``refused`` and changes
