@@ -46,7 +46,10 @@
       "+test=limits",
       "+test=narrow",
       "+test=borders",
-      "+test=withdrawn"
+      "+test=withdrawn",
+      "+test=half_row",
+      "+test=above_rows",
+      "+test=reset_update"
     ]
   },
   "spec": "doc/plan.rst",

@@ -196,3 +196,58 @@ Budgets
        at RTL freeze, with three columns as the fallback.
      - utilization check on the placed and routed layout (48.2% on run
        003, open against 45%)
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found the faults
+below. Two more cases it raised did not hold for the plan as written, and
+have bench runs all the same (``withdrawn`` for a tag left by a withdrawn
+request, ``above_rows`` for the line buffer's bottom-row copy).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A 720p picture has 360 decimated rows, so its last CTU row holds 8
+       picture rows. The plan only said that the encoder pads. A source
+       that sent the 8 rows alone would shift every later CTU by half a
+       CTU, unseen, and padding of any other content gives the first 16x16
+       PU a below-left reference that H.265 substitution would not.
+     - serious
+     - The source sends 16 beats for every CTU and repeats the picture's
+       last row below it, which equals the clause's substitution for every
+       PU inside the picture. The block outputs all 21 PUs, and the encoder
+       ignores those not wholly inside the picture.
+     - model unit test (repeated rows against substitution with the picture
+       height known, and zero rows seen to differ); bench run ``half_row``
+   * - S2
+     - With an update pending while the core is in reset and ``src_sof``
+       offered at once, the first beat was taken on the second edge after
+       the core left reset, while the request synchronizer, cleared by the
+       reset, still read 0. Frame 0 ran on the unreset live table, and the
+       update landed a frame late. A core reset that dropped a tagged frame
+       had the same effect on the next one.
+     - serious
+     - ``src_ready`` stays low for the first two cycles after the core
+       leaves reset, so the synchronizer has sampled the request before the
+       first ``src_sof`` can be tagged.
+     - bench run ``reset_update`` (an update requested while the core is in
+       reset at power-up, then a core reset that drops a tagged frame)
+   * - S3
+     - The close-reference approximation, allowed only where it saves area,
+       added substitute registers and selection to the projection network,
+       because each lane takes its taps from a window of consecutive
+       reference entries.
+     - minor
+     - Exact angular prediction in the specification, the model and the
+       RTL. The network synthesized alone lost 60 flops and 3,860 um2.
+     - every bench run (all nine earlier runs fail on the old projection);
+       model unit tests of the second tap inside the projected part and at
+       the corner

@@ -332,26 +332,6 @@ def narrow():
     return case
 
 
-def withdrawn():
-    case = Case("withdrawn", 909, "Frame 0 of width 3 by 2 rows under "
-                "configuration 0, frame 1 of the same size, before which "
-                "the testbench requests an update and withdraws it with a "
-                "ring reset, so that frame 1 also runs under configuration "
-                "0, then frame 2 of width 2 by 3 rows under configuration 1, "
-                "whose lambdas are 2.5 times larger.")
-    usual = (list(USUAL_LAMBDAS), 3)
-    frame = make_frame(3, 2, case.content, MIXED)
-    case.add_frame(frame, 3, case.random_qps(6), usual)
-
-    # The withdrawn update leaves no trace in the beats
-    frame = make_frame(3, 2, case.content, MIXED)
-    case.add_frame(frame, 3, case.random_qps(6))
-
-    frame = make_frame(2, 3, case.content, MIXED)
-    case.add_frame(frame, 2, case.random_qps(6), (scaled_lambdas(5, 2), 2))
-    return case
-
-
 # Borders
 
 def block_stripes(generator, frame, cx, cy):
@@ -441,9 +421,292 @@ def borders():
     return case
 
 
+# Pictures that end inside a CTU row
+
+def half_row():
+    width, height = 3, 24
+    rows = -(-height // 16)
+    case = Case("half_row", 1010, "One picture of width 3 CTUs and %d rows, "
+                "so that its second CTU row holds %d picture rows. The "
+                "source sends 16 beats for every CTU and repeats the "
+                "picture's last row below it. The last row is far from the "
+                "row above it, and column 15 of every CTU with a right "
+                "neighbour changes from row to row, so that a wrong "
+                "below-left reference shows. %d of the 21 PUs of a CTU in "
+                "the last row lie wholly inside the picture, and all 21 are "
+                "compared." % (height, height % 16,
+                               sum(model.inside_picture(rows - 1, pu, height)
+                                   for pu in range(model.PU_COUNT))))
+    draw = case.random
+    picture = make_frame(width, rows, case.content, MIXED)[:height]
+
+    for cx in range(width - 1):
+        level = draw.randrange(256)
+        for y in range(height - 1):
+            level = (level + draw.randrange(48, 209)) % 256
+            picture[y][16 * cx + 15] = level
+    picture[height - 1] = [0 if sample >= 128 else 255
+                           for sample in picture[height - 2]]
+    frame = model.pad_picture(picture)
+
+    # Repeated rows must give every PU inside the picture the references
+    # that substitution gives with the picture height known
+    for cx in range(width):
+        for pu in range(model.PU_COUNT):
+            if model.inside_picture(rows - 1, pu, height):
+                assert model.references(frame, width, cx, rows - 1, pu) == \
+                    model.references(frame, width, cx, rows - 1, pu,
+                                     height), (cx, pu)
+
+    case.add_frame(frame, width, case.random_qps(width * rows, 22, 40),
+                   (list(USUAL_LAMBDAS), width))
+    return case
+
+
+# Rows above the CTU
+
+LOW_BAND = (0, 31)
+HIGH_BAND = (224, 255)
+
+
+def squeeze(frame, cx, cy):
+    # Content into 64 to 191, so that bottom rows in the outer bands stand out
+    for y in range(16 * cy, 16 * cy + 15):
+        for x in range(16 * cx, 16 * cx + 16):
+            frame[y][x] = 64 + frame[y][x] // 2
+
+
+def band_sample(draw, low):
+    return draw.randint(*(LOW_BAND if low else HIGH_BAND))
+
+
+def bottom_row(draw, above):
+    row = []
+    for x in range(16):
+        if above is not None and draw.random() < 0.75:
+            low = above[x] >= 128
+        else:
+            low = draw.random() < 0.5
+        row.append(band_sample(draw, low))
+
+    # The corner and first above samples of the PUs at columns 4, 8 and 12,
+    # and the corner of the next CTU, are kept apart
+    for group in ((3, 4), (6, 7, 8, 9), (11, 12), (14, 15)):
+        while min(abs(row[a] - row[b]) for a in group for b in group
+                  if a < b) < 12:
+            row[draw.choice(group)] = band_sample(draw, draw.random() < 0.5)
+    return row
+
+
+def line_faults(frame, width, cx, cy):
+    """Frames with the reference row of CTU (cx, cy) taken from a wrong place.
+
+    Each entry replaces frame row 16*cy - 1 (the CTU's above and above-right
+    references) or the corner sample before it.
+    """
+    top = 16 * cy - 1
+
+    def bottom(x, y):
+        return frame[16 * y + 15][16 * x:16 * x + 16]
+
+    def with_row(start, values):
+        copy = list(frame)
+        copy[top] = list(frame[top])
+        copy[top][start:start + len(values)] = values
+        return copy
+
+    faults = {"own bottom row as above row": with_row(16 * cx,
+                                                      bottom(cx, cy))}
+    if cx > 0:
+        faults["left CTU's bottom row as above row"] = with_row(
+            16 * cx, bottom(cx - 1, cy))
+        faults["corner from the own above row"] = with_row(
+            16 * cx - 1, [bottom(cx, cy - 1)[15]])
+        faults["corner from the left CTU's bottom row"] = with_row(
+            16 * cx - 1, [bottom(cx - 1, cy)[15]])
+    if cy > 1:
+        faults["above row of the CTU two rows up"] = with_row(
+            16 * cx, bottom(cx, cy - 2))
+    if cx < width - 1:
+        faults["own above row as above-right"] = with_row(
+            16 * cx + 16, bottom(cx, cy - 1))
+    return faults
+
+
+def line_frame(case, width, rows, lambdas, attempts=40):
+    frame = [[0] * (16 * width) for _ in range(16 * rows)]
+    qps = case.random_qps(width * rows, 22, 40)
+    maps = {}
+    for cy in range(rows):
+        for cx in range(width):
+            left_map = maps.get((cx - 1, cy))
+            above_map = maps.get((cx, cy - 1))
+            left_column = None if left_map is None else [
+                left_map[row][3] for row in range(4)]
+            above_row = None if above_map is None else list(above_map[3])
+            above = None if cy == 0 else \
+                frame[16 * cy - 1][16 * cx:16 * cx + 16]
+            qp = qps[width * cy + cx]
+            best_try = None
+            for attempt in range(attempts):
+                case.content.fill(frame, cx, cy,
+                                  case.random.choice(MIXED))
+                squeeze(frame, cx, cy)
+                frame[16 * cy + 15][16 * cx:16 * cx + 16] = bottom_row(
+                    case.random, above)
+                words, best, details = model.process_ctu(
+                    frame, width, cx, cy, qp, lambdas, left_column,
+                    above_row)
+                missed = []
+                if cy > 0:
+                    for name, wrong in line_faults(frame, width, cx,
+                                                   cy).items():
+                        if model.process_ctu(wrong, width, cx, cy, qp,
+                                             lambdas, left_column,
+                                             above_row)[0] == words:
+                            missed.append(name)
+                if best_try is None or len(missed) < len(best_try[0]):
+                    best_try = (missed, best,
+                                [row[16 * cx:16 * cx + 16] for row in
+                                 frame[16 * cy:16 * cy + 16]])
+                if not missed:
+                    break
+            missed, best, samples = best_try
+            for y, row in enumerate(samples):
+                frame[16 * cy + y][16 * cx:16 * cx + 16] = row
+            maps[(cx, cy)] = best
+            for name in missed:
+                case.missed.append((width, cx, cy, name))
+    return frame, qps
+
+
+def above_rows():
+    case = Case("above_rows", 1111, "Three frames of width 1 by 4 rows, 2 "
+                "by 3 rows and 3 by 3 rows, one configuration each. Every "
+                "CTU's content lies in 64 to 191 except its bottom row, "
+                "whose samples lie in 0 to 31 or 224 to 255, mostly in the "
+                "other band from the bottom row of the CTU above, with "
+                "samples around columns 3, 4, 7, 8, 11, 12, 14 and 15 at "
+                "least 12 apart. Each CTU is drawn until its words change "
+                "when its above row is replaced by its own bottom row, the "
+                "left CTU's bottom row or the bottom row two CTUs up, its "
+                "above-right row by its above row, or its corner by byte 15 "
+                "of its own above row or of the left CTU's bottom row.")
+    case.missed = []
+    lambdas = list(USUAL_LAMBDAS)
+    for width, rows in ((1, 4), (2, 3), (3, 3)):
+        frame, qps = line_frame(case, width, rows, lambdas)
+        case.add_frame(frame, width, qps, (lambdas, width))
+    for width, cx, cy, name in case.missed:
+        case.summary += (" In the frame of width %d, CTU (%d, %d) does not "
+                         "show the %s." % (width, cx, cy, name))
+    return case
+
+
+# Updates across resets
+
+def stream_words(case, configs, taking):
+    """Words of the case's beats with configs taken at the frames listed."""
+    firsts = {case.frames[frame]["beat"] for frame in taking}
+    beats = [(sof, qp, data, number in firsts)
+             for number, (sof, qp, data, _) in enumerate(case.beats)]
+    return model.process_stream(beats, configs)
+
+
+def frame_words(case, words, frame):
+    first = sum(item["ctus"] for item in case.frames[:frame])
+    return words[model.CTU_WORDS * first:
+                 model.CTU_WORDS * (first + case.frames[frame]["ctus"])]
+
+
+def check_apart(case, frame, expected, others):
+    for label, words in others:
+        assert frame_words(case, words, frame) != \
+            frame_words(case, expected, frame), (case.name, frame, label)
+
+
+def withdrawn():
+    case = Case("withdrawn", 909, "Five frames under three configurations. "
+                "Frames 0 and 1 are 3 by 2 rows under configuration 0 (the "
+                "usual lambdas), frames 2 and 3 are 4 by 2 rows under "
+                "configuration 1 (lambdas 2.5 times larger) and frame 4 is 2 "
+                "by 3 rows under configuration 2 (lambdas falling with QP). "
+                "The testbench requests a made-up update before frame 1 and "
+                "withdraws it with a ring reset once all of frame 1 is "
+                "accepted, and requests another before frame 3 and withdraws "
+                "it once frame 3's first CTU is accepted. Configurations 1 "
+                "and 2 are requested before frames 1 and 3 are reached. "
+                "Frames 1 and 3 give other words if the next configuration "
+                "is taken there, and frames 2 and 4 if it is never taken.")
+    first = (list(USUAL_LAMBDAS), 3)
+    second = (scaled_lambdas(5, 2), 4)
+    third = (list(reversed(USUAL_LAMBDAS)), 2)
+    for width, rows, config in ((3, 2, first), (3, 2, None), (4, 2, second),
+                                (4, 2, None), (2, 3, third)):
+        frame = make_frame(width, rows, case.content, MIXED)
+        case.add_frame(frame, width, case.random_qps(width * rows), config)
+
+    # The withdrawn updates leave no trace in the beats
+    configs = case.configs
+    expected = stream_words(case, configs, [0, 2, 4])
+    check_apart(case, 1, expected,
+                [("configuration 1 at frame 1",
+                  stream_words(case, configs, [0, 1, 4]))])
+    check_apart(case, 2, expected,
+                [("configuration 1 lost",
+                  stream_words(case, [configs[0], configs[2]], [0, 4]))])
+    check_apart(case, 3, expected,
+                [("configuration 2 at frame 3",
+                  stream_words(case, configs, [0, 2, 3]))])
+    check_apart(case, 4, expected,
+                [("configuration 2 lost",
+                  stream_words(case, configs[:2], [0, 2]))])
+    return case
+
+
+def reset_update():
+    case = Case("reset_update", 1212, "Four frames under two "
+                "configurations. Frame 0 is 2 by 3 rows under configuration "
+                "0 (lambdas 2.5 times the usual ones), which is requested "
+                "while the core is held in reset at power-up. Frame 1 (2 by 3 "
+                "rows) and frame 2 (2 by 1 row) follow under the same "
+                "configuration. The testbench holds frame 1's results, "
+                "requests configuration 1 (width 3, the usual lambdas) before "
+                "frame 2, sends frame 2's first CTU and five beats of its "
+                "second, and then resets the core, so that the words of "
+                "frames 1 and 2 are listed but never compared. Frame 3 (3 by "
+                "2 rows) must run under configuration 1. Frame 0's words "
+                "differ from those under zero lambdas, the usual lambdas and "
+                "widths 1, 3 and 4, and frame 3's from those under "
+                "configuration 0.")
+    first = (scaled_lambdas(5, 2), 2)
+    second = (list(USUAL_LAMBDAS), 3)
+
+    frame = make_frame(2, 3, case.content, MIXED)
+    mark_frame_border(frame, case.random)
+    case.add_frame(frame, 2, case.random_qps(6, 22, 45), first)
+    for width, rows, config in ((2, 3, None), (2, 1, None), (3, 2, second)):
+        frame = make_frame(width, rows, case.content, MIXED)
+        case.add_frame(frame, width, case.random_qps(width * rows), config)
+
+    lambdas, width = first
+    expected = stream_words(case, case.configs, [0, 3])
+    others = [("zero lambdas", stream_words(case, [([0] * 52, width)], [0])),
+              ("usual lambdas",
+               stream_words(case, [(list(USUAL_LAMBDAS), width)], [0]))]
+    others += [("width %d" % other, stream_words(case, [(lambdas, other)],
+                                                 [0]))
+               for other in range(1, 5) if other != width]
+    check_apart(case, 0, expected, others)
+    check_apart(case, 3, expected,
+                [("update lost", stream_words(case, [first], [0]))])
+    return case
+
+
 def write_readme(cases):
-    rule = "%s  %s  %s  %s  %s" % ("=" * 14, "=" * 6, "=" * 4, "=" * 6,
-                                   "=" * 7)
+    name_width = max(len(case.name) + 4 for case in cases)
+    rule = "%s  %s  %s  %s  %s" % ("=" * name_width, "=" * 6, "=" * 4,
+                                   "=" * 6, "=" * 7)
     lines = [HEADER, "", "Simulation cases", "================", "",
              "The files in these folders are written by model/gen_cases.py "
              "from the reference model and must not be edited. The "
@@ -464,13 +727,13 @@ def write_readme(cases):
              "word of each frame.", "",
              "Cycles are estimated at the scheduled 1,000 per CTU.", "",
              rule,
-             "%-14s  %-6s  %-4s  %-6s  %s" % ("case", "frames", "CTUs",
-                                              "words", "cycles"),
+             "%-*s  %-6s  %-4s  %-6s  %s" % (name_width, "case", "frames",
+                                             "CTUs", "words", "cycles"),
              rule]
     for case in cases:
-        lines.append("%-14s  %-6d  %-4d  %-6d  %d"
-                     % ("``%s``" % case.name, len(case.frames), case.ctus,
-                        case.words, CYCLES_PER_CTU * case.ctus))
+        lines.append("%-*s  %-6d  %-4d  %-6d  %d"
+                     % (name_width, "``%s``" % case.name, len(case.frames),
+                        case.ctus, case.words, CYCLES_PER_CTU * case.ctus))
     lines += [rule, ""]
     for case in cases:
         lines += ["``%s``" % case.name, "-" * (len(case.name) + 4), "",
@@ -485,7 +748,7 @@ def write_readme(cases):
 
 
 BUILDERS = (workload, stalls, core_reset, ring_reset, config, limits, narrow,
-            borders, withdrawn)
+            borders, withdrawn, half_row, above_rows, reset_update)
 
 
 def main():
@@ -497,13 +760,16 @@ def main():
         case = build()
         case.write(CASES_DIR)
         cases.append(case)
-        print("%-10s %3d CTUs %6d words %3.1f s"
+        print("%-14s %3d CTUs %6d words %3.1f s"
               % (case.name, case.ctus, case.words, time.time() - begun))
         if hasattr(case, "coverage"):
             for cx, cy, score, total in case.coverage:
                 if score < total:
                     print("  CTU (%d, %d): %d of %d border checks met"
                           % (cx, cy, score, total))
+        for width, cx, cy, name in getattr(case, "missed", ()):
+            print("  width %d, CTU (%d, %d): %s not shown"
+                  % (width, cx, cy, name))
     seconds = time.time() - start
     write_readme(cases)
     print("%d CTUs in %.1f s" % (sum(case.ctus for case in cases), seconds))

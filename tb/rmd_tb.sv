@@ -235,6 +235,66 @@ module rmd_tb;
     end
   endtask
 
+  // The picture ends inside its last CTU row, whose CTUs repeat its last row down to row 15
+  task automatic check_half_row();
+    int width;
+    int ctus;
+    int last;
+    int repeated;
+    width = int'(config_mem[0][629:624]);
+    ctus = beat_count / CTU_BEATS;
+    if (frame_count != 1 || ctus % width != 0 || ctus / width < 2)
+      fail("half_row: the case needs one frame of at least two CTU rows");
+
+    repeated = -1;
+    for (int ctu = ctus - width; ctu < ctus; ctu++) begin
+      last = CTU_BEATS - 1;
+      while (last > 0 && beat_mem[ctu * CTU_BEATS + last - 1][127:0] == beat_mem[ctu * CTU_BEATS + last][127:0]) last--;
+      if (repeated >= 0 && last != repeated)
+        fail($sformatf("half_row: CTU %0d repeats its rows from row %0d, the CTU before it from row %0d", ctu, last, repeated));
+      repeated = last;
+    end
+    if (repeated < 1 || repeated > CTU_BEATS - 2)
+      fail("half_row: the picture does not end inside its last CTU row");
+    $display("half_row: the picture ends with row %0d of its last CTU row, repeated in the %0d rows below",
+             repeated, CTU_BEATS - 1 - repeated);
+  endtask
+
+  // Frames of widths 1, 2 and 3 with three CTU rows or more, and bottom rows far from the rows above them
+  task automatic check_above_rows();
+    bit seen [4];
+    int width;
+    int ctus;
+    int last;
+    int gap;
+    int closest;
+    foreach (seen[w]) seen[w] = 1'b0;
+    closest = 255;
+    for (int f = 0; f < frame_count; f++) begin
+      if (frame_config[f] < 0) fail($sformatf("above_rows: frame %0d loads no configuration", f));
+      width = int'(config_mem[frame_config[f]][629:624]);
+      last = f + 1 < frame_count ? frame_first_beat[f + 1] : beat_count;
+      ctus = (last - frame_first_beat[f]) / CTU_BEATS;
+      if (ctus % width != 0 || ctus / width < 3)
+        fail($sformatf("above_rows: frame %0d has %0d CTUs at width %0d, not three rows or more", f, ctus, width));
+      if (width < 4) seen[width] = 1'b1;
+    end
+    if (!seen[1] || !seen[2] || !seen[3]) fail("above_rows: the case needs frames of widths 1, 2 and 3");
+
+    for (int ctu = 0; ctu < beat_count / CTU_BEATS; ctu++) begin
+      for (int row = 0; row < CTU_BEATS - 1; row++) begin
+        for (int x = 0; x < 16; x++) begin
+          gap = int'(beat_mem[ctu * CTU_BEATS + CTU_BEATS - 1][8 * x +: 8]) - int'(beat_mem[ctu * CTU_BEATS + row][8 * x +: 8]);
+          if (gap < 0) gap = -gap;
+          if (gap < closest) closest = gap;
+        end
+      end
+    end
+    if (closest < 24)
+      fail($sformatf("above_rows: a bottom-row sample lies %0d from a sample above it in its CTU", closest));
+    $display("above_rows: bottom-row samples lie at least %0d from every sample above them in their CTU", closest);
+  endtask
+
   // Handshakes seen at the last core_clk edge
   bit     src_taken = 1'b0;
   longint cycle = 0;
@@ -247,6 +307,7 @@ module rmd_tb;
   int     idle_cycles = 0;
   int     ready_low_run = 0;
   int     since_release = 0;
+  int     first_beat_edge = -1;
   int     reset_resume_word = -1;
   int     reset_word_seen = -1;
   bit     checks_on = 1'b0;
@@ -308,6 +369,7 @@ module rmd_tb;
         ctus_received = 0;
       end
       since_release = 0;
+      first_beat_edge = -1;
       res_held = 1'b0;
       src_held = 1'b0;
       ready_low_run = 0;
@@ -316,9 +378,12 @@ module rmd_tb;
     end
     since_release++;
 
-    // The core leaves reset on the second edge after the pin rises
-    if (since_release <= 2 && (src_ready || res_valid))
-      fail($sformatf("src_ready or res_valid high on edge %0d after the core reset was released", since_release));
+    // The core leaves reset on the second edge after the pin rises, and src_ready stays low for two more
+    if (since_release <= 2 && res_valid)
+      fail($sformatf("res_valid high on edge %0d after the core reset was released", since_release));
+    if (since_release <= 4 && src_ready)
+      fail($sformatf("src_ready high on edge %0d after the core reset was released, a beat may be taken before the third edge after the core left reset",
+                     since_release));
 
     // Outputs change only just after the rising edge
     if (outputs_sampled && ({src_ready, res_valid} != outputs_after_edge[35:34]
@@ -337,6 +402,7 @@ module rmd_tb;
     src_held_value = {src_sof, src_qp, src_data};
 
     // Transfers
+    if (src_valid && src_ready && first_beat_edge < 0) first_beat_edge = since_release;
     if (src_valid && src_ready) beats_taken++;
     if (res_valid && res_ready) check_word();
 
@@ -480,16 +546,89 @@ module rmd_tb;
     source_run(resume + 1, beat_count);
   endtask
 
-  task automatic source_thread();
+  // Frame 0 from power-up, frame 2's first CTU tagged behind frame 1's held results, then a core reset
+  bit core_held = 1'b0;
+
+  task automatic source_reset_update();
+    bit never = 1'b0;
+    int frame2_ctu;
+    int stop;
+    int resume;
+    frame2_ctu = frame_first_beat[2] / CTU_BEATS;
+    stop = frame_first_beat[2] + CTU_BEATS + 5;
+    resume = frame_first_beat[3];
+
+    // Frame 0's first beat has been on offer since before core_rst_n rose
+    source_send(0, never);
+    $display("reset_update: frame 0's first beat taken on edge %0d after core_rst_n rose", first_beat_edge);
+    source_run(1, stop);
+
+    // Frame 0 is compared in full before the reset drops frames 1 and 2
+    while (res_index < frame_first_word[1]) core_step();
+    if (res_index != frame_first_word[1])
+      fail($sformatf("reset_update: result word %0d sent, frame 1's results should be held at word %0d",
+                     res_index, frame_first_word[1]));
+    if (res_index >= (frame2_ctu - 1) * CTU_WORDS)
+      fail("reset_update: processing may have reached frame 2 before the core reset");
+    $display("reset_update: frame 2's first CTU and 5 beats accepted, at least %0d CTUs of frame 1 waiting",
+             frame2_ctu - res_index / CTU_WORDS - 2);
+    repeat (GATE_CYCLES) core_step();
+
+    @(posedge core_clk);
+    #(core_period * 0.43);
+    reset_resume_word = frame_first_word[3];
+    core_rst_n = 1'b0;
+    core_held = 1'b1;
+
+    // The ring reads its status while the core is held in reset
+    wait (gate_open[3]);
+    source_offer(resume);
+    source_beat = resume;
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    core_rst_n = 1'b1;
+    hold_word = -1;
+    do core_step(); while (!src_taken);
     source_idle();
-    if (test_name == "core_reset") source_core_reset();
-    else source_run(0, beat_count);
+    $display("reset_update: frame 3's first beat taken on edge %0d after core_rst_n rose", first_beat_edge);
+
+    source_run(resume + 1, beat_count);
+  endtask
+
+  // Frame 3's first CTU, then the rest once the ring has been reset and asked again
+  bit tagged_started = 1'b0;
+  bit second_update = 1'b0;
+
+  task automatic source_withdrawn();
+    int split;
+    split = frame_first_beat[3] + CTU_BEATS;
+    source_idle();
+    source_run(0, split);
+    tagged_started = 1'b1;
+    wait (second_update);
+    source_run(split, beat_count);
+  endtask
+
+  task automatic source_thread();
+    case (test_name)
+      "core_reset": begin
+        source_idle();
+        source_core_reset();
+      end
+      "reset_update": source_reset_update();
+      "withdrawn": source_withdrawn();
+      default: begin
+        source_idle();
+        source_run(0, beat_count);
+      end
+    endcase
     source_idle();
     source_done = 1'b1;
   endtask
 
   // Result port
   bit          res_hold = 1'b0;
+  int          hold_word = -1;
   bit          res_final = 1'b0;
   int unsigned result_random = 32'h71c4_0d5a;
 
@@ -498,7 +637,7 @@ module rmd_tb;
     stall = 0;
     forever begin
       if (res_final) res_ready = 1'b1;
-      else if (res_hold) res_ready = 1'b0;
+      else if (res_hold || res_index == hold_word) res_ready = 1'b0;
       else if (stall > 0) begin
         res_ready = 1'b0;
         stall--;
@@ -723,18 +862,24 @@ module rmd_tb;
     res_hold = 1'b0;
   endtask
 
-  // Update tagged to frame 1 and withdrawn by a ring reset, then the next one for frame 2
+  // Updates withdrawn by ring resets with the frames they tagged still waiting
   task automatic serve_withdrawn();
     bit pending;
     int frame1_ctu;
+    int frame3_ctu;
+    int frame4_ctu;
+    int waiting;
+    int width;
     frame1_ctu = frame_first_beat[1] / CTU_BEATS;
+    frame3_ctu = frame_first_beat[3] / CTU_BEATS;
+    frame4_ctu = frame_first_beat[4] / CTU_BEATS;
 
+    // Made-up update tagged to all of frame 1 while frame 0's results are held
     ring_idle("configuration 0 applied");
     ring_request(made_up_table(MAX_WIDTH), 1'b0);
     ring_check("made-up update before frame 1", 1, 1'b1, pending);
     gate_open[1] = 1'b1;
 
-    // Frame 1 waits behind frame 0's held results
     wait (src_wait_frame == 2);
     ring_wait();
     ring_check("frame 1 accepted", 1, 1'b1, pending);
@@ -755,16 +900,68 @@ module rmd_tb;
       fail("withdrawn: processing may have reached frame 1 before the next update");
     gate_open[2] = 1'b1;
     res_hold = 1'b0;
+
+    // Made-up update tagged to frame 3's first CTU while frame 2's results are held
+    ring_idle("configuration 1 applied");
+    width = MAX_WIDTH;
+    while (width == int'(config_mem[1][629:624]) || width == int'(config_mem[2][629:624])) width--;
+    ring_request(made_up_table(width), 1'b0);
+    ring_check("made-up update before frame 3", 1, 1'b1, pending);
+    gate_open[3] = 1'b1;
+
+    wait (tagged_started);
+    ring_wait();
+    ring_check("frame 3's first CTU accepted", 1, 1'b1, pending);
+    waiting = frame3_ctu - res_index / CTU_WORDS - 2;
+    if (waiting < 6)
+      fail($sformatf("withdrawn: frame 3's first CTU is behind only %0d CTUs not yet started at the ring reset", waiting));
+    $display("withdrawn: ring reset with frame 3's first CTU behind at least %0d CTUs", waiting);
+    ring_reset_pulse();
+    width_latest = width_before;
+    ring_check("after the second ring reset", 0, 1'b1, pending);
+
+    ring_request(config_mem[2], 1'b0);
+    ring_check("configuration 2 with frame 3 waiting", 1, 1'b1, pending);
+    if (res_index >= (frame3_ctu - 1) * CTU_WORDS)
+      fail("withdrawn: processing may have reached frame 3 before configuration 2 was requested");
+    second_update = 1'b1;
+    gate_open[4] = 1'b1;
+    hold_word = -1;
+
+    // Still pending, with the count unchanged, once frame 3's first CTU has run
+    wait (res_index >= frame_first_word[3] + CTU_WORDS);
+    ring_wait();
+    ring_check("frame 3 processed", 1, 1'b1, pending);
+    if (res_index >= (frame4_ctu - 1) * CTU_WORDS)
+      fail("withdrawn: frame 4 may have started before the status read after frame 3");
+  endtask
+
+  // Second update pending across a core reset that drops the frame it tagged
+  task automatic serve_reset_update();
+    bit pending;
+    ring_idle("configuration 0 applied");
+    wait (src_wait_frame == 2);
+    ring_wait();
+    ring_request(config_mem[1], 1'b0);
+    ring_check("configuration 1 before frame 2", 1, 1'b1, pending);
+    gate_open[2] = 1'b1;
+
+    wait (core_held);
+    ring_wait();
+    ring_check("core held in reset", 1, 1'b1, pending);
+    gate_open[3] = 1'b1;
   endtask
 
   task automatic ring_thread();
     bit pending;
 
-    // First configuration before any beat
-    ring_wait();
-    ring_request(config_mem[0], 1'b0);
-    ring_check("configuration 0", 1, 1'b1, pending);
-    gate_open[0] = 1'b1;
+    // First configuration before any beat, unless it was requested with the core in reset
+    if (test_name != "reset_update") begin
+      ring_wait();
+      ring_request(config_mem[0], 1'b0);
+      ring_check("configuration 0", 1, 1'b1, pending);
+      gate_open[0] = 1'b1;
+    end
 
     // Refused widths while frame 0 runs
     if (test_name == "limits") begin
@@ -779,6 +976,7 @@ module rmd_tb;
     end
 
     if (test_name == "withdrawn") serve_withdrawn();
+    else if (test_name == "reset_update") serve_reset_update();
     else for (int frame = 1; frame < frame_count; frame++) begin
       if (!gate_needed[frame]) continue;
       if (test_name == "ring_reset" && frame == 1) serve_after_ring_reset(frame);
@@ -806,8 +1004,8 @@ module rmd_tb;
         res_stall_percent = 30;
         res_stall_max = 16;
       end
-      "core_reset", "ring_reset", "config", "withdrawn": ;
-      "limits", "narrow", "borders": begin
+      "core_reset", "ring_reset", "config", "withdrawn", "above_rows", "reset_update": ;
+      "limits", "narrow", "borders", "half_row": begin
         src_gap_percent = 10;
         src_gap_max = 3;
         res_stall_percent = 10;
@@ -836,13 +1034,34 @@ module rmd_tb;
     end
     ring_reset_word = frame_count > 1 ? frame_first_word[1] / 2 : 0;
 
-    // Frame 1 waits for the update that is withdrawn, and results stay held until then
+    // Frames 1 and 3 wait for the updates that are withdrawn, with results held from the start and
+    // again from frame 2's first word
     if (test_name == "withdrawn") begin
-      if (frame_count != 3 || config_count != 2 || frame_config[1] >= 0 || frame_first_beat[1] < 3 * CTU_BEATS)
-        fail("withdrawn: the case needs three frames, frame 0 of at least three CTUs and no configuration for frame 1");
+      if (frame_count != 5 || config_count != 3 || frame_config[1] >= 0 || frame_config[2] != 1
+          || frame_config[3] >= 0 || frame_config[4] != 2 || frame_first_beat[1] < 3 * CTU_BEATS
+          || frame_first_beat[3] - frame_first_beat[2] < 8 * CTU_BEATS
+          || frame_first_beat[4] - frame_first_beat[3] < 2 * CTU_BEATS)
+        fail({"withdrawn: the case needs five frames, frame 0 of at least three CTUs, frame 2 of at least eight, ",
+              "frame 3 of at least two, and configurations for frames 0, 2 and 4 only"});
       gate_needed[1] = 1'b1;
+      gate_needed[3] = 1'b1;
       res_hold = 1'b1;
+      hold_word = frame_first_word[2];
     end
+
+    // Frame 2 waits for the second update, and frame 1's results stay held until the core reset
+    if (test_name == "reset_update") begin
+      if (frame_count != 4 || config_count != 2 || frame_config[1] >= 0 || frame_config[2] >= 0
+          || frame_config[3] != 1 || frame_first_beat[2] - frame_first_beat[1] < 6 * CTU_BEATS
+          || frame_first_beat[3] - frame_first_beat[2] < 2 * CTU_BEATS)
+        fail({"reset_update: the case needs four frames, frame 1 of at least six CTUs, frame 2 of at least two, ",
+              "and configurations for frames 0 and 3 only"});
+      gate_needed[2] = 1'b1;
+      hold_word = frame_first_word[1];
+    end
+
+    if (test_name == "half_row") check_half_row();
+    if (test_name == "above_rows") check_above_rows();
 
     // Both resets asserted with an edge, then released
     #(DRIVE_DELAY);
@@ -854,6 +1073,16 @@ module rmd_tb;
     repeat (3) @(posedge ring_clk);
     #(DRIVE_DELAY);
     ring_rst_n = 1'b1;
+
+    // Update requested and frame 0's first beat offered while the core is still in reset
+    if (test_name == "reset_update") begin
+      ring_wait();
+      ring_request(config_mem[0], 1'b0);
+      ring_check("configuration 0 with the core in reset", 1, 1'b1, pending);
+      gate_open[0] = 1'b1;
+      source_offer(0);
+      source_beat = 0;
+    end
     repeat (4) core_step();
     core_rst_n = 1'b1;
     res_ready = res_stall_percent == 0;
