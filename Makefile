@@ -130,7 +130,7 @@ $(RESULTS)/3_place.odb: $(HASH_DIR)/place.sha | $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 
 # Clock tree, with timing repair in the hook after it
-CTS_INPUTS = flow/cts.tcl flow/rules.tcl flow/timing_report.tcl
+CTS_INPUTS = flow/before_cts.tcl flow/cts.tcl flow/rules.tcl flow/timing_report.tcl
 
 $(HASH_DIR)/cts.sha: FORCE $(HASH_DIR)/place.sha
 	$(call update_hash,$(HASH_DIR)/place.sha $(CTS_INPUTS),$(FLOW_SETTINGS))

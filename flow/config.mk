@@ -53,9 +53,11 @@ export PRE_DETAIL_PLACE_TCL = $(DESIGN_FLOW_DIR)/rules.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_FLOW_DIR)/rules.tcl
 
 # Clock tree
-# Timing repair runs in the hook after the tree, once the port budgets follow the tree.
+# The SRAM clock pins are taken off the clock net before the tree is built and get a tree of
+# their own in the hook after it. Timing repair runs in that hook too, once the port budgets
+# follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(DESIGN_FLOW_DIR)/rules.tcl
+export PRE_CTS_TCL = $(DESIGN_FLOW_DIR)/before_cts.tcl
 export POST_CTS_TCL = $(DESIGN_FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
 

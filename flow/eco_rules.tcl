@@ -339,6 +339,21 @@ proc route_violations {report} {
   return $count
 }
 
+# Standard cell of a net with a pin within reach of a box
+proc pin_cell {net box} {
+  lassign $box x1 y1 x2 y2
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set pin [$iterm getBBox]
+    if {[$pin xMin] - $::pin_reach <= $x2 && [$pin xMax] + $::pin_reach >= $x1
+        && [$pin yMin] - $::pin_reach <= $y2 && [$pin yMax] + $::pin_reach >= $y1} {
+      return $inst
+    }
+  }
+  return ""
+}
+
 proc on_macro {net} {
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -386,8 +401,9 @@ set held_nets [dict create]
 # Rule for the signal nets beside a trunk where it meets a pin
 # Near its pins a trunk keeps only the minimum spacing (the router writes it as taper), so the
 # signal net beside it reroutes with the trunks' spacing for itself, which the router keeps there.
-# Nets into the SRAMs get none, because their stubs and vias need every track. The rule is taken
-# off again at the end; its wires stay.
+# The same goes where the router left a trunk closer than a via landing to a signal wire away from
+# its pins, as at the end of a wire. Nets into the SRAMs get none, because their stubs and vias
+# need every track. The rule is taken off again at the end; its wires stay.
 set neighbour_rule [$block findNonDefaultRule clock_neighbour]
 if {$neighbour_rule eq "NULL"} {
   create_ndr -name clock_neighbour -spacing $trunk_spacing
@@ -428,6 +444,7 @@ for {set round 1} {$round <= 8 && $count + $violations > 0} {incr round} {
   }
   global_route -start_incremental
   set touched [dict create]
+  set shifted [dict create]
 
   # Neighbours of wide cells move off by legalization with the padding, all other cells locked
   if {[llength $padding]} {
@@ -475,14 +492,45 @@ for {set round 1} {$round <= 8 && $count + $violations > 0} {incr round} {
         [expr {min($ox2 + $bloat, $x2 + $supply_window)}] [expr {min($oy2 + $bloat, $y2 + $supply_window)}]
     } elseif {![dict exists $routed_with_rule [$trunk getName]]} {
       continue
-    } elseif {[llength [spans_beyond_pins $trunk $x1 $y1 $x2 $y2]]} {
-      if {$gap >= $near_miss} {
-        $trunk setNonDefaultRule $wide_rule
-      }
+    } elseif {$gap >= $near_miss && [llength [spans_beyond_pins $trunk $x1 $y1 $x2 $y2]]} {
+      $trunk setNonDefaultRule $wide_rule
     } elseif {[$other getNonDefaultRule] eq "NULL" && ![on_macro $other] && ![dict exists $held_nets [$other getName]]} {
       $other setNonDefaultRule $neighbour_rule
       dict set touched $other 1
+    } elseif {[on_macro $other]} {
+      set inst [pin_cell $trunk $box]
+      if {$inst ne ""} {
+        lassign $other_box ox1 oy1 ox2 oy2
+        dict set shifted $inst [expr {$x1 + $x2 >= $ox1 + $ox2 ? 1 : -1}]
+      }
     }
+  }
+
+  # Trunk cells whose pin sits beside an SRAM net, which can take no rule, move three sites away
+  # from it, all other cells locked
+  if {[dict size $shifted]} {
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    dict for {inst direction} $shifted {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + 3 * $direction * $site_width}] $y
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched $net 1
+        }
+      }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $shifted $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    utl::info FLW 947 "ECO round $round: [dict size $shifted] trunk cells moved off SRAM nets."
   }
   set new_trunks {}
   foreach fault $faults {

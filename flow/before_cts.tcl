@@ -1,0 +1,24 @@
+# Before the clock tree
+
+source $::env(DESIGN_FLOW_DIR)/rules.tcl
+
+# SRAM clock pins off the clock net
+# The tree builder balances the SRAM clock pins as sinks of the top of the tree, and their spread
+# over the die made the whole core_clk tree three levels deeper (3.18 ns of latency against 2.67
+# in its own estimate). The pins are taken off here and get a tree of their own after the tree
+# is built (cts.tcl). Each instance keeps the name of its pins' net as a property.
+set block [ord::get_db_block]
+set parked 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {![get_property $pin is_register_clock]} continue
+    set iterm [$inst findITerm [get_property $pin name]]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    odb::dbStringProperty_create $inst "clock_net_[get_property $pin name]" [$net getName]
+    $iterm disconnect
+    incr parked
+  }
+}
+utl::info FLW 915 "$parked SRAM clock pins taken off their clock nets for the tree."
