@@ -121,7 +121,8 @@ Coverage and mutants
 
 The bench reaches the sign-off's coverage bars (90% of lines and branches).
 The sign-off's mutant check passes its bars, with these survivors in the
-draw of the CI run at commit 5529a6d. Each was read in the RTL, and none
+draw of the CI run at commit 5529a6d, and the same six in the draw on commit
+8a729d3, after the second review's RTL and bench changes. Each was read in the RTL, and none
 changes what the ports show, so no bench test can catch it:
 
 ======================================  ======================================
