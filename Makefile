@@ -130,7 +130,7 @@ $(RESULTS)/3_place.odb: $(HASH_DIR)/place.sha | $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 
 # Clock tree, with timing repair in the hook after it
-CTS_INPUTS = flow/before_cts.tcl flow/cts.tcl flow/rules.tcl flow/timing_report.tcl
+CTS_INPUTS = flow/before_cts.tcl flow/cts.tcl flow/macro_diodes.tcl flow/rules.tcl flow/timing_report.tcl
 
 $(HASH_DIR)/cts.sha: FORCE $(HASH_DIR)/place.sha
 	$(call update_hash,$(HASH_DIR)/place.sha $(CTS_INPUTS),$(FLOW_SETTINGS))
@@ -144,7 +144,7 @@ cts: $(RESULTS)/4_cts.odb
 
 # Routing: global routes with antenna repair, stubs into the SRAM pins, detailed routes
 ROUTE_INPUTS = flow/global_route.tcl flow/rules.tcl flow/after_global_route.tcl flow/macro_access.tcl flow/timing_report.tcl \
-  flow/reserved_tracks.py flow/antennas.tcl flow/eco_rules.tcl
+  flow/reserved_tracks.py flow/antennas.tcl flow/eco_rules.tcl flow/port_buffers.tcl
 
 $(HASH_DIR)/route.sha: FORCE $(HASH_DIR)/cts.sha
 	$(call update_hash,$(HASH_DIR)/cts.sha $(ROUTE_INPUTS),$(FLOW_SETTINGS))

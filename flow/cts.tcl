@@ -122,9 +122,12 @@ dict for {source_name iterms} $sram_pins {
   set input [$root findITerm A]
 
   # Tree from the nearest tap, to learn its own latency
+  # Each SRAM pin gets a leaf buffer of its own (no two pins lie within 50 um). A leaf net shared
+  # by two macros ran about 80 um of met4 into each pin, reached the driver only through other
+  # met4, and broke the sign-off's antenna rule at the pin, which the flow's own check passed.
   set nearest [lindex [lsort -real -index 1 [lmap tap $taps {list [lindex $tap 0] [distance_to_net $x $y [lindex $tap 0]]}]] 0 0]
   $input connect $nearest
-  clock_tree_synthesis {*}$::cts_args -clk_nets [$net getName]
+  clock_tree_synthesis {*}$::cts_args -sink_clustering_max_diameter 50 -clk_nets [$net getName]
   estimate_parasitics -placement
   set pins [lmap iterm $iterms {timing_pin $iterm}]
   set own [expr {[mean_arrival $pins] - [get_property [timing_pin $input] arrival_max_rise]}]
@@ -173,6 +176,7 @@ source $::env(DESIGN_FLOW_DIR)/rules.tcl
 
 # Repair with the built tree
 repair_timing_helper
+source $::env(DESIGN_FLOW_DIR)/macro_diodes.tcl
 detailed_placement
 check_placement -verbose
 
