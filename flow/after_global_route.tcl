@@ -9,6 +9,7 @@ estimate_parasitics -global_routing
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
 global_route -start_incremental
+source $::env(DESIGN_FLOW_DIR)/port_buffers.tcl
 detailed_placement
 global_route -end_incremental
 
