@@ -95,7 +95,10 @@ set_max_delay 12.82 -ignore_clock_latency -from [get_clocks core_clk] -to $sync_
 set_false_path -hold -from [get_clocks core_clk] -to $sync_first_stages
 
 # The core reads the live table (lambda through the 52-way multiplexer, and the frame width) only
-# when it starts a CTU and never while it acknowledges, so the table is still while it is captured
+# when it starts a CTU and never while it acknowledges, so the table is still while it is captured.
+# The bound ends at the core's registers. A scan chain of the ring domain can end on a live-table
+# flop, and its path to scan_out keeps the scan port budget like every other chain.
 set live_table [get_cells {u_config.live_lambda* u_config.live_width*}]
-set_max_delay 12.82 -ignore_clock_latency -from $live_table -to [get_clocks core_clk]
-set_false_path -hold -from $live_table -to [get_clocks core_clk]
+set core_captures [all_registers -clock core_clk -data_pins]
+set_max_delay 12.82 -ignore_clock_latency -from $live_table -to $core_captures
+set_false_path -hold -from $live_table -to $core_captures

@@ -73,13 +73,13 @@ from = ["u_front.u_sequencer.cfg_ack"]
 reason = "the core's acknowledge, into the ring through u_config.u_ack_sync"
 
 [[crossing]]
-scheme = "qualified"
-from = ["u_config.live_lambda*", "u_config.live_width*"]
-reason = "the live table changes only while the core acknowledges, and the core captures it at a CTU start after the synchronized request has fallen or while no update is in hand"
-
-[[crossing]]
 scheme = "other"
 from = ["u_config.*"]
 to = ["scan_out*"]
 modes = ["func"]
-reason = "the last flops of the two ring_clk scan chains drive scan_out, which the functional SDC times against core_clk; scan_out carries no data in functional use, and in shift mode each chain shifts on its own clock"
+reason = "the last flops of the two ring_clk scan chains drive scan_out, which the functional SDC times against core_clk. scan_out carries no data in functional use, and in shift mode each chain shifts on its own clock. A chain can end on a live-table flop, so this entry stands ahead of the live table's"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.live_lambda*", "u_config.live_width*"]
+reason = "the live table changes only while the core acknowledges, and the core captures it at a CTU start after the synchronized request has fallen or while no update is in hand"
