@@ -43,6 +43,11 @@ export PDN_TCL = $(DESIGN_FLOW_DIR)/pdn.tcl
 export PRE_PDN_TCL = $(DESIGN_FLOW_DIR)/rules.tcl
 export MACRO_PLACE_HALO = 2 2
 
+# Repair
+# Slews are repaired to 10% under the limit at placement and global routing, since the detailed
+# routes come out longer than the estimates (one net reached 0.521 ns against 0.5 at sign-off).
+export SLEW_MARGIN = 10
+
 # Place
 # At 0.55 the datapath packed into the middle of the die and overflowed global routing there.
 export PLACE_DENSITY = 0.40
