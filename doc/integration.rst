@@ -49,6 +49,17 @@ Before the next update, the master reads status (``ring_capture`` and 16
 shifts) until ``pending`` is 0. A width outside 1 to 51 is refused and sets
 ``refused``.
 
+Source stream
+-------------
+
+The source sends 16 beats for every CTU. A picture whose height is not a
+multiple of 32 luma rows (720p has 22.5 CTU rows) ends inside its last CTU
+row, and the source then repeats the picture's last decimated row below it.
+The block outputs all 21 PUs of such a CTU, and the encoder ignores the PUs
+that are not wholly inside the picture. After a core reset the block takes no
+beat in its first two cycles out of reset, and drops beats up to the next
+``src_sof``.
+
 Port timing
 -----------
 
