@@ -546,6 +546,15 @@ it is idle. Synthesis adds fine gates on register enables, so that at least
 90% of the flops are behind a gate. Only the wake-up logic and the
 synchronizers run ungated. Datapath registers have no reset.
 
+The SRAM clock pins hang on a clock tree of their own, one leaf buffer per
+pin, fed from a net of the register tree. Built as sinks of the register
+tree, the 20 pins spread over the west half and the bottom of the die made
+the whole tree about three levels deeper, and the insertion delay at ss
+reached 3.59 ns against its 3.5 ns limit. A diode sits beside every SRAM input
+pin. With the gate area of 0.06 um2 that the run-time SRAM LEF gives each
+input, about 15 um of met4 on such a net exceeds the side-area ratio of 400
+unless a diode protects it.
+
 Full scan uses ``sdfxtp`` and ``sdfrtp``, swapped in after the floorplan and
 stitched by location after global placement, one clock domain per chain, with
 chains within 10% of each other in length. ``scan_mode`` holds the clock gates
