@@ -575,8 +575,11 @@ for {set round 1} {$round <= 8 && $count + $violations > 0} {incr round} {
   set next_faults [trunk_faults]
   set next_padding [padding_faults]
   set next_count [fault_count $next_faults $next_padding]
+  # A round also counts when it leaves fewer trunk shapes at fault, so that the keepouts of a trunk
+  # that jogs off its layers in several places pile up over the rounds
   if {[check_antennas] == 0 && $next_violations <= $violations
-      && ($next_violations < $violations || $next_count < $count)} {
+      && ($next_violations < $violations || $next_count < $count
+          || ($next_count == $count && [llength $next_faults] < [llength $faults]))} {
     end_trial -keep
     set faults $next_faults
     set padding $next_padding
