@@ -146,13 +146,20 @@ cts: $(RESULTS)/4_cts.odb
 ROUTE_INPUTS = flow/global_route.tcl flow/rules.tcl flow/after_global_route.tcl flow/macro_access.tcl flow/timing_report.tcl \
   flow/reserved_tracks.py flow/antennas.tcl flow/eco_rules.tcl flow/port_buffers.tcl
 
+# The rule ECO runs twice. The first pass reroutes with keepouts beside the supply shapes along
+# every trunk. The second starts from its result with keepouts only along the trunks that it
+# reroutes, which frees a trunk that the first pass's keepouts held to jogs off met3 and met4.
+ECO_PASSES = 5_4_eco 5_5_eco
+
 $(HASH_DIR)/route.sha: FORCE $(HASH_DIR)/cts.sha
-	$(call update_hash,$(HASH_DIR)/cts.sha $(ROUTE_INPUTS),$(FLOW_SETTINGS))
+	$(call update_hash,$(HASH_DIR)/cts.sha $(ROUTE_INPUTS),$(FLOW_SETTINGS) $(ECO_PASSES))
 
 $(RESULTS)/5_route.odb: $(HASH_DIR)/route.sha | $(RESULTS)/4_cts.odb
 	rm -f $@
 	$(FLOW) do-route
-	$(FLOW) RUN_SCRIPT=$(abspath flow/eco_rules.tcl) RUN_LOG_NAME_STEM=5_4_eco run
+	for pass in $(ECO_PASSES); do \
+	  $(FLOW) RUN_SCRIPT=$(abspath flow/eco_rules.tcl) RUN_LOG_NAME_STEM=$$pass run || exit 1; \
+	done
 	$(call write_def,5_route)
 	python3 flow/reserved_tracks.py $(RESULTS)/5_route.def $(RESULTS)/reports/reserved_tracks.txt $(SRAM_LEFS)
 
