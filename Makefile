@@ -274,9 +274,10 @@ own-rules: $(RESULTS)/6_final.odb
 	mkdir -p $(OWN)
 	ROUTED_DESIGN=$(RESULTS)/6_final.odb $(ROUTER_CMD) scripts/check_rules.tcl 2>&1 | tee $(OWN)/rules.log
 
-own-clock: $(RESULTS)/6_final.odb
+own-clock: views
 	mkdir -p $(OWN)
 	ROUTED_DESIGN=$(RESULTS)/6_final.odb SRAM_LIB_FILES="$(SRAM_LIBS)" \
+	  SLOW_SPEF=$(VIEWS)/rmd_ss_100C_1v60.spef FAST_SPEF=$(VIEWS)/rmd_ff_n40C_1v95.spef \
 	  $(ROUTER_CMD) scripts/check_clock.tcl 2>&1 | tee $(OWN)/clock.log
 
 own-scan: views
