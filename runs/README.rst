@@ -4,8 +4,10 @@ Runs
 One row for each run that decided something, newest last. Slack is setup at
 ss 1.60 V 100 C unless marked, hold at ff -40 C 1.95 V. Area is the
 standard-cell area as the run reported it: with taps for run 002 (the flow's
-report), without taps for runs 003 and 006 (the sign-off's cell area). Runs
-004 and 005 are scratch builds of the flow that landed in 98b0aa1.
+report), without taps for runs 003, 006 and 009 (the sign-off's cell area). Runs
+004 and 005 are scratch builds of the flow that landed in 98b0aa1. Runs 007
+and 008 give the flow's own timing report (run 008 on run 006's placement),
+runs 006 and 009 the sign-off's figures.
 
 =====  =======  ==================  =========  ========  =========  ========  =====  ==========  ==================================
 run    commit   stage reached       WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC    area (um2)  record
@@ -16,4 +18,7 @@ run    commit   stage reached       WNS (ns)   TNS (ns)  hold (ns)  overflow  DR
 004    98b0aa1  GDS (scratch b4)    +0.61      0         +0.10      2         0      n/a         `004-outline-and-sram-access.rst`
 005    98b0aa1  GDS with ECO        +0.40      0         +0.11      n/a       0      n/a         `005-clock-trunk-rule.rst`
 006    98b0aa1  GDS, sign-off       +0.47      0         +0.10      5         0      658,564     `006-final-build.rst`
+007    a660ee8  GDS (scratch)       +0.82      0         +0.14      8         n/a    n/a         `007-second-review-rtl.rst`
+008    b9d5e3e  GDS (scratch)       +0.42      0         +0.13      n/a       n/a    n/a         `008-sram-clock-tree.rst`
+009    f2c338b  GDS, SIGNOFF PASS   +0.93      0         +0.12      0         0      658,066     `009-release-build.rst`
 =====  =======  ==================  =========  ========  =========  ========  =====  ==========  ==================================

@@ -11,44 +11,64 @@ built in sky130hd for 78 MHz at ss 1.60 V 100 C.
 
 ## Status
 
-The RTL is frozen (commit 25b6136), and the block is laid out at full size in
-the outline fixed at the freeze (core 3022.2 x 2015.5 um, die 3040.6 x 2031.8
-um). The figures below come from run 006, the build of the flow at commit
-98b0aa1 (records in `runs/`). On that build the sign-off command gave
-SIGNOFF FAIL with 29 checks passed. Its one failure was the pending list's
-row for the record, which the same run's `--record` mended; the row has been
-removed since, and a run of the record check on that build passes, but no
-whole run has yet given SIGNOFF PASS. The block is **not signed off**: the project's own clock
-check finds the core_clk insertion delay at an SRAM clock pin 0.09 ns over its
-limit, and `signoff/pending` lists it with its figure.
+The block is **signed off**: the sign-off command gave SIGNOFF PASS (29
+checks passed, none failed) on run 009, the release build of commit f2c338b
+made by one `make signoff` call from an empty build folder. The project's own
+checks passed on the same build, and no item is pending (there is no
+`signoff/pending`). The figures below come from that run (records in
+`runs/`).
 
-| target | limit | measured on run 006 | from |
+The RTL was frozen at commit 25b6136 and changed after the freeze for two
+findings of the second review of the plan (`doc/design_review.rst`, S2 and
+S3): `src_ready` stays low one cycle longer after a core reset, and angular
+prediction is exact, without the close-reference approximation. The outline
+stays as fixed at the freeze (core 3022.2 x 2015.5 um, die 3040.6 x 2031.8
+um).
+
+| target | limit | measured on run 009 | from |
 |---|---|---|---|
 | cycles per CTU, sustained | 1,200 | 964 | bench `workload` |
-| setup slack, ss 1.60 V 100 C, 5% OCV | 0 | +0.472 ns | sign-off |
-| hold slack, ff -40 C 1.95 V | 0 | +0.098 ns | sign-off |
-| clock skew, core_clk at ss | 0.6 ns | 0.398 ns | own clock check |
-| insertion delay, core_clk at ss | 3.5 ns | 3.592 ns (open) | own clock check |
+| setup slack, ss 1.60 V 100 C, 5% OCV | 0 | +0.935 ns | sign-off |
+| hold slack, ff -40 C 1.95 V | 0 | +0.119 ns | sign-off |
+| clock skew, core_clk at ss | 0.6 ns | 0.343 ns | own clock check |
+| insertion delay, core_clk at ss | 3.5 ns | 3.311 ns | own clock check |
 | static IR drop per rail | 3% | 0.04% (fed over the met5 pins) | sign-off |
 | utilization (cells, taps and macros over the core) | 45% | 45.0% | sign-off |
-| flops behind clock gates | 90% | 99.8% | own power check |
-| idle standard-cell power against full load | 15% | 3.3% (1.93 mW against 58.9 mW) | own power check |
-| scan chains within 10%, shift through every chain | 10% | 924 to 952 flops, 9 of 9 chains shift | own scan test |
+| flops behind clock gates | 90% | 99.8% (8,300 of 8,318) | own power check |
+| idle standard-cell power against full load | 15% | 4.3% (2.47 mW against 57.6 mW) | own power check |
+| scan chains within 10%, shift through every chain | 10% | 916 to 952 flops, 9 of 9 chains shift | own scan test |
 | no unknown control output after reset | none | none in 1,878 cycles | own four-state run |
 | manufacturability rules, routed | 0 | 0, 0, 0 | own compliance report |
 | DRC, LVS, antennas, router violations | 0 | 0 | sign-off |
-| power, workload at tt | | 129.3 mW | sign-off |
-| placed cells (no fill or taps) | about 37,000 | 60,333 (34,971 synthesized) | sign-off |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 29 passed, the record row (mended) | run 006 |
+| power, workload at tt | | 128.9 mW | sign-off |
+| placed cells (no fill or taps) | about 37,000 | 61,049 (35,442 synthesized) | sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | run 009 |
 
 Timing through the SRAMs rests on their typical-only views and is an
 estimate, as are power and IR drop, which take the SRAMs' power from the
 specification's estimates. The placed cell count is well over the 37,000 that
-the requirements estimate: synthesis gives 34,971 cells, and repair of slew,
-fanout and timing in the placer and after the tree adds about 19,000 buffers
-and inverters. The sign-off reads the flow's run-time SRAM
-abstracts, whose met3 obstruction near the pin edges is taken from the
-macros' GDS; the kit's DRC deck on the merged GDS passes.
+the requirements estimate: synthesis gives 35,442 cells, and repair of slew,
+fanout and timing in the placer and after the tree adds about 25,000 buffers,
+inverters and the 549 antenna diodes at the SRAM inputs. The sign-off reads
+the flow's run-time SRAM abstracts, whose met3 obstruction near the pin edges
+is taken from the macros' GDS, and whose inputs carry a gate area of
+0.06 um2 that the kit's LEF leaves out; the kit's DRC deck on the merged GDS
+passes.
+
+Open and weak points, as far as they are known:
+
+- The sign-off's antenna check credits no driver diffusion on nets into the
+  SRAM inputs, where the router's own check does. The flow therefore puts a
+  diode beside every SRAM input pin; without them one data net failed.
+- The rule-1 manufacturability rule is met by a scripted ECO after routing in
+  two passes; the router alone leaves 20 to 32 faults.
+- The limits run refuses widths during a frame rather than between frames,
+  and the flop-to-pin distance of the SRAM capture flops (review B2) is not
+  checked (the sign-off's capacitance items on the SRAM outputs pass).
+- The limits of the directed bench runs are listed in
+  `doc/verification.rst`.
+- The idle-power run's netlist simulation takes about 28 minutes in the site
+  simulator.
 
 ## Using it
 
@@ -96,5 +116,5 @@ its inputs changes.
 | `flow/` | layout settings and hook scripts |
 | `scripts/` | the project's own checks |
 | `tools/` | tool paths, synthesis script, equivalence set-up |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration and locked limits, and the pending list while items are open |
 | `runs/` | table of runs and their records |
