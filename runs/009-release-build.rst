@@ -114,6 +114,7 @@ found the stages' hashes changed and started to rebuild the floorplan and
 placement in the same build folder, and was stopped. The sign-off's inputs
 (netlist, final DEF and GDS) were not touched. The own checks of the make
 call then rebuilt the layout at eight threads. Its final DEF was
-bit-identical to the one the sign-off judged, and the GDS differs only in
-being written again (its header carries the time of writing). The pictures
-in ``doc/images`` come from this build.
+bit-identical to the one the sign-off judged. The GDS was written again from
+it, so its checksum differs (its header carries the time of writing), and
+the two GDS files were not compared otherwise. The pictures in
+``doc/images`` come from this build.
