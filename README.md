@@ -57,9 +57,11 @@ passes.
 
 Open and weak points, as far as they are known:
 
-- The sign-off's antenna check credits no driver diffusion on nets into the
-  SRAM inputs, where the router's own check does. The flow therefore puts a
-  diode beside every SRAM input pin; without them one data net failed.
+- On the two failing nets into SRAM inputs that were read, the sign-off's
+  antenna check credited a diode's diffusion but not the driver's, which the
+  router's own check does. The flow therefore puts a diode beside every SRAM
+  input pin (549 of them). A build with one leaf buffer per SRAM clock pin
+  but without the diodes failed on one data net into bank 2.
 - The rule-1 manufacturability rule is met by a scripted ECO after routing in
   two passes; the router alone leaves 20 to 32 faults.
 - The limits run refuses widths during a frame rather than between frames,
