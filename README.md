@@ -25,13 +25,13 @@ prediction is exact, without the close-reference approximation. The outline
 stays as fixed at the freeze (core 3022.2 x 2015.5 um, die 3040.6 x 2031.8
 um).
 
-| target | limit | measured on run 009 | from |
+| target | limit | measured on run 009, commit f2c338b | from |
 |---|---|---|---|
-| cycles per CTU, sustained | 1,200 | 964 | bench `workload` |
+| cycles per CTU, sustained | 1,200 | 964 | bench `workload`, in the sign-off |
 | setup slack, ss 1.60 V 100 C, 5% OCV | 0 | +0.935 ns | sign-off |
 | hold slack, ff -40 C 1.95 V | 0 | +0.119 ns | sign-off |
-| clock skew, core_clk at ss | 0.6 ns | 0.343 ns | own clock check |
-| insertion delay, core_clk at ss | 3.5 ns | 3.311 ns | own clock check |
+| clock skew, core_clk at ss | 0.6 ns | 0.343 ns | own clock check, on the views' SPEF of each corner |
+| insertion delay, core_clk at ss | 3.5 ns | 3.311 ns | own clock check, on the views' SPEF of each corner |
 | static IR drop per rail | 3% | 0.04% (fed over the met5 pins) | sign-off |
 | utilization (cells, taps and macros over the core) | 45% | 45.0% | sign-off |
 | flops behind clock gates | 90% | 99.8% (8,300 of 8,318) | own power check |
