@@ -83,3 +83,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_ctu_cycles"
 max = 1200
+
+# Outline fixed at RTL freeze: 45% utilization at 1.5:1, die 3040.6 x 2031.8 um
+[[goal]]
+figure = "die_area_um2"
+min = 6170000
+max = 6185000
