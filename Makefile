@@ -32,10 +32,10 @@ define update_hash
 endef
 
 # Run-time views of the SRAMs
-# Liberty without the 0.04 ns slew limit on address and mask pins, which no cell meets (the SDC
-# holds those pins to its own limit). LEF with an antenna gate area on every input pin, which the
-# kit's LEF leaves out, and with the met3 obstruction along the pin edges taken from the macro's
-# GDS, where the kit's abstract blocks more than the layout holds.
+# Liberty with a 0.5 ns slew limit on every input pin, the macros' default, in place of the
+# 0.04 ns on address and mask pins that no cell meets. LEF with an antenna gate area on every
+# input pin, which the kit's LEF leaves out, and with the met3 obstruction along the pin edges
+# taken from the macro's GDS, where the kit's abstract blocks more than the layout holds.
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8
 export RUNTIME_VIEWS = $(BUILD)/views
@@ -44,7 +44,8 @@ SRAM_LEFS = $(foreach macro,$(SRAM_MACROS),$(RUNTIME_VIEWS)/$(macro).lef)
 
 $(RUNTIME_VIEWS)/%.lib: $(SRAM_DIR)/lib/%.lib
 	@mkdir -p $(dir $@)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	sed -e '/max_transition *: *0\.04 *;/d' -e 's/^\( *\)direction *: *input *; *$$/&\n\1max_transition : 0.5 ;/' $< > $@
+	test $$(grep -c 'max_transition : 0.5 ;' $@) -eq $$(grep -c 'direction *: *input' $<)
 
 $(RUNTIME_VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef $(SRAM_DIR)/gds/%.gds flow/sram_abstract.py
 	@mkdir -p $(dir $@)

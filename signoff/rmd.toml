@@ -21,21 +21,26 @@ name = "shift"
 sdc = ["constraints/rmd_shift.sdc"]
 
 # The kit's macro models print every access; these equal them without messages.
-# The abstracts are the flow's run-time copies: antenna gate areas on the inputs,
-# and the met3 obstruction near the pin edges as drawn in the macros' GDS
+# The views are the flow's run-time copies. The Liberty holds every input pin to 0.5 ns of
+# slew, the macros' default, in place of the 0.04 ns on address and mask pins that no cell
+# meets. The abstracts have antenna gate areas on the inputs and the met3 obstruction near the
+# pin edges as drawn in the macros' GDS
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "$build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = { typical = "$build/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
 model = ["tb/sram_models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef = "$build/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lib = { typical = "$build/views/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib" }
 model = ["tb/sram_models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { typical = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 model = ["tb/sram_models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[inserted]]
@@ -43,11 +48,6 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# SRAM address and mask pins
-[[timing.macro_pin]]
-name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAM Liberty limits address and mask pins to 0.04 ns of slew, which no cell of the library meets; strong drivers sit at the pins and the SDC holds them to 0.5 ns, the macros' limit on their other inputs"
 
 # Clock-domain crossings
 [[crossing]]
