@@ -266,6 +266,11 @@ views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.gds $(VIEWS)/rmd.gds
 	cp constraints/rmd_func.sdc constraints/rmd_shift.sdc $(VIEWS)/
 
+# Supply feed points for the sign-off's drop analysis: both ends of the met5 straps at the west
+# and east edges, where the chip's met5 meets them
+power-sources: $(RESULTS)/6_final.odb
+	python3 scripts/power_sources.py $(RESULTS)/6_final.def signoff/power_sources.toml
+
 # The project's own checks of the final layout
 OWN = $(BUILD)/own
 SIGNOFF_RUN = $(SIGNOFF_OUT)/rmd

@@ -1,5 +1,5 @@
 # Sign-off configuration of the rmd block; paths follow the implementation
-include = "signoff/rmd.limits.toml"
+include = ["signoff/rmd.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
