@@ -22,3 +22,9 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 915 "$parked SRAM clock pins taken off their clock nets for the tree."
+
+# Slew target of the trees
+# The tree builder and its net repair read the design's slew limit and not the clock-path one, so
+# the trees are built to the clock nets' 0.5 ns here. cts.tcl sources the constraints again once
+# the trees stand.
+set_max_transition 0.5 [current_design]
