@@ -26,12 +26,12 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.020 [get_ports *]
 
 # Slew limits
-# Data nets may reach a tenth of the core period, inside the library's characterized range
-# (1.5 ns). Clock nets keep 0.5 ns, which holds the trees' skew. The SRAM inputs are held to
-# 0.5 ns, the macros' own limit, by the run-time copies of their Liberty, which set it on every
-# input pin in place of the 0.04 ns on address and mask pins that no cell meets.
+# Nets may reach a tenth of the core period, inside the library's characterized range (1.5 ns).
+# The SRAM inputs are held to 0.5 ns, the macros' own limit, by the run-time copies of their
+# Liberty, which set it on every input pin in place of the 0.04 ns on address and mask pins that
+# no cell meets. No clock-path limit is set: the tree builder would aim its leaves at it and
+# leave register clock pins slower than the sign-off's 150 ps at tt.
 set_max_transition 1.28 [current_design]
-set_max_transition -clock_path 0.5 [all_clocks]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -23,8 +23,8 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 915 "$parked SRAM clock pins taken off their clock nets for the tree."
 
-# Slew target of the trees
-# The tree builder and its net repair read the design's slew limit and not the clock-path one, so
-# the trees are built to the clock nets' 0.5 ns here. cts.tcl sources the constraints again once
-# the trees stand.
+# Slew limit of the trees
+# The trees are built and repaired under the 0.5 ns that held every net before the data nets got
+# 1.28 ns, which kept the root nets of run 009 within 0.5 ns. cts.tcl sources the constraints
+# again once the trees stand.
 set_max_transition 0.5 [current_design]
