@@ -167,7 +167,7 @@ $(RESULTS)/5_route.odb: $(HASH_DIR)/route.sha | $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 
 # Fill and final reports, with timing on extracted parasitics
-FINISH_INPUTS = flow/final_report.tcl flow/timing_report.tcl
+FINISH_INPUTS = flow/final_report.tcl flow/timing_report.tcl flow/fill_tracks.tcl
 
 $(HASH_DIR)/finish.sha: FORCE $(HASH_DIR)/route.sha
 	$(call update_hash,$(HASH_DIR)/route.sha $(FINISH_INPUTS),$(FLOW_SETTINGS))

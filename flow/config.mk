@@ -80,6 +80,8 @@ export POST_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/after_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/antennas.tcl
 
 # Finish
-# Metal fill, then timing on parasitics extracted for each corner.
+# Metal fill, kept off the reserved met4 tracks, then timing on parasitics extracted for each
+# corner.
 export USE_FILL = 1
+export POST_DENSITY_FILL_TCL = $(DESIGN_FLOW_DIR)/fill_tracks.tcl
 export POST_FINAL_REPORT_TCL = $(DESIGN_FLOW_DIR)/final_report.tcl

@@ -30,7 +30,9 @@ set strap_offset [expr {$strap_offset + 2 * 4.6}]
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width $strap_width -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6
+# The met5 straps are the block's supply pins and run to the outline, where the chip's met5
+# meets them
+add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
