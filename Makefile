@@ -271,6 +271,18 @@ views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 power-sources: $(RESULTS)/6_final.odb
 	python3 scripts/power_sources.py $(RESULTS)/6_final.def signoff/power_sources.toml
 
+# Cells that the layout adds to the synthesized netlist, by stage, origin and kind, with each
+# cell's power from the sign-off run of the same build
+CELL_STAGES = 1_synth 2_1_floorplan 3_3_place_gp 3_4_place_resized 4_1_cts 5_1_grt 5_2_route 6_final
+CELLS = $(BUILD)/cells
+
+cell-accounting: $(RESULTS)/6_final.odb
+	mkdir -p $(CELLS)
+	for stage in $(CELL_STAGES); do \
+	  STAGE_DB=$(RESULTS)/$$stage.odb CELL_DUMP_DIR=$(CELLS) $(ROUTER_CMD) scripts/cell_dump.tcl > $(CELLS)/$$stage.log || exit 1; \
+	done
+	python3 scripts/cell_accounting.py $(CELLS) $(SIGNOFF_RUN)/power/instances.tsv | tee $(CELLS)/accounting.txt
+
 # The project's own checks of the final layout
 OWN = $(BUILD)/own
 SIGNOFF_RUN = $(SIGNOFF_OUT)/rmd
