@@ -19,7 +19,7 @@ BUILD_DIR ?= build
 BUILD := $(abspath $(BUILD_DIR))
 HASH_DIR = $(BUILD)/hash
 
-.PHONY: synth floorplan place cts route finish gds images check clean FORCE
+.PHONY: synth floorplan place cts route finish gds images check clean views FORCE
 FORCE:
 
 # Content hashes
@@ -248,23 +248,36 @@ ci:
 include tools/equiv.mk
 
 # Hand-off views: abstract, netlist, and parasitics and a timing model for each corner, each
-# corner in a session of its own so that no view takes another corner's delays
+# corner in a session of its own so that no view takes another corner's delays. The SDCs are then
+# written from the final database with the port budgets resolved (doc/integration.rst, Hand-off
+# constraints): one for each mode, for the netlist with SPEF, and one for each corner of the
+# functional mode, for the Liberty model.
 VIEWS = $(BUILD)/views/rmd
 RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 VIEW_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+HANDOFF_CORNERS = $(foreach entry,$(VIEW_CORNERS),$(firstword $(subst :, ,$(entry))))
+MODEL_MODE = func
+NODRIVE_SDC = $(RUNTIME_VIEWS)/rmd_func_nodrive.sdc
 
 views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	mkdir -p $(VIEWS)
-	sed '/set_driving_cell/d' constraints/rmd_func.sdc > $(VIEWS)/rmd_func_nodrive.sdc
+	rm -f $(VIEWS)/*.sdc
+	sed '/set_driving_cell/d' constraints/rmd_func.sdc > $(NODRIVE_SDC)
 	for entry in $(VIEW_CORNERS); do \
 	  corner=$${entry%%:*}; rc=$${entry##*:}; \
 	  FINAL_DB=$(RESULTS)/6_final.odb VIEWS_OUT=$(VIEWS) VIEW_CORNER=$$corner \
 	  VIEW_LIB=$(PDK_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib VIEW_RC_RULES=$(RC_RULES).$$rc.calibre \
-	  VIEW_SDC=$(VIEWS)/rmd_func_nodrive.sdc \
+	  VIEW_SDC=$(NODRIVE_SDC) \
 	    $(ROUTER_CMD) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/rmd.gds
-	cp constraints/rmd_func.sdc constraints/rmd_shift.sdc $(VIEWS)/
+	for mode in $(MODES); do \
+	  model_corners=; \
+	  if [ $$mode = $(MODEL_MODE) ]; then model_corners="$(HANDOFF_CORNERS)"; fi; \
+	  FINAL_DB=$(RESULTS)/6_final.odb VIEWS_OUT=$(VIEWS) MODE_SDC=$(abspath constraints/rmd_$$mode.sdc) \
+	  VIEW_CORNERS="$(HANDOFF_CORNERS)" MODEL_CORNERS="$$model_corners" CORNER_LIB_DIR=$(PDK_LIB_DIR) \
+	    $(ROUTER_CMD) flow/handoff_sdc.tcl > $(VIEWS)/handoff_sdc_$$mode.log 2>&1 || exit 1; \
+	done
 
 # The project's own checks of the final layout
 OWN = $(BUILD)/own
