@@ -19,7 +19,7 @@ BUILD_DIR ?= build
 BUILD := $(abspath $(BUILD_DIR))
 HASH_DIR = $(BUILD)/hash
 
-.PHONY: synth floorplan place cts route finish gds images check clean views FORCE
+.PHONY: synth floorplan place cts route finish gds images check clean views handoff-read FORCE
 FORCE:
 
 # Content hashes
@@ -278,6 +278,26 @@ views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	  VIEW_CORNERS="$(HANDOFF_CORNERS)" MODEL_CORNERS="$$model_corners" CORNER_LIB_DIR=$(PDK_LIB_DIR) \
 	    $(ROUTER_CMD) flow/handoff_sdc.tcl > $(VIEWS)/handoff_sdc_$$mode.log 2>&1 || exit 1; \
 	done
+
+# The hand-off views read as a chip reads them, one corner a session: the netlist with its SPEF
+# and SDC, then the LEF with the Liberty model and its SDC, whose port slacks are compared with
+# the netlist's. Any read that fails, warns or finds a file missing fails the target.
+HANDOFF_READ = $(BUILD)/handoff_read
+
+handoff-read: views
+	rm -rf $(HANDOFF_READ)
+	mkdir -p $(HANDOFF_READ)
+	for corner in $(HANDOFF_CORNERS); do \
+	  for read in netlist:func netlist:shift model:$(MODEL_MODE); do \
+	    kind=$${read%%:*}; mode=$${read##*:}; name=$${kind}_$${mode}_$$corner; \
+	    HANDOFF_DIR=$(VIEWS) READ_CORNER=$$corner READ_KIND=$$kind READ_MODE=$$mode CORNER_LIB_DIR=$(PDK_LIB_DIR) \
+	    READ_SLACKS=$(HANDOFF_READ)/$$name.slacks \
+	      $(ROUTER_CMD) scripts/handoff_read.tcl > $(HANDOFF_READ)/$$name.log 2>&1 \
+	      || { tail -3 $(HANDOFF_READ)/$$name.log; exit 1; }; \
+	  done; \
+	done
+	{ printf '%-14s %-12s %-6s %8s %8s %9s %9s\n' corner ports check flat model worst largest; \
+	  cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_READ)/compare_$(corner).txt); } | tee $(HANDOFF_READ)/compare.txt
 
 # The project's own checks of the final layout
 OWN = $(BUILD)/own
