@@ -19,7 +19,7 @@ BUILD_DIR ?= build
 BUILD := $(abspath $(BUILD_DIR))
 HASH_DIR = $(BUILD)/hash
 
-.PHONY: synth floorplan place cts route finish gds images check clean views handoff-read FORCE
+.PHONY: synth floorplan place cts route finish gds images check clean views handoff-read compliance FORCE
 FORCE:
 
 # Content hashes
@@ -298,6 +298,13 @@ handoff-read: views
 	done
 	{ printf '%-14s %-12s %-6s %8s %8s %9s %9s\n' corner ports check flat model worst largest; \
 	  cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_READ)/compare_$(corner).txt); } | tee $(HANDOFF_READ)/compare.txt
+
+# Compliance report of the routed database with the three manufacturability rules, in full, into
+# the hand-off folder
+compliance: $(RESULTS)/6_final.odb
+	mkdir -p $(VIEWS)
+	ROUTED_DESIGN=$(RESULTS)/6_final.odb RULES_REPORT=$(VIEWS)/rmd_compliance.txt \
+	  $(ROUTER_CMD) scripts/check_rules.tcl 2>&1 | tee $(BUILD)/compliance.log
 
 # The project's own checks of the final layout
 OWN = $(BUILD)/own

@@ -17,8 +17,30 @@ set reserved_layer met4
 set track_origin_um 0.46
 set track_pitch_um 4.6
 
+# Compliance report: every violation in full, beside the log's first few
+set report_file ""
+set report_lines {}
+if {[info exists ::env(RULES_REPORT)]} {
+  set report_file $::env(RULES_REPORT)
+  file delete $report_file
+}
+
+proc write_report {result} {
+  if {$::report_file eq ""} return
+  set design [expr {[info exists ::env(ROUTED_DESIGN)] ? $::env(ROUTED_DESIGN) : "the loaded design"}]
+  set channel [open $::report_file w]
+  puts $channel "Compliance with the manufacturability rules: $design"
+  puts $channel "Written by scripts/check_rules.tcl\n"
+  puts $channel "Result: $result\n"
+  puts $channel [join $::report_lines "\n"]
+  close $channel
+  puts "check_rules: report in $::report_file"
+}
+
 proc give_up {message} {
   puts "check_rules: $message"
+  lappend ::report_lines "Not evaluated: $message"
+  write_report "FAIL, a rule could not be evaluated"
   puts "RULES FAIL"
   exit 1
 }
@@ -494,6 +516,9 @@ foreach row [$block getRows] {
   lappend row_segments([$box yMin]) [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
   set row_height [expr {max($row_height, [$box dy])}]
 }
+if {$row_height == 0} {
+  give_up "no rows: rule 2 cannot be evaluated"
+}
 set wide_masters [dict create]
 set wide_count 0
 set padding_faults {}
@@ -578,8 +603,18 @@ foreach y [lsort -integer [array names occupants]] {
 
 # Report
 set failed 0
-proc section {faults} {
-  puts "  violations: [llength $faults]"
+proc say {line} {
+  puts $line
+  lappend ::report_lines $line
+}
+
+proc section {method faults} {
+  lappend ::report_lines "  found by: $method"
+  say "  violations: [llength $faults]"
+  foreach fault $faults {
+    lappend ::report_lines "    $fault"
+  }
+  lappend ::report_lines ""
   foreach fault [lrange $faults 0 [expr {$::shown - 1}]] {
     puts "    $fault"
   }
@@ -591,13 +626,13 @@ proc section {faults} {
   }
 }
 
-puts "Rule 1: clock trunks on met3 and met4 at twice the minimum spacing"
-puts "  [llength $clock_nets] clock nets from [join $clock_ports {, }]: $trunk_count trunk nets, $leaf_count leaf nets"
-puts "  pin access: [lindex $access_layers 0] to [lindex $access_layers end] within [format %.2f $pin_access_um] um of a pin of the net"
-puts [format "  spacing limits: met3 %.3f um, met4 %.3f um" \
+say "Rule 1: clock trunks on met3 and met4 at twice the minimum spacing"
+say "  [llength $clock_nets] clock nets from [join $clock_ports {, }]: $trunk_count trunk nets, $leaf_count leaf nets"
+say "  pin access: [lindex $access_layers 0] to [lindex $access_layers end] within [format %.2f $pin_access_um] um of a pin of the net"
+say [format "  spacing limits: met3 %.3f um, met4 %.3f um" \
   [microns [dict get $spacing_limit met3]] [microns [dict get $spacing_limit met4]]]
 if {[llength $other_loads]} {
-  puts "  note: [llength $other_loads] clock loads that are no gate, buffer or register, such as [lindex $other_loads 0]"
+  say "  note: [llength $other_loads] clock loads that are no gate, buffer or register, such as [lindex $other_loads 0]"
 }
 set rule1_faults {}
 if {$trunk_count == 0} {
@@ -618,15 +653,21 @@ dict for {pair layers} $spacing_faults {
     incr pair_count
   }
 }
-puts "  trunk nets off their layers: [dict size $layer_faults], net pairs too close: $pair_count"
-section $rule1_faults
+say "  trunk nets off their layers: [dict size $layer_faults], net pairs too close: $pair_count"
+section "tracing the clock nets from the ports through gates and buffers, then taking the layer\
+  and pin distance of every routed shape of each trunk net, and the gap from each of its met3 and met4\
+  shapes to the wires, vias and supply straps of every other net" $rule1_faults
 
-puts "Rule 2: one free site on each side of cells with six or more signal pins"
-puts "  $wide_count such cells of [dict size [dict filter $wide_masters value 1]] masters"
-section $padding_faults
+say "Rule 2: one free site on each side of cells with six or more signal pins"
+say "  $wide_count such cells of [dict size [dict filter $wide_masters value 1]] masters"
+if {$wide_count == 0} {
+  give_up "no cell with six or more signal pins: rule 2 cannot be evaluated"
+}
+section "counting the signal pins of every master from its LEF pins, then taking the left and right\
+  neighbours of each such cell in its row (fill and decap free, every other cell and macro taken)" $padding_faults
 
-puts "Rule 3: no block met4 on the reserved tracks x = $track_origin_um + $track_pitch_um m um outside the macros"
-puts "  track width [microns [expr {2 * $track_half}]] um, [llength $macro_boxes] macro footprints, $routed_nets nets with routing"
+say "Rule 3: no block met4 on the reserved tracks x = $track_origin_um + $track_pitch_um m um outside the macros"
+say "  track width [microns [expr {2 * $track_half}]] um, [llength $macro_boxes] macro footprints, $routed_nets nets with routing"
 set rule3_faults {}
 dict for {key fault} $track_faults {
   lassign $key name center
@@ -637,11 +678,14 @@ dict for {key fault} $track_faults {
 if {$routed_nets == 0} {
   set rule3_faults [linsert $rule3_faults 0 "no routing found: the design is not routed"]
 }
-section $rule3_faults
+section "intersecting every met4 wire, via and supply strap of every net with the reserved tracks,\
+  less the macro footprints" $rule3_faults
 
 if {$failed} {
+  write_report "FAIL, $failed of the 3 rules violated"
   puts "RULES FAIL"
   exit 1
 }
+write_report PASS
 puts "RULES PASS"
 exit 0
