@@ -296,7 +296,7 @@ handoff-read: views
 	      || { tail -3 $(HANDOFF_READ)/$$name.log; exit 1; }; \
 	  done; \
 	done
-	{ printf '%-14s %-12s %-6s %8s %8s %9s %9s\n' corner ports check flat model worst largest; \
+	{ printf '%-14s %-14s %-4s %-6s %8s %8s %9s %9s\n' corner ports dir check netlist model worst largest; \
 	  cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_READ)/compare_$(corner).txt); } | tee $(HANDOFF_READ)/compare.txt
 
 # Compliance report of the routed database with the three manufacturability rules, in full, into

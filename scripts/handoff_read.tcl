@@ -145,9 +145,11 @@ foreach line [split [string trim [read $channel]] "\n"] {
 }
 close $channel
 
-proc group_of {port} {
-  regsub {_.*} $port {_*} group
-  return $group
+# A port whose model slack is off the netlist's by more than the limit, or that has a path on
+# one side alone, gets a row of its own, so that the group rows show how the rest agree
+set limit 0.2
+if {[info exists ::env(READ_LIMIT_NS)]} {
+  set limit $::env(READ_LIMIT_NS)
 }
 
 set unmatched {}
@@ -158,28 +160,30 @@ foreach line $lines {
     lappend unmatched $port
     continue
   }
-  foreach check {setup hold} model_slack [list $setup $hold] flat_slack [lrange $flat($port) 1 2] {
-    set key [list [group_of $port] $direction $check]
-    if {![dict exists $groups $key]} {
-      dict set groups $key {none none 0 0 {}}
+  set group [regsub {_.*} $port {_*}]
+  foreach model_slack [list $setup $hold] flat_slack [lrange $flat($port) 1 2] {
+    if {($model_slack eq "none") != ($flat_slack eq "none")
+        || ($model_slack ne "none" && abs($model_slack - $flat_slack) > $limit)} {
+      set group $port
     }
-    lassign [dict get $groups $key] worst_flat worst_model largest count missing
+  }
+  foreach check {setup hold} model_slack [list $setup $hold] flat_slack [lrange $flat($port) 1 2] {
+    set key [list $group $direction $check]
+    if {![dict exists $groups $key]} {
+      dict set groups $key {none none 0}
+    }
+    lassign [dict get $groups $key] worst_flat worst_model largest
     if {$flat_slack ne "none" && ($worst_flat eq "none" || $flat_slack < $worst_flat)} {
       set worst_flat $flat_slack
     }
     if {$model_slack ne "none" && ($worst_model eq "none" || $model_slack < $worst_model)} {
       set worst_model $model_slack
     }
-    if {$flat_slack ne "none" && $model_slack ne "none"} {
-      set difference [expr {$model_slack - $flat_slack}]
-      if {abs($difference) > abs($largest)} {
-        set largest $difference
-      }
-      incr count
-    } elseif {$flat_slack ne $model_slack} {
-      lappend missing $port
+    if {$flat_slack ne "none" && $model_slack ne "none"
+        && abs($model_slack - $flat_slack) > abs($largest)} {
+      set largest [expr {$model_slack - $flat_slack}]
     }
-    dict set groups $key [list $worst_flat $worst_model $largest $count $missing]
+    dict set groups $key [list $worst_flat $worst_model $largest]
   }
 }
 if {[array size flat] != [llength $lines]} {
@@ -190,19 +194,19 @@ if {[llength $unmatched]} {
 }
 
 set rows {}
-foreach key [lsort [dict keys $groups]] {
+set keys [lsort [dict keys $groups]]
+set ordered [concat [lsearch -all -inline -index 0 -glob $keys {*\*}] \
+  [lsearch -all -inline -not -index 0 -glob $keys {*\*}]]
+foreach key $ordered {
   lassign $key group direction check
-  lassign [dict get $groups $key] worst_flat worst_model largest count missing
+  lassign [dict get $groups $key] worst_flat worst_model largest
+  if {$worst_flat eq "none" && $worst_model eq "none"} continue
   set worst_difference "-"
   if {$worst_flat ne "none" && $worst_model ne "none"} {
     set worst_difference [format %+.3f [expr {$worst_model - $worst_flat}]]
   }
-  set note ""
-  if {[llength $missing]} {
-    set note "no path on one side: [join [lrange $missing 0 2] {, }]"
-  }
-  lappend rows [format "%-14s %-12s %-6s %8s %8s %9s %9s  %s" $corner "$group $direction" $check \
-    $worst_flat $worst_model $worst_difference [format %+.3f $largest] $note]
+  lappend rows [format "%-14s %-14s %-4s %-6s %8s %8s %9s %9s" $corner $group $direction $check \
+    $worst_flat $worst_model $worst_difference [format %+.3f $largest]]
 }
 set table_file [file dirname $slack_file]/compare_$corner.txt
 set channel [open $table_file w]
