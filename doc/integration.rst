@@ -23,9 +23,114 @@ Liberty         ``rmd_ss_100C_1v60.lib`` and ``rmd_ff_n40C_1v95.lib``, one
                 that corner loaded
 netlist         ``rmd.v``, the final netlist with scan
 SPEF            ``rmd_ss_100C_1v60.spef`` and ``rmd_ff_n40C_1v95.spef``
-SDC             ``rmd_func.sdc`` and ``rmd_shift.sdc``, as in
-                ``constraints/``
+SDC             ``rmd_func.sdc``, ``rmd_shift.sdc`` and one
+                ``rmd_func_CORNER.sdc`` for each model, written from the
+                final database (see Hand-off constraints)
 ==============  ==============================================================
+
+Hand-off constraints
+--------------------
+
+The SDCs in ``constraints/`` count every port budget from the mean clock
+arrival at the block's registers. They find that arrival with the sign-off
+installation's helper, and the functional one reads a variable of the layout
+flow, so neither reads in a chip team's session. ``make views`` therefore
+writes the hand-off SDCs from the final database (``flow/handoff_sdc.tcl``),
+with the SPEF of all three corners loaded and the clock tree marked built.
+The first line of each file names the script and the database it came from,
+and nothing in them needs more than the hand-off views and the kit.
+
+=======================  ====================  ================================================
+file                     read with             differs from ``constraints/``
+=======================  ====================  ================================================
+``rmd_func.sdc``,        ``rmd.v`` and the     each clock's budgets name its reference register
+``rmd_shift.sdc``        corner's SPEF, at     with ``-reference_pin``, the clocks are
+                         any corner            propagated, and ``scan_en`` is held low in the
+                                               functional mode
+``rmd_func_CORNER.sdc``  ``rmd_CORNER.lib``    ports only: the reference register's clock
+                         and ``rmd.lef``       arrival at that corner is added into every port
+                                               delay, and the constraints on inner pins and the
+                                               SRAM derates are left out
+``rmd_compliance.txt``   (report)              the manufacturability rules, ``make compliance``
+=======================  ====================  ================================================
+
+The reference register of a clock is the one nearest its mean arrival at all
+three corners at once, so the netlist SDCs hold at any corner. In the build
+of 521429e they are these, with the rising-edge arrival (early and late, in
+ns) that the model SDCs carry:
+
+==========  ===========================================  ===========  ===========  ===========
+clock       reference register clock pin                 ss           tt           ff
+==========  ===========================================  ===========  ===========  ===========
+core_clk    ``u_cost.g_lane[1].u_lane.row_coef[2][2][7]  2.937 3.246  1.612 1.781  1.084 1.198
+            $_DFFE_PP_/CLK``
+ring_clk    ``u_config.staging[541]$_DFF_P_/CLK``        2.185 2.415  1.163 1.285  0.767 0.848
+==========  ===========================================  ===========  ===========  ===========
+
+The Liberty model needs SDCs of its own because it has no pin for the
+reference register. It times its registers from the clock pin through clock
+tree arcs, so with propagated clocks it sees the same capture edge as the
+netlist, and a port delay counted from the clock pin must hold the arrival.
+An input's delay is its budget plus the arrival (early for ``-min``, late for
+``-max``), an output's is its budget less the arrival (late for ``-min``,
+early for ``-max``). The arrival changes with the corner, hence one file per
+corner. The models are written in the functional mode, with ``scan_mode`` and
+``scan_en`` low, so scan shift is timed on the netlist with ``rmd_shift.sdc``.
+
+``make handoff-read`` reads the views as a chip would, one corner per session:
+the netlist with the corner's SPEF and each mode's SDC, and apart from it the
+kit's technology LEF with ``rmd.lef``, the Liberty model and its SDC on a top
+with one instance of the block. A missing file, a read that errors or warns
+(an SDC name that matches nothing, say), a loaded driver that the SPEF leaves
+out, or a pin that the LEF and the model do not share fails the target. It
+then compares the worst setup and hold slack through every signal port, model
+against netlist, in ``build/handoff_read/compare.txt``. Ports that agree
+within 0.2 ns are summed up by group and the others are listed on their own.
+From the build of 521429e, in ns, where the difference is the largest of the
+row's ports, model less netlist:
+
+===============  =====  ==========  ========  =======  ==========  ========  =======
+ports            check  ss netlist  ss model  ss diff  ff netlist  ff model  ff diff
+===============  =====  ==========  ========  =======  ==========  ========  =======
+``src_*`` in     setup  1.843       1.844     +0.002   5.974       5.973     -0.001
+``src_*`` in     hold   0.854       0.852     -0.002   0.231       0.231     +0.001
+``src_*`` out    setup  6.317       6.229     -0.088   7.396       7.365     -0.031
+``src_*`` out    hold   0.940       0.857     -0.083   0.265       0.232     -0.033
+``res_*`` in     setup  2.491       2.492     +0.001   5.226       5.226     +0.000
+``res_*`` in     hold   0.839       0.838     -0.001   0.258       0.259     +0.001
+``res_*`` out    setup  4.959       4.814     -0.146   6.136       6.084     -0.053
+``res_*`` out    hold   0.694       0.558     -0.139   0.165       0.111     -0.054
+``ring_*`` in    setup  22.204      22.204    -0.002   26.317      26.316    -0.001
+``ring_*`` in    hold   1.278       1.280     +0.002   0.381       0.380     -0.001
+``ring_*`` out   setup  27.137      27.048    -0.089   28.100      28.071    -0.029
+``ring_*`` out   hold   0.834       0.752     -0.082   0.205       0.177     -0.028
+``scan_*`` in    setup  4.498       4.500     +0.002   6.370       6.370     +0.000
+``scan_*`` in    hold   0.581       0.579     -0.002   0.158       0.158     +0.001
+``scan_*`` out   setup  4.000       3.912     -0.128   6.182       6.151     -0.105
+``scan_*`` out   hold   1.395       1.308     -0.120   0.420       0.375     -0.104
+``scan_out[3]``  setup  4.357       4.072     -0.285   (group)
+``scan_out[3]``  hold   2.348       2.070     -0.278   (group)
+``core_rst_n``   setup  9.554       12.992    +3.438   11.692      12.857    +1.165
+``scan_in[7]``   setup  2.058       3.919     +1.861   5.713       6.335     +0.622
+``scan_in[8]``   setup  2.290       4.161     +1.871   5.788       6.430     +0.642
+``scan_out[7]``  setup  4.812       5.676     +0.864   6.713       7.090     +0.377
+``scan_out[8]``  setup  2.585       3.419     +0.834   5.976       6.337     +0.361
+===============  =====  ==========  ========  =======  ==========  ========  =======
+
+At ss ``scan_out[2]`` also reads 0.22 ns worse (setup 4.868 against 4.645),
+and at ff both chains fall within their group. Every file read cleanly at ss,
+tt and ff, the shift SDC included.
+
+Inputs agree within 2 ps. Outputs read up to 0.29 ns worse in the model,
+because the netlist credits the clock path that the launching register shares
+with the reference register (0.08 ns of reconvergence pessimism on
+``src_ready`` at ss), and the model has no such path. That errs on the safe
+side. Five ports read better in the model, by up to 3.4 ns at ss:
+``core_rst_n`` and the two chains of the ring domain. Their paths are bounded
+by ``set_max_delay -ignore_clock_latency``, while the model's arcs already hold
+the insertion delay, which that option cannot take out. These ports must be
+timed on the netlist. With the model their slack is too high by up to the
+clock's insertion delay.
 
 Clocks and resets
 -----------------
