@@ -249,7 +249,7 @@ include tools/equiv.mk
 
 # Hand-off views: abstract, netlist, and parasitics and a timing model for each corner, each
 # corner in a session of its own so that no view takes another corner's delays. The SDCs are then
-# written from the final database with the port budgets resolved (doc/integration.rst, Hand-off
+# written from the final database with the port budgets resolved (Integration notes, Hand-off
 # constraints): one for each mode, for the netlist with SPEF, and one for each corner of the
 # functional mode, for the Liberty model.
 VIEWS = $(BUILD)/views/rmd

@@ -90,6 +90,8 @@ design. Other targets:
 | `make check`, `check-placed` | flow and floorplan checks of the placed design |
 | `make equiv-synth`, `equiv` | equivalence of the synthesized and placed netlists with the RTL |
 | `make views` | hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC |
+| `make handoff-read` | the hand-off views read one corner at a time, and the Liberty model's port slacks against the netlist's |
+| `make compliance` | the report of the three manufacturability rules on the final layout, in the hand-off folder |
 | `make signoff` | the whole sign-off on the final layout, then the project's own checks |
 | `make images` | layout, placement and congestion pictures |
 
