@@ -19,7 +19,7 @@ BUILD_DIR ?= build
 BUILD := $(abspath $(BUILD_DIR))
 HASH_DIR = $(BUILD)/hash
 
-.PHONY: synth floorplan place cts route finish gds images check clean FORCE
+.PHONY: synth floorplan place cts route finish gds images check clean views handoff-read compliance FORCE
 FORCE:
 
 # Content hashes
@@ -248,23 +248,63 @@ ci:
 include tools/equiv.mk
 
 # Hand-off views: abstract, netlist, and parasitics and a timing model for each corner, each
-# corner in a session of its own so that no view takes another corner's delays
+# corner in a session of its own so that no view takes another corner's delays. The SDCs are then
+# written from the final database with the port budgets resolved (Integration notes, Hand-off
+# constraints): one for each mode, for the netlist with SPEF, and one for each corner of the
+# functional mode, for the Liberty model.
 VIEWS = $(BUILD)/views/rmd
 RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 VIEW_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+HANDOFF_CORNERS = $(foreach entry,$(VIEW_CORNERS),$(firstword $(subst :, ,$(entry))))
+MODEL_MODE = func
+NODRIVE_SDC = $(RUNTIME_VIEWS)/rmd_func_nodrive.sdc
 
 views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	mkdir -p $(VIEWS)
-	sed '/set_driving_cell/d' constraints/rmd_func.sdc > $(VIEWS)/rmd_func_nodrive.sdc
+	rm -f $(VIEWS)/*.sdc
+	sed '/set_driving_cell/d' constraints/rmd_func.sdc > $(NODRIVE_SDC)
 	for entry in $(VIEW_CORNERS); do \
 	  corner=$${entry%%:*}; rc=$${entry##*:}; \
 	  FINAL_DB=$(RESULTS)/6_final.odb VIEWS_OUT=$(VIEWS) VIEW_CORNER=$$corner \
 	  VIEW_LIB=$(PDK_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib VIEW_RC_RULES=$(RC_RULES).$$rc.calibre \
-	  VIEW_SDC=$(VIEWS)/rmd_func_nodrive.sdc \
+	  VIEW_SDC=$(NODRIVE_SDC) \
 	    $(ROUTER_CMD) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/rmd.gds
-	cp constraints/rmd_func.sdc constraints/rmd_shift.sdc $(VIEWS)/
+	for mode in $(MODES); do \
+	  model_corners=; \
+	  if [ $$mode = $(MODEL_MODE) ]; then model_corners="$(HANDOFF_CORNERS)"; fi; \
+	  FINAL_DB=$(RESULTS)/6_final.odb VIEWS_OUT=$(VIEWS) MODE_SDC=$(abspath constraints/rmd_$$mode.sdc) \
+	  VIEW_CORNERS="$(HANDOFF_CORNERS)" MODEL_CORNERS="$$model_corners" CORNER_LIB_DIR=$(PDK_LIB_DIR) \
+	    $(ROUTER_CMD) flow/handoff_sdc.tcl > $(VIEWS)/handoff_sdc_$$mode.log 2>&1 || exit 1; \
+	done
+
+# The hand-off views read as a chip reads them, one corner a session: the netlist with its SPEF
+# and SDC, then the LEF with the Liberty model and its SDC, whose port slacks are compared with
+# the netlist's. Any read that fails, warns or finds a file missing fails the target.
+HANDOFF_READ = $(BUILD)/handoff_read
+
+handoff-read: views
+	rm -rf $(HANDOFF_READ)
+	mkdir -p $(HANDOFF_READ)
+	for corner in $(HANDOFF_CORNERS); do \
+	  for read in netlist:func netlist:shift model:$(MODEL_MODE); do \
+	    kind=$${read%%:*}; mode=$${read##*:}; name=$${kind}_$${mode}_$$corner; \
+	    HANDOFF_DIR=$(VIEWS) READ_CORNER=$$corner READ_KIND=$$kind READ_MODE=$$mode CORNER_LIB_DIR=$(PDK_LIB_DIR) \
+	    READ_SLACKS=$(HANDOFF_READ)/$$name.slacks \
+	      $(ROUTER_CMD) scripts/handoff_read.tcl > $(HANDOFF_READ)/$$name.log 2>&1 \
+	      || { tail -3 $(HANDOFF_READ)/$$name.log; exit 1; }; \
+	  done; \
+	done
+	{ printf '%-14s %-14s %-4s %-6s %8s %8s %9s %9s\n' corner ports dir check netlist model worst largest; \
+	  cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_READ)/compare_$(corner).txt); } | tee $(HANDOFF_READ)/compare.txt
+
+# Compliance report of the routed database with the three manufacturability rules, in full, into
+# the hand-off folder
+compliance: $(RESULTS)/6_final.odb
+	mkdir -p $(VIEWS)
+	ROUTED_DESIGN=$(RESULTS)/6_final.odb RULES_REPORT=$(VIEWS)/rmd_compliance.txt \
+	  $(ROUTER_CMD) scripts/check_rules.tcl 2>&1 | tee $(BUILD)/compliance.log
 
 # Supply feed points for the sign-off's drop analysis: both ends of the met5 straps at the west
 # and east edges, where the chip's met5 meets them
