@@ -302,7 +302,9 @@ def limits():
                 "and 52 to 63 (taken as 51) appear, lambda entries are 0 and "
                 "4095 among others, ``src_sof`` is also driven on later "
                 "beats of some CTUs, and CTU 0 holds bent 0/255 patterns "
-                "whose costs exceed 2^17.")
+                "whose costs exceed 2^17. A second frame of width 2 by 2 "
+                "rows with a configuration of its own follows, so that the "
+                "testbench can offer refused widths between the frames.")
     draw = case.random
     lambdas = []
     for q in range(52):
@@ -320,6 +322,10 @@ def limits():
     case.content.fill(frame, 0, 0, "bent")
     case.add_frame(frame, 51, qps, (lambdas, 51), junk_qp=True,
                    late_sof=(3, 17, 50))
+
+    frame = make_frame(2, 2, case.content, MIXED)
+    mark_frame_border(frame, draw)
+    case.add_frame(frame, 2, case.random_qps(4), (list(USUAL_LAMBDAS), 2))
     return case
 
 
