@@ -29,6 +29,7 @@ module rmd_tb;
   localparam int FULL_CYCLES = 64;
   localparam int READY_SLACK = 8;
   localparam int TAIL_CYCLES = 200;
+  localparam int IDLE_SETTLE = 0;
 
   // Timing
   localparam real DRIVE_DELAY = 1.0;
@@ -308,6 +309,9 @@ module rmd_tb;
   int     ready_low_run = 0;
   int     since_release = 0;
   int     first_beat_edge = -1;
+  int     idle_run = 0;
+  int     idle_edges = 0;
+  bit     core_idle = 1'b0;
   int     reset_resume_word = -1;
   int     reset_word_seen = -1;
   bit     checks_on = 1'b0;
@@ -374,6 +378,8 @@ module rmd_tb;
       src_held = 1'b0;
       ready_low_run = 0;
       idle_cycles = 0;
+      idle_run = 0;
+      core_idle = 1'b0;
       return;
     end
     since_release++;
@@ -406,6 +412,12 @@ module rmd_tb;
     if (src_valid && src_ready) beats_taken++;
     if (res_valid && res_ready) check_word();
 
+    // Core idle: out of reset, no beat on offer, no word waiting, every CTU taken fully sent
+    if (since_release > 2 && !src_valid && !res_valid && beats_taken == ctus_received * CTU_BEATS) idle_run++;
+    else idle_run = 0;
+    core_idle = idle_run > IDLE_SETTLE;
+    if (core_idle) idle_edges++;
+
     // Watchdog
     if ((src_valid && src_ready) || (res_valid && res_ready)) idle_cycles = 0;
     else if (++idle_cycles >= WATCHDOG_CYCLES)
@@ -427,6 +439,25 @@ module rmd_tb;
     #(DRIVE_DELAY / 2.0);
     outputs_after_edge = {src_ready, res_valid, res_first, res_last, res_data};
     outputs_sampled = core_rst_n;
+  end
+
+  // The output register loads only with a word, so the outputs hold while res_valid stays low.
+  // res_data holds through a core reset too, where the markers are cleared.
+  logic [33:0] quiet_outputs = '0;
+  bit          quiet_sampled = 1'b0;
+  bit          quiet_reset = 1'b0;
+
+  always @(posedge core_clk) begin
+    #(DRIVE_DELAY / 2.0);
+    if (checks_on && !failed && quiet_sampled && !res_valid) begin
+      if (res_data != quiet_outputs[31:0])
+        fail($sformatf("res_data changed from %08h to %08h with res_valid low", quiet_outputs[31:0], res_data));
+      if (core_rst_n && !quiet_reset && {res_first, res_last} != quiet_outputs[33:32])
+        fail("res_first or res_last changed with res_valid low");
+    end
+    quiet_sampled = checks_on && !res_valid;
+    quiet_outputs = {res_first, res_last, res_data};
+    quiet_reset = !core_rst_n;
   end
 
   always @(posedge core_clk) begin
@@ -816,6 +847,30 @@ module rmd_tb;
     gate_open[frame] = 1'b1;
   endtask
 
+  // Refused widths with the core idle between frames, then the frame's own configuration
+  task automatic serve_after_refusals(input int frame);
+    bit pending;
+    int config_index;
+    config_index = frame_config[frame];
+    if (config_index < 0) fail("limits: frame 1 loads no configuration");
+    wait (src_wait_frame == frame && res_index >= frame_first_word[frame]);
+    ring_wait();
+    ring_idle($sformatf("frame %0d sent", frame - 1));
+    if (!core_idle) fail("limits: the core is not idle after frame 0");
+
+    ring_request(made_up_table(0), 1'b0);
+    ring_check("width 0 refused between frames", 0, 1'b1, pending);
+    ring_request(made_up_table(MAX_WIDTH + 1), 1'b0);
+    ring_check("width 52 refused between frames", 0, 1'b1, pending);
+    if (!core_idle || beats_taken != frame_first_beat[frame])
+      fail("limits: the core left idle or took a beat during the refused updates");
+    $display("limits: widths 0 and 52 refused between frames, the core idle");
+
+    ring_request(config_mem[config_index], 1'b0);
+    ring_check($sformatf("configuration %0d for frame %0d", config_index, frame), 1, 1'b1, pending);
+    gate_open[frame] = 1'b1;
+  endtask
+
   // Ring reset while frame 0 is in flight, then the next configuration from the first edge
   task automatic serve_after_ring_reset(input int frame);
     bit pending;
@@ -970,16 +1025,17 @@ module rmd_tb;
       ring_check("width 0 refused", 0, 1'b1, pending);
       ring_request(made_up_table(MAX_WIDTH + 1), 1'b0);
       ring_check("width 52 refused", 0, 1'b1, pending);
-      if (word_count - res_index < 2 * CTU_WORDS)
-        fail("limits: the results were nearly complete before the refused updates");
-      $display("limits: refused updates done at result word %0d of %0d", res_index, word_count);
+      if (frame_first_word[1] - res_index < 2 * CTU_WORDS)
+        fail("limits: frame 0's results were nearly complete before the refused updates");
+      $display("limits: refused updates done at result word %0d of %0d", res_index, frame_first_word[1]);
     end
 
     if (test_name == "withdrawn") serve_withdrawn();
     else if (test_name == "reset_update") serve_reset_update();
     else for (int frame = 1; frame < frame_count; frame++) begin
       if (!gate_needed[frame]) continue;
-      if (test_name == "ring_reset" && frame == 1) serve_after_ring_reset(frame);
+      if (test_name == "limits" && frame == 1) serve_after_refusals(frame);
+      else if (test_name == "ring_reset" && frame == 1) serve_after_ring_reset(frame);
       else if (test_name == "config" && frame_config[frame] >= 0) serve_with_results_held(frame);
       else serve_frame(frame, test_name == "core_reset" && frame == 1);
     end
@@ -1120,7 +1176,8 @@ module rmd_tb;
       $display("FIGURE steady_end_ns %0.0f", ctu_first_time[ctus - 2]);
     end
 
-    $display("test %s: %0d result words checked in %0d cycles", test_name, word_count, cycle);
+    $display("test %s: %0d result words checked in %0d cycles, %0d with the core idle", test_name, word_count,
+             cycle, idle_edges);
     $display("BENCH PASS");
     $finish;
   end
