@@ -288,6 +288,10 @@ own-xcheck:
 	mkdir -p $(OWN)
 	SIM="$(SIM)" scripts/xcheck.sh $(OWN)/xcheck 2>&1 | tee $(OWN)/xcheck.log
 
+own-idle:
+	mkdir -p $(OWN)
+	SIM="$(SIM)" scripts/idle_check.sh $(OWN)/idle 2>&1 | tee $(OWN)/idle.log
+
 # Idle against full-load power, with the workload's activity on the final netlist
 own-power: views
 	mkdir -p $(OWN)
@@ -296,7 +300,7 @@ own-power: views
 	  WORKLOAD_ACTIVITY=$(OWN)/saif/workload.saif ACTIVITY_SCOPE=power_top/bench/dut \
 	  $(ROUTER_CMD) scripts/power_check.tcl 2>&1 | tee $(OWN)/power.log
 
-OWN_CHECKS = own-rules own-clock own-scan own-xcheck own-power
+OWN_CHECKS = own-rules own-clock own-scan own-xcheck own-idle own-power
 
 # Sign-off: every level rebuilt to GDS, the sign-off command, then the project's own checks.
 # Every check runs, and the target fails if any failed. SIGNOFF_FLAGS=--record renews
