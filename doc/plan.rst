@@ -560,6 +560,57 @@ stitched by location after global placement, one clock domain per chain, with
 chains within 10% of each other in length. ``scan_mode`` holds the clock gates
 open, bypasses the core reset synchronizer and deselects the macros.
 
+Idle core
+~~~~~~~~~
+
+The core is idle on a ``core_clk`` rising edge when the core has left reset
+before the edge (the third edge after ``core_rst_n`` rises, or later),
+``src_valid`` and ``res_valid`` are low, and every CTU whose beats were
+accepted has been sent in full. No CTU then waits in the window or is in
+flight, and the result buffer is drained. A pending configuration update does
+not count, since the core acts on it only when a tagged CTU arrives.
+
+On every idle edge the core does the following, from the first idle edge on,
+with no cycles to settle:
+
+===========================  ===============================  ===============
+part                         opened by                        while idle
+===========================  ===============================  ===============
+front end root gate          sequencer, reference fetch or    closed
+(sequencer, reference        tile path busy, a map to take
+fetch, tile path)            in, core reset
+source loader root gate      a beat taken, a CTU popped, a    closed
+                             slot released, a bank write, the
+                             fall of a tagged request, core
+                             reset
+predictor gate               an operation issued or in its    closed
+                             four stages, core reset
+cost unit gate               a prediction arriving, SATD      closed
+                             stages or ranker busy, core
+                             reset
+result port root gate        a CTU start or end, a read       closed
+                             issued, in flight or arriving, a
+                             transfer, core reset
+RAM capture gates (banks,    a read on the edge before        closed
+line and result buffer)
+SRAM ports (all ten)         ``csb0`` for a write, ``csb1``   neither
+                             for a read                       selected
+result port output register  a word arriving or waiting       not loaded
+===========================  ===============================  ===============
+
+A capture gate passes exactly the edge after a read of its macro, idle or
+not. The output register loads only with a word, and ``res_valid`` is high
+after every load. So ``res_data``, ``res_first`` and ``res_last`` hold
+while ``res_valid`` stays low. ``res_data`` holds through a core reset as
+well, while the reset clears the two markers.
+
+Flops on the ungated ``core_clk`` keep running while idle: the reset and
+request synchronizers, the loader's ``src_ready`` and settling flops, and the
+read flag of each RAM wrapper, which drives its capture gate. In the
+``ring_clk`` domain the configuration's root gate is open while
+``ring_shift``, ``ring_capture`` or ``ring_update`` is high, while an update
+is pending, and during a ring reset.
+
 RTL freeze
 ----------
 
