@@ -138,8 +138,8 @@ Limits, errors and mode changes
      - QP above 51 is taken as 51. An update with a width outside 1 to 51 is
        refused and flagged in status. The four-state run loads the ring
        first.
-     - bench run ``limits`` (QP 63, widths 0 and 52 refused during the
-       frame rather than between frames)
+     - bench run ``limits`` (QP 63, widths 0 and 52 refused during frame 0
+       and again between frames 0 and 1 with the core idle)
 
 Budgets
 -------

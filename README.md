@@ -64,9 +64,11 @@ Open and weak points, as far as they are known:
   but without the diodes failed on one data net into bank 2.
 - The rule-1 manufacturability rule is met by a scripted ECO after routing in
   two passes; the router alone leaves 20 to 32 faults.
-- The limits run refuses widths during a frame rather than between frames,
-  and the flop-to-pin distance of the SRAM capture flops (review B2) is not
+- The flop-to-pin distance of the SRAM capture flops (review B2) is not
   checked (the sign-off's capacitance items on the SRAM outputs pass).
+- The idle check (`make own-idle`) probes clock gates and SRAM pins inside
+  the block, which the sign-off's testbench may not do, so it runs on the RTL
+  only and outside the sign-off's mutant check.
 - The limits of the directed bench runs are listed in
   `doc/verification.rst`.
 - The idle-power run's netlist simulation takes about 28 minutes in the site
