@@ -2,8 +2,6 @@
 `timescale 1ns/1ps
 
 module idle_top;
-  import rmd_pkg::*;
-
   rmd_tb bench ();
 
   localparam int RAMS = 10;
