@@ -45,7 +45,13 @@ Testbench runs
 every result word, ``res_first`` and ``res_last`` with the expected words, and
 checks the valid/ready rules and the port behaviour during resets. Every run
 also checks that no beat is taken before the third ``core_clk`` rising edge
-after the core leaves reset.
+after the core leaves reset, and that ``res_data``, ``res_first`` and
+``res_last`` hold while ``res_valid`` stays low (``res_data`` through a core
+reset as well). The bench marks each edge where the core is idle as
+:doc:`plan` defines it (Idle core) and prints their count per run. Every run
+has such edges in the 200 cycles after the last word, all but
+``reset_update`` while the first configuration is loaded, and ``limits`` also
+between its two frames.
 
 =================  ============================================================
 run                what it covers
@@ -61,8 +67,12 @@ run                what it covers
                    edge after release, core unaffected (review L5)
 ``config``         updates between frames with the window full, a status read
                    and a second update while one is pending (review L1, L2)
-``limits``         QP above 51, refused widths 0 and 52, width 51, lambda 0 and
-                   4095 (review L6)
+``limits``         QP above 51, width 51, lambda 0 and 4095, and widths 0 and
+                   52 refused twice: during frame 0, and between frames 0
+                   and 1 with frame 0 sent and the core idle. After each
+                   refusal the status must show ``refused`` with width 51,
+                   the count unchanged and no update pending. Frame 1 then
+                   runs under its own configuration of width 2 (review L6)
 ``narrow``         a frame one CTU wide
 ``borders``        frame and CTU borders with distinct MPM candidates at every
                    CTU border (review O1, O2)
@@ -93,8 +103,7 @@ run                what it covers
                    still pending, and frame 3 must run under it (review S2).
 =================  ============================================================
 
-The twelve runs take about 3 s of simulation together, and the sign-off's
-bench check about 12 s with the build at four threads.
+The twelve runs take about 9 s of simulation together.
 
 Limits of the directed runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -116,38 +125,65 @@ inside the CTU is only made likely, and the mode bytes are not targeted.
 ``half_row`` covers one picture shape, and its sensitivity was shown with the
 model only, since no RTL with that fault exists.
 
+Idle checks
+-----------
+
+What the core does while idle is seen inside the block only, at the clock
+gates and the SRAM pins. The sign-off's design check fails a testbench that
+reaches inside ``dut``, by hierarchical name or by ``bind`` (item
+``bench/inside``), so these probes are not in ``tb/rmd_tb.sv``. The wrapper
+``tests/idle/idle_top.sv`` instantiates the testbench and probes the RTL, and
+``scripts/idle_check.sh`` (``make own-idle``) runs every run of the testbench
+under it with the simulator. On each edge it checks that every RAM capture
+gate passes exactly the edge after a read of its macro, and on each idle edge
+that the root gates of the front end, source loader, predictor, cost unit and
+result port stay closed and that no macro has ``csb0`` or ``csb1`` low.
+
+This check runs on the RTL only. The probes use the RTL's instance names,
+which the flat netlists lose, so the sign-off's gate-level runs and its
+mutant check do not include it. The result outputs' hold while ``res_valid``
+is low is checked at the ports, so it runs in every sign-off check of the
+testbench, on the RTL and on both netlists. Gates of the ``ring_clk`` domain
+are not checked.
+
 Coverage and mutants
 --------------------
 
 The bench reaches the sign-off's coverage bars (90% of lines and branches).
-The sign-off's mutant check passes its bars, with these survivors in the
-draw of the CI run at commit 5529a6d, and the same six in the draw on commit
-8a729d3, after the second review's RTL and bench changes. Each was read in the RTL, and none
-changes what the ports show, so no bench test can catch it:
+The sign-off's mutant check passes its bars. In the draw on commit 28e43ce
+the bench catches 27 of the 30 mutants over all modules and 18 of the 20 in
+control logic, and five survive. The draws on commits 5529a6d and 8a729d3
+left a sixth, the result port's output load with its arrival term stuck at
+1, which reloaded the output register while ``res_valid`` was low. The
+testbench's check that the result outputs hold while ``res_valid`` is low now
+catches it. The first reload after a reset copies markers that the reset
+does not clear (those of the last word read, or their flops' power-up
+values) into ``res_first`` and ``res_last``.
+
+The five survivors change nothing at the ports. Each one breaks a statement of
+:doc:`plan` (Idle core), and the idle check fails every run on a copy of the
+RTL with the fault put in by hand (see `Idle checks`_):
 
 ======================================  ======================================
 mutant                                  effect
 ======================================  ======================================
-front end wake-up, reset term stuck     the front end's root clock gate stays
-at 1                                    open, which costs power only
+front end wake-up, reset term stuck     the front end's root gate stays open,
+at 1 (``rmd_front.sv`` line 65)         which costs power only
 bank 0 capture gate enable stuck at 1   the capture flops also load in cycles
-                                        without a read; their data is used
+                                        without a read, and their data is used
                                         only in the cycle after a read
 result RAM write select stuck on        the write port rewrites the last word
                                         at the last address while idle, since
                                         the ranker holds address and data
                                         between writes
-result port output load, arrival term   the output register reloads the last
-stuck at 1                              word it already sent, while
-                                        ``res_valid`` is low
-result port wake-up, read term stuck    the result port's gate stays open,
-at 1                                    power only
-sequencer ``active`` stuck at 1 after   the sequencer's gate stays open after
-the last step                           the last step, power only
+result port wake-up, ``issued`` term    the result port's root gate stays
+stuck at 1                              open, power only
+sequencer ``active`` stuck at 1 after   the front end's root gate stays open
+the last step                           after the last step, power only
 ======================================  ======================================
 
-Clock-gate enables are checked instead by the idle-power check, which fails
-when the block's idle power exceeds 15% of its full-load power.
+The idle-power check limits the block's idle power to 15% of its full-load
+power. It measures the sum of such faults, not each gate.
 
 Other checks of the project
 ---------------------------
@@ -155,6 +191,21 @@ Other checks of the project
 ============================  ===============================================
 check                         seen to fail on
 ============================  ===============================================
+idle check                    each of the six survivors of the draw on commit
+                              8a729d3, put into a scratch copy of the RTL by
+                              hand (the capture enable in all eight banks).
+                              Five fail every run in the wrapper, and the
+                              output load's arrival term fails
+                              ``reset_update`` in the testbench itself
+result outputs held while     a scratch copy of the result port whose
+``res_valid`` is low          ``res_data`` is cleared by the core reset
+                              (``reset_update``), and the output load's
+                              arrival term stuck at 1 (markers reloaded after
+                              a reset, in the sign-off's mutant check)
+widths refused between        a scratch copy of the ring that takes width 0,
+frames                        with the refusals during frame 0 taken out of a
+                              copy of the testbench (``limits``: pending after
+                              the width 0 request)
 RAM wrapper assertion         a wrapper driven with one address on both ports
 MPM order assertion           the cost unit's harness with two idle cycles
                               between diagonals instead of four
