@@ -266,6 +266,18 @@ views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.gds $(VIEWS)/rmd.gds
 	cp constraints/rmd_func.sdc constraints/rmd_shift.sdc $(VIEWS)/
 
+# Tables of the integration notes, from a finished build and its views
+# The target reads the build as it stands and starts no stage of it, so run make views first.
+# BUILD_LABEL names the build in the tables. It defaults to the commit at HEAD, from which the
+# release build is made.
+INTEGRATION_TABLES = doc/generated
+BUILD_LABEL ?= build of $(shell git rev-parse --short HEAD)
+.PHONY: integration-tables
+
+integration-tables:
+	ROUTER_CMD="$(ROUTER_CMD)" CORNERS="$(foreach entry,$(VIEW_CORNERS),$(firstword $(subst :, ,$(entry))))" \
+	  scripts/integration_tables.sh $(BUILD) $(INTEGRATION_TABLES) $(BUILD)/integration "$(BUILD_LABEL)"
+
 # The project's own checks of the final layout
 OWN = $(BUILD)/own
 SIGNOFF_RUN = $(SIGNOFF_OUT)/rmd
