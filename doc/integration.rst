@@ -18,11 +18,12 @@ view            contents
 GDS             ``rmd.gds``, with the SRAM layouts merged
 LEF             ``rmd.lef``, abstract with pins on met1 to met4 and supply
                 pins on met5
-Liberty         ``rmd_ss_100C_1v60.lib`` and ``rmd_ff_n40C_1v95.lib``, one
-                timing model per corner, each written in a session with only
-                that corner loaded
+Liberty         ``rmd_ss_100C_1v60.lib``, ``rmd_tt_025C_1v80.lib`` and
+                ``rmd_ff_n40C_1v95.lib``, one timing model per corner, each
+                written in a session with only that corner loaded
 netlist         ``rmd.v``, the final netlist with scan
-SPEF            ``rmd_ss_100C_1v60.spef`` and ``rmd_ff_n40C_1v95.spef``
+SPEF            ``rmd_ss_100C_1v60.spef``, ``rmd_tt_025C_1v80.spef`` and
+                ``rmd_ff_n40C_1v95.spef``
 SDC             ``rmd_func.sdc`` and ``rmd_shift.sdc``, as in
                 ``constraints/``
 ==============  ==============================================================
@@ -36,6 +37,16 @@ edge. ``core_rst_n`` may be asserted at any time and is released inside the
 block through a two-flop synchronizer. ``ring_rst_n`` must be released by the
 ring master synchronously to ``ring_clk``, within the ring's 20 ns input
 budget, because the ring acts on the first edge after release.
+
+The chip balances its own tree against the block's insertion delay, which is
+given below for each corner. The SRAM clock pins hang on a tree of their own,
+fed from the register tree of ``core_clk``, and are listed apart. The skew
+of the whole clock is the spread of both rows together. We measured each
+corner in a session of its own, on the routed database with that corner's
+hand-off SPEF, because a session with several corners loaded mixes their
+delays.
+
+.. include:: generated/clocks.rst
 
 Programming
 -----------
@@ -80,22 +91,134 @@ Pins
 ----
 
 Source pins are on the west edge, result pins on the east, ring, clock and
-reset pins on the north and scan pins on the south. Signals use met1 to met4
-and never met5. One met4 track in five (``x = 0.46 + 4.6*m`` um) is free of
-block routing across the outline outside the SRAMs, for the chip's
-feed-through buses.
+reset pins on the north and scan pins on the south. Signal pins are on met2
+(north and south) and met3 (west and east), each a rectangle that touches the
+outline and is centred on a routing track of its layer, so that a straight
+wire on the same layer reaches it from outside. Signals use met1 to met4 and
+never met5. The table gives each port with the centre of its pin along the
+edge (x on the north and south edges, y on the west and east). Bus bits are
+not in order along the edge, so each bus has its own table by bit.
+
+.. include:: generated/pins.rst
+
+Keep-out
+~~~~~~~~
+
+The block needs no placement halo. Its standard-cell rows, wells and supply
+rails start several microns inside the outline (the margins are given under
+the table below), so a chip cell may abut the outline. Between the outline and
+the rows the block has only its pins, the first stretch of their wires and a
+few other wires, fill starting at the rows. Pins touch the outline
+and pin wires come within a fraction of a micron of it, so the chip keeps its
+own metal the layer's minimum spacing away from the outline, less the gap that
+the block leaves on that layer. The table derives this keep-out for each layer
+from the routed DEF. Wires that end on a pin, the feed-through buses on the
+reserved met4 tracks and the met5 that reaches the supply straps (see Power)
+are the only chip shapes that enter the outline.
+
+.. include:: generated/keepout.rst
+
+Note that ``rmd.lef`` obstructs the whole outline on every layer from the
+wells to met5. A chip router that honours the abstract will keep out of the
+reserved tracks and the met5 strap ends as well, so those openings must be
+cut into the obstruction (or given to the router as exceptions) before the
+feed-throughs and the supply connection are routed.
 
 Power
 -----
 
-VDD and VSS come in as met5 straps across the block. The SRAMs' ``vccd1``
-and ``vssd1`` are on VDD and VSS. The block's share of the 3% static drop
-budget is given in ``runs/`` with the figure of the sign-off run.
+VDD and VSS enter the block on horizontal met5 straps, which run across the
+whole core and end at the core edge, 9.2 um inside the west and east edges of
+the outline. The supply pins in ``rmd.lef`` are these straps. The chip's met5
+must reach in to each strap end on the west and east edges, at the strap's y
+and at least its width, so that every strap is fed at both ends. Below the
+met5 straps the grid has met4 straps and met1 rails, and the SRAMs' own met4
+rings are joined to the met5 straps above them. The SRAMs' ``vccd1`` and
+``vssd1`` are on VDD and VSS.
+
+.. include:: generated/supply.rst
+
+The static drop figure comes from the sign-off run of the release build, with
+a source at exactly these feed points (both ends of every strap in the table
+above) and no others. A chip that feeds fewer strap ends, or feeds them
+through a resistive met5 stub, must add its own drop to it.
+
+========================  ====================================================
+item                      figure
+========================  ====================================================
+worst static drop, VDD    **[to be filled in: % of 1.8 V, release sign-off]**
+worst static drop, VSS    **[to be filled in: % of 1.8 V, release sign-off]**
+limit                     3% per rail
+========================  ====================================================
+
+Reserved met4 tracks
+--------------------
+
+Every fifth met4 track, at ``x = 0.46 + 4.6*m`` um from the west edge, is
+kept free of block routing across the outline, so the chip can route its
+feed-through buses over the block on met4. The block's own met4 straps sit
+midway between two reserved tracks. A track that crosses an SRAM is
+interrupted over the SRAM's height, because the macro's own met4 lies there,
+and a bus on such a track has to jog to a clear track around it. The table
+groups the tracks by the SRAMs that they cross. A track that crosses none runs
+unbroken from the south edge to the north edge, unless the sentence under the
+table names other block metal on it.
+
+.. include:: generated/tracks.rst
+
+The sentence under the table also names any fill on the tracks and says
+whether the abstract leaves them open. Met4 fill on a track shorts or crowds a
+feed-through wire just as a signal would, so a track with fill is usable only
+once the fill is taken off it.
 
 Scan
 ----
 
 Nine chains, seven on ``core_clk`` and two on ``ring_clk``, run from
-``scan_in[i]`` to ``scan_out[i]``. With ``scan_mode`` high the clock gates are
-open, the core reset synchronizer is bypassed and the SRAMs are deselected.
-Chain lengths are listed in the build's ``scan_chains.txt``.
+``scan_in[i]`` to ``scan_out[i]``. Each chain holds flops of one clock domain
+and shifts on its own clock.
+
+.. include:: generated/scan.rst
+
+``scan_mode`` is a static test mode. With it high the clock gates are open,
+the core reset synchronizer is bypassed (``core_rst_n`` acts directly) and
+the SRAMs are deselected. ``scan_en`` selects the scan input of every flop.
+It reaches them through a buffer tree and the layout times it as a
+``core_clk`` input with the scan ports' budget (40% of the period), so it may
+change between any two cycles at the shift rate. A test runs as follows.
+
+1. With the clocks running or stopped, assert ``core_rst_n`` and hold
+   ``scan_en`` low.
+2. Set ``scan_mode`` high, and then release ``core_rst_n``, which now reaches
+   the flops directly and must stay high for the rest of the test, as must
+   ``ring_rst_n``.
+3. Shift with ``scan_en`` high at the shift rate above, and capture with
+   ``scan_en`` low.
+4. To leave test, set ``scan_en`` low, assert ``core_rst_n``, set
+   ``scan_mode`` low and release ``core_rst_n`` as in normal operation.
+
+``scan_mode`` goes first because no timing check covers it (the constraints
+hold it constant in both modes), and it must settle before any flop depends
+on it. Until it is high, flops behind a closed clock gate do not shift and
+the SRAMs can be selected by the values shifting through their address and
+enable registers. Changing it only while ``core_rst_n`` is asserted means
+that no glitch can pass when the core reset switches from the synchronizer to
+the pin, because both inputs of the reset multiplexer are then low.
+
+The ``ring_clk`` chains run through the staging register and the live lambda
+table, so a scan test leaves the configuration undefined. After test, the
+ring master resets the ring and programs the block again before the first
+frame (see Programming).
+
+Timing figures on typical SRAM views
+------------------------------------
+
+The SRAMs have a typical Liberty view only (25 C, 1.8 V). Every corner reads
+it, with a 10% derate on the SRAM cells in the constraints. Every path into or
+out of an SRAM at the ss and ff corners therefore rests on typical SRAM
+delays and is an estimate, as is the power of the macros, which comes from a
+fixed figure per macro. The SRAM clock pins' arrival in the clock table is
+measured on the tree's own cells and wires and takes from the SRAM view only
+the pins' capacitance.
+
+.. include:: generated/sram_paths.rst
