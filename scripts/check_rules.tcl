@@ -485,6 +485,27 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Metal fill on reserved tracks, which must also stay one spacing off a track so that a wire of
+# the chip fits on it
+set fill_spacing [$reserved getSpacing]
+set fill_shapes 0
+foreach fill [$block getFills] {
+  if {[$fill getTechLayer] ne $reserved} continue
+  incr fill_shapes
+  set rect [$fill getRect]
+  set hit [on_reserved_track [expr {[$rect xMin] - $fill_spacing}] [$rect yMin] \
+    [expr {[$rect xMax] + $fill_spacing}] [$rect yMax]]
+  if {[llength $hit]} {
+    lassign $hit center length
+    set key [list "metal fill" $center]
+    if {![dict exists $track_faults $key]} {
+      dict set track_faults $key [list fill 0 0 [box_text [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]]
+    }
+    lassign [dict get $track_faults $key] kind count total first
+    dict set track_faults $key [list $kind [incr count] [incr total $length] $first]
+  }
+}
+
 # Rule 2, one free site beside every cell with six or more signal pins
 proc signal_pins {master} {
   set count 0
@@ -667,7 +688,8 @@ section "counting the signal pins of every master from its LEF pins, then taking
   neighbours of each such cell in its row (fill and decap free, every other cell and macro taken)" $padding_faults
 
 say "Rule 3: no block met4 on the reserved tracks x = $track_origin_um + $track_pitch_um m um outside the macros"
-say "  track width [microns [expr {2 * $track_half}]] um, [llength $macro_boxes] macro footprints, $routed_nets nets with routing"
+say "  track width [microns [expr {2 * $track_half}]] um, [llength $macro_boxes] macro footprints, $routed_nets nets with routing,\
+  $fill_shapes met4 fill shapes"
 set rule3_faults {}
 dict for {key fault} $track_faults {
   lassign $key name center
@@ -678,8 +700,8 @@ dict for {key fault} $track_faults {
 if {$routed_nets == 0} {
   set rule3_faults [linsert $rule3_faults 0 "no routing found: the design is not routed"]
 }
-section "intersecting every met4 wire, via and supply strap of every net with the reserved tracks,\
-  less the macro footprints" $rule3_faults
+section "intersecting every met4 wire, via and supply strap of every net, and every met4 fill shape\
+  widened by one spacing, with the reserved tracks, less the macro footprints" $rule3_faults
 
 if {$failed} {
   write_report "FAIL, $failed of the 3 rules violated"
