@@ -127,7 +127,12 @@ dict for {source_name iterms} $sram_pins {
   # met4, and broke the sign-off's antenna rule at the pin, which the flow's own check passed.
   set nearest [lindex [lsort -real -index 1 [lmap tap $taps {list [lindex $tap 0] [distance_to_net $x $y [lindex $tap 0]]}]] 0 0]
   $input connect $nearest
-  clock_tree_synthesis {*}$::cts_args -sink_clustering_max_diameter 50 -clk_nets [$net getName]
+  # The tree keeps to the buf and clkinv families. Left to choose, the builder took inverters of
+  # other families on one placement (bufinv_16 leaves, a clkinvlp_2 in a branch), and the SRAM
+  # pins then spread over 0.36 ns, against 0.09 ns with these families.
+  set tree_cells [concat [lmap size {1 2 4 6 8 12 16} {string cat sky130_fd_sc_hd__buf_ $size}] \
+    [lmap size {1 2 4 8 16} {string cat sky130_fd_sc_hd__clkinv_ $size}]]
+  clock_tree_synthesis {*}$::cts_args -sink_clustering_max_diameter 50 -buf_list $tree_cells -clk_nets [$net getName]
   estimate_parasitics -placement
   set pins [lmap iterm $iterms {timing_pin $iterm}]
   set own [expr {[mean_arrival $pins] - [get_property [timing_pin $input] arrival_max_rise]}]
