@@ -223,21 +223,21 @@ are the only chip shapes that enter the outline.
 
 .. include:: generated/keepout.rst
 
-Note that ``rmd.lef`` obstructs the whole outline on every layer from the
-wells to met5. A chip router that honours the abstract will keep out of the
-reserved tracks and the met5 strap ends as well, so those openings must be
-cut into the obstruction (or given to the router as exceptions) before the
-feed-throughs and the supply connection are routed.
+``rmd.lef`` obstructs the outline on every layer from the wells to met5, with
+two openings for the chip. On met4 each reserved track is open outside the
+SRAMs, 0.45 um either side of its centre (a 0.3 um wire and its spacing), and
+on met5 the supply straps are pins that reach the west and east edges, where
+the chip's met5 joins them.
 
 Power
 -----
 
-VDD and VSS enter the block on horizontal met5 straps, which run across the
-whole core and end at the core edge, 9.2 um inside the west and east edges of
-the outline. The supply pins in ``rmd.lef`` are these straps. The chip's met5
-must reach in to each strap end on the west and east edges, at the strap's y
-and at least its width, so that every strap is fed at both ends. Below the
-met5 straps the grid has met4 straps and met1 rails, and the SRAMs' own met4
+VDD and VSS enter the block on horizontal met5 straps, which run from the
+west edge to the east edge of the outline. The supply pins in ``rmd.lef`` are
+these straps. Met5 is the kit's top metal, so the chip cannot cross the block
+on it, and its met5 meets each strap at both ends, at the strap's y and over at
+least its width, so that every strap is fed at both ends. Below the met5
+straps the grid has met4 straps and met1 rails, and the SRAMs' own met4
 rings are joined to the met5 straps above them. The SRAMs' ``vccd1`` and
 ``vssd1`` are on VDD and VSS.
 

@@ -555,6 +555,14 @@ pin. With the gate area of 0.06 um2 that the run-time SRAM LEF gives each
 input, about 15 um of met4 on such a net exceeds the side-area ratio of 400
 unless a diode protects it.
 
+Data nets may reach 1.28 ns of slew, a tenth of the core period, which stays
+inside the 1.5 ns that the library is characterized for. The SRAM inputs keep
+the macros' own limit of 0.5 ns, and the clock trees are built as if every net
+were held to 0.5 ns. Until run 010 every net was held to 0.5 ns. At the slow
+corner an ordinary driver with a few hundred microns of wire exceeds that, and
+the layout's repair then added about 20,000 buffers and inverters, a third of
+the block's cells.
+
 Full scan uses ``sdfxtp`` and ``sdfrtp``, swapped in after the floorplan and
 stitched by location after global placement, one clock domain per chain, with
 chains within 10% of each other in length. ``scan_mode`` holds the clock gates
@@ -656,8 +664,12 @@ no macro touches the core edge.
 
 Signals route on met1 to met4, and met5 carries power only. The grid is met1
 rails, met4 straps and met5 straps, with met5 straps over each macro joined to
-its met4 ring. The static drop is at most 3% per rail, with 5 mW for each
-256x32 or 512x32 macro and 3 mW for the 1024x8 macro.
+its met4 ring. The met5 straps are the supply pins and run from the west edge
+to the east edge of the die. Met5 is the kit's top metal, so the chip can join
+them only where its own met5 meets them at those edges, and the supplies are
+taken to enter at both ends of every strap. The static drop is at most 3% per
+rail with that feed, with 5 mW for each 256x32 or 512x32 macro and 3 mW for
+the 1024x8 macro.
 
 The product's manufacturability rules are applied by script:
 
@@ -668,4 +680,6 @@ The product's manufacturability rules are applied by script:
    every legalization.
 3. Every fifth met4 track (``x = 0.46 + 4.6*m`` um) is blocked across the die
    outside macro footprints. Met4 straps use a pitch that is a multiple of
-   4.6 um and sit between reserved tracks.
+   4.6 um and sit between reserved tracks. Metal fill keeps one met4 spacing
+   from each track as well, so that a chip wire fits on it, and the block's
+   abstract leaves the tracks open.
