@@ -560,8 +560,8 @@ inside the 1.5 ns that the library is characterized for. The SRAM inputs keep
 the macros' own limit of 0.5 ns, and the clock trees are built as if every net
 were held to 0.5 ns. Until run 010 every net was held to 0.5 ns. At the slow
 corner an ordinary driver with a few hundred microns of wire exceeds that, and
-the layout's repair then added about 20,000 buffers and inverters, a third of
-the block's cells.
+the layout's repair then added about 19,000 buffers and inverters, close to a
+third of the block's cells.
 
 Full scan uses ``sdfxtp`` and ``sdfrtp``, swapped in after the floorplan and
 stitched by location after global placement, one clock domain per chain, with

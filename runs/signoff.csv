@@ -2,16 +2,16 @@ name,figure,value
 rmd,bench_ctu_cycles,964
 rmd,bench_steady_end_ns,317981
 rmd,bench_steady_start_ns,83067
-rmd,cell_area_um2,658066
+rmd,cell_area_um2,528433
 rmd,core_area_um2,6.0913e+06
 rmd,die_area_um2,6.17801e+06
-rmd,excepted_endpoints,1096
+rmd,excepted_endpoints,1094
 rmd,exceptions,24
-rmd,hold_slack_ns,0.118593
+rmd,hold_slack_ns,0.092393
 rmd,max_delays_ns,12.82
 rmd,period_ns,12.82
-rmd,power_mw,128.942
-rmd,setup_slack_ns,0.93484
-rmd,synth_cells,35442
+rmd,power_mw,125.587
+rmd,setup_slack_ns,0.392047
+rmd,synth_cells,33745
 rmd,timed_endpoints,46183
-rmd,wire_length_um,3.48505e+06
+rmd,wire_length_um,3.2599e+06
