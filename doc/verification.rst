@@ -152,7 +152,8 @@ Coverage and mutants
 The bench reaches the sign-off's coverage bars (90% of lines and branches).
 The sign-off's mutant check passes its bars. In the draw on commit 28e43ce
 the bench catches 27 of the 30 mutants over all modules and 18 of the 20 in
-control logic, and five survive. The draws on commits 5529a6d and 8a729d3
+control logic, and five survive. The draw of run 010 (commit 2d4e93a) left
+the same five. The draws on commits 5529a6d and 8a729d3
 left a sixth, the result port's output load with its arrival term stuck at
 1, which reloaded the output register while ``res_valid`` was low. The
 testbench's check that the result outputs hold while ``res_valid`` is low now
