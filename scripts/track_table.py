@@ -11,6 +11,7 @@ from collections import defaultdict
 from layout_shapes import Layout, LayoutError, macro_sizes, read, table, write_generated
 
 TRACK_OFFSET = 0.46
+EDGE_UM = 1.0
 TRACK_PITCH = 4.6
 
 
@@ -112,10 +113,59 @@ def main(argv):
                  f"{reach:g} um of the track centre (a {met4['width']:g} um wire and its spacing).")
     else:
         body += " Outside the macros, no block metal comes within reach of a track."
-    blocked = re.search(r"^\s*OBS\b.*?LAYER met4 ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;", abstract, re.M | re.S)
-    if blocked and [float(v) for v in blocked.groups()] == [x0, y0, x1, y1]:
-        body += (" The abstract ``rmd.lef`` obstructs met4 over the whole outline, so it leaves none of the tracks "
-                 "open to a chip router.")
+    # Openings of the abstract: a track is open where no met4 obstruction comes within reach of it
+    obstruction = re.search(r"^\s*OBS\b(.*?)^\s*END\b", abstract, re.M | re.S)
+    if not obstruction:
+        sys.exit(f"track_table: {block_lef}: no OBS section")
+    obstructed = []
+    layer = None
+    for line in obstruction.group(1).splitlines():
+        words = line.split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"] and layer == "met4":
+            obstructed.append([float(value) for value in words[1:5]])
+    if not obstructed:
+        sys.exit(f"track_table: {block_lef}: no met4 obstruction")
+    # An obstruction that reaches less than EDGE_UM out from a macro's edge counts apart: the block's
+    # wires into the SRAM pins there use the track
+    closed = set()
+    beside = set()
+    intrusion = 0.0
+    for index, track in enumerate(tracks):
+        crossed = [(b, d) for name, _, (a, b, c, d) in macros if a < track + reach and c > track - reach]
+        spans = [(y0, y1)]
+        for b, d in crossed:
+            spans = [piece for low, high in spans for piece in ((low, min(high, b)), (max(low, d), high))
+                     if piece[1] > piece[0]]
+        for a, b, c, d in obstructed:
+            if not (a < track + reach - 1e-6 and c > track - reach + 1e-6):
+                continue
+            for low, high in spans:
+                top, bottom = min(d, high), max(b, low)
+                if top <= bottom + 1e-6:
+                    continue
+                reach_out = max((min(top, edge + EDGE_UM) - edge for _, edge in crossed if bottom <= edge + 1e-6),
+                                default=None)
+                reach_in = max((edge - max(bottom, edge - EDGE_UM) for edge, _ in crossed if top >= edge - 1e-6),
+                               default=None)
+                near = [value for value in (reach_out, reach_in) if value is not None]
+                if near and top - bottom <= max(near) + 1e-6:
+                    beside.add(index)
+                    intrusion = max(intrusion, top - bottom)
+                else:
+                    closed.add(index)
+    if closed:
+        body += (f" The abstract ``rmd.lef`` obstructs met4 within reach of {len(closed)} of the tracks outside the "
+                 "macros, so a chip router that honours it cannot use them.")
+    else:
+        body += (f" The abstract ``rmd.lef`` leaves every track open outside the macros, {reach:g} um either side "
+                 "of its centre")
+        if beside:
+            body += (f", but for up to {intrusion:.2f} um beside an SRAM edge on {len(beside)} tracks, where the "
+                     "block's wires into the SRAM pins use the track.")
+        else:
+            body += "."
     body += "\n"
     write_generated(out_path, "scripts/track_table.py", build, body)
     print(f"track_table: {len(tracks)} tracks, {clear} cross no macro; outside the macros "
