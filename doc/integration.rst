@@ -57,15 +57,14 @@ file                     read with             differs from ``constraints/``
 
 The reference register of a clock is the one nearest its mean arrival at all
 three corners at once, so the netlist SDCs hold at any corner. In the build
-of 521429e they are these, with the rising-edge arrival (early and late, in
-ns) that the model SDCs carry:
+of 756bff4 (run 011) they are these, with the rising-edge arrival (early and
+late, in ns) that the model SDCs carry:
 
 ==========  ===========================================  ===========  ===========  ===========
 clock       reference register clock pin                 ss           tt           ff
 ==========  ===========================================  ===========  ===========  ===========
-core_clk    ``u_cost.g_lane[1].u_lane.row_coef[2][2][7]  2.937 3.246  1.612 1.781  1.084 1.198
-            $_DFFE_PP_/CLK``
-ring_clk    ``u_config.staging[541]$_DFF_P_/CLK``        2.185 2.415  1.163 1.285  0.767 0.848
+core_clk    ``u_loader.slot_qp[9]$_DFFE_PP_/CLK``        2.974 3.287  1.625 1.796  1.095 1.210
+ring_clk    ``u_config.staging[159]$_DFF_P_/CLK``        2.144 2.370  1.140 1.260  0.751 0.830
 ==========  ===========================================  ===========  ===========  ===========
 
 The Liberty model needs SDCs of its own because it has no pin for the
@@ -87,46 +86,44 @@ out, or a pin that the LEF and the model do not share fails the target. It
 then compares the worst setup and hold slack through every signal port, model
 against netlist, in ``build/handoff_read/compare.txt``. Ports that agree
 within 0.2 ns are summed up by group and the others are listed on their own.
-From the build of 521429e, in ns, where the difference is the largest of the
-row's ports, model less netlist:
+From the build of 756bff4 (run 011), in ns, where the difference is the
+largest of the row's ports, model less netlist:
 
 ===============  =====  ==========  ========  =======  ==========  ========  =======
 ports            check  ss netlist  ss model  ss diff  ff netlist  ff model  ff diff
 ===============  =====  ==========  ========  =======  ==========  ========  =======
-``src_*`` in     setup  1.843       1.844     +0.002   5.974       5.973     -0.001
-``src_*`` in     hold   0.854       0.852     -0.002   0.231       0.231     +0.001
-``src_*`` out    setup  6.317       6.229     -0.088   7.396       7.365     -0.031
-``src_*`` out    hold   0.940       0.857     -0.083   0.265       0.232     -0.033
-``res_*`` in     setup  2.491       2.492     +0.001   5.226       5.226     +0.000
-``res_*`` in     hold   0.839       0.838     -0.001   0.258       0.259     +0.001
-``res_*`` out    setup  4.959       4.814     -0.146   6.136       6.084     -0.053
-``res_*`` out    hold   0.694       0.558     -0.139   0.165       0.111     -0.054
-``ring_*`` in    setup  22.204      22.204    -0.002   26.317      26.316    -0.001
-``ring_*`` in    hold   1.278       1.280     +0.002   0.381       0.380     -0.001
-``ring_*`` out   setup  27.137      27.048    -0.089   28.100      28.071    -0.029
-``ring_*`` out   hold   0.834       0.752     -0.082   0.205       0.177     -0.028
-``scan_*`` in    setup  4.498       4.500     +0.002   6.370       6.370     +0.000
-``scan_*`` in    hold   0.581       0.579     -0.002   0.158       0.158     +0.001
-``scan_*`` out   setup  4.000       3.912     -0.128   6.182       6.151     -0.105
-``scan_*`` out   hold   1.395       1.308     -0.120   0.420       0.375     -0.104
-``scan_out[3]``  setup  4.357       4.072     -0.285   (group)
-``scan_out[3]``  hold   2.348       2.070     -0.278   (group)
-``core_rst_n``   setup  9.554       12.992    +3.438   11.692      12.857    +1.165
-``scan_in[7]``   setup  2.058       3.919     +1.861   5.713       6.335     +0.622
-``scan_in[8]``   setup  2.290       4.161     +1.871   5.788       6.430     +0.642
-``scan_out[7]``  setup  4.812       5.676     +0.864   6.713       7.090     +0.377
-``scan_out[8]``  setup  2.585       3.419     +0.834   5.976       6.337     +0.361
+``src_*`` in     setup  1.396       1.397     +0.001   5.882       5.882     +0.001
+``src_*`` in     hold   1.198       1.197     -0.002   0.291       0.291     -0.001
+``src_*`` out    setup  5.367       5.276     -0.091   7.112       7.079     -0.033
+``src_*`` out    hold   1.554       1.468     -0.086   0.433       0.400     -0.033
+``res_*`` in     setup  2.100       2.101     +0.001   5.108       5.108     +0.000
+``res_*`` in     hold   0.771       0.770     -0.001   0.213       0.213     +0.000
+``res_*`` out    setup  4.831       4.738     -0.094   6.049       6.016     -0.033
+``res_*`` out    hold   0.874       0.788     -0.088   0.218       0.186     -0.033
+``ring_*`` in    setup  22.866      22.863    -0.003   26.617      26.618    +0.001
+``ring_*`` in    hold   0.560       0.560     -0.001   0.159       0.158     +0.001
+``ring_*`` out   setup  27.104      27.019    -0.085   28.079      28.052    -0.027
+``ring_*`` out   hold   0.832       0.752     -0.080   0.194       0.168     -0.026
+``scan_*`` in    setup  4.567       4.568     +0.002   6.422       6.421     -0.001
+``scan_*`` in    hold   0.806       0.806     +0.002   0.188       0.188     +0.001
+``scan_*`` out   setup  3.625       3.515     -0.112   6.167       6.126     -0.042
+``scan_*`` out   hold   1.059       0.950     -0.110   0.309       0.266     -0.043
+``core_rst_n``   setup  10.512      13.986    +3.474   12.028      13.232    +1.204
+``scan_in[7]``   setup  2.610       4.450     +1.840   5.901       6.521     +0.620
+``scan_in[8]``   setup  2.412       4.249     +1.837   5.845       6.471     +0.626
+``scan_out[7]``  setup  4.345       5.236     +0.891   6.578       6.969     +0.391
+``scan_out[8]``  setup  3.469       4.400     +0.931   6.276       6.685     +0.409
 ===============  =====  ==========  ========  =======  ==========  ========  =======
 
-At ss ``scan_out[2]`` also reads 0.22 ns worse (setup 4.868 against 4.645),
-and at ff both chains fall within their group. Every file read cleanly at ss,
-tt and ff, the shift SDC included.
+Every file read cleanly at ss, tt and ff, the shift SDC included. The
+netlist reads are the release's ``make handoff-read``, and
+``build/handoff_read/compare.txt`` holds the tt rows too.
 
-Inputs agree within 2 ps. Outputs read up to 0.29 ns worse in the model,
+Inputs agree within 3 ps. Outputs read up to 0.11 ns worse in the model,
 because the netlist credits the clock path that the launching register shares
-with the reference register (0.08 ns of reconvergence pessimism on
-``src_ready`` at ss), and the model has no such path. That errs on the safe
-side. Five ports read better in the model, by up to 3.4 ns at ss:
+with the reference register (reconvergence pessimism), and the model has no
+such path. That errs on the safe side. Five ports read better in the model, by
+up to 3.5 ns at ss:
 ``core_rst_n`` and the two chains of the ring domain. Their paths are bounded
 by ``set_max_delay -ignore_clock_latency``, while the model's arcs already hold
 the insertion delay, which that option cannot take out. These ports must be
@@ -243,16 +240,17 @@ rings are joined to the met5 straps above them. The SRAMs' ``vccd1`` and
 
 .. include:: generated/supply.rst
 
-The static drop figure comes from the sign-off run of the release build, with
-a source at exactly these feed points (both ends of every strap in the table
-above) and no others. A chip that feeds fewer strap ends, or feeds them
-through a resistive met5 stub, must add its own drop to it.
+The static drop figures come from the sign-off of run 011 (commit 756bff4),
+with a source at each of these feed points, 0.8 um inside both ends of every
+strap in the table above, and no others (``signoff/power_sources.toml``,
+written by ``make power-sources``). A chip that feeds fewer strap ends, or
+feeds them through a resistive met5 stub, must add its own drop to it.
 
 ========================  ====================================================
 item                      figure
 ========================  ====================================================
-worst static drop, VDD    **[to be filled in: % of 1.8 V, release sign-off]**
-worst static drop, VSS    **[to be filled in: % of 1.8 V, release sign-off]**
+worst static drop, VDD    0.35% (6.29 mV), at bank 5's ``vccd1`` pins (983, 776 um)
+worst static drop, VSS    0.35% (6.27 mV), at bank 5's ``vssd1`` pins (983, 776 um)
 limit                     3% per rail
 ========================  ====================================================
 
