@@ -96,14 +96,14 @@ Line buffer
 
 The line buffer (1,024 bytes) holds 20 bytes for each CTU column ``cx``:
 
-=================  ==========================================================
-address            contents
-=================  ==========================================================
-``20*cx + x``      bottom-row sample ``x`` (0 to 15) of the last CTU processed
-                   in column ``cx``
-``20*cx + 16 + c`` best mode (6 bits, upper bits zero) of the 8x8 PU in map
-                   column ``c`` (0 to 3) of map row 3 of that CTU
-=================  ==========================================================
+==================  ==========================================================
+address             contents
+==================  ==========================================================
+``20*cx + x``       bottom-row sample ``x`` (0 to 15) of the last CTU processed
+                    in column ``cx``
+``20*cx + 16 + c``  best mode (6 bits, upper bits zero) of the 8x8 PU in map
+                    column ``c`` (0 to 3) of map row 3 of that CTU
+==================  ==========================================================
 
 Before CTU ``k`` starts, one read of the line buffer copies the 16 samples of
 its own column (the row above the CTU), the 16 of the next column (above
@@ -441,19 +441,19 @@ The datapath produces 32 predicted samples per cycle, and two SATD lanes each
 take one 4x4 block per cycle (parameter ``SATD_LANES`` = 2). Every CTU is
 processed in four phases:
 
-==================================  =====  ========  ====  ======
-phase                               PUs    cycles    mode  cycles
+==================================  =====  ========  =====  ======
+phase                               PUs    cycles    mode   cycles
                                            per mode  slots
-==================================  =====  ========  ====  ======
-32x32 PU, both lanes, one list      1      8         36    288
-first 16x16 PU                      1      2         36    72
-8x8 PUs by anti-diagonal, one PU    16     1         36    360
+==================================  =====  ========  =====  ======
+32x32 PU, both lanes, one list      1      8         36     288
+first 16x16 PU                      1      2         36     72
+8x8 PUs by anti-diagonal, one PU    16     1         36     360
 per lane, two lists                                  x 10
-gaps between diagonals                                     24
-other three 16x16 PUs               3      2         36    216
-reference loads and pipeline fill                          40
-total                                                      1,000
-==================================  =====  ========  ====  ======
+gaps between diagonals                                      24
+other three 16x16 PUs               3      2         36     216
+reference loads and pipeline fill                           40
+total                                                       1,000
+==================================  =====  ========  =====  ======
 
 Modes run in the order planar, DC, 2 to 34. Planar takes two slots because
 the lanes compute it in two passes. The first 16x16 PU (z-index 0) needs no
@@ -581,30 +581,30 @@ not count, since the core acts on it only when a tagged CTU arrives.
 On every idle edge the core does the following, from the first idle edge on,
 with no cycles to settle:
 
-===========================  ===============================  ===============
-part                         opened by                        while idle
-===========================  ===============================  ===============
-front end root gate          sequencer, reference fetch or    closed
+===========================  ==================================  ===============
+part                         opened by                           while idle
+===========================  ==================================  ===============
+front end root gate          sequencer, reference fetch or       closed
 (sequencer, reference        tile path busy, a map to take
 fetch, tile path)            in, core reset
-source loader root gate      a beat taken, a CTU popped, a    closed
+source loader root gate      a beat taken, a CTU popped, a       closed
                              slot released, a bank write, the
                              fall of a tagged request, core
                              reset
-predictor gate               an operation issued or in its    closed
+predictor gate               an operation issued or in its       closed
                              four stages, core reset
-cost unit gate               a prediction arriving, SATD      closed
+cost unit gate               a prediction arriving, SATD         closed
                              stages or ranker busy, core
                              reset
-result port root gate        a CTU start or end, a read       closed
+result port root gate        a CTU start or end, a read          closed
                              issued, in flight or arriving, a
                              transfer, core reset
-RAM capture gates (banks,    a read on the edge before        closed
+RAM capture gates (banks,    a read on the edge before           closed
 line and result buffer)
-SRAM ports (all ten)         ``csb0`` for a write, ``csb1``   neither
-                             for a read                       selected
-result port output register  a word arriving or waiting       not loaded
-===========================  ===============================  ===============
+SRAM ports (all ten)         ``csb0`` for a write, ``csb1``      neither
+                             for a read                          selected
+result port output register  a word arriving or waiting          not loaded
+===========================  ==================================  ===============
 
 A capture gate passes exactly the edge after a read of its macro, idle or
 not. The output register loads only with a word, and ``res_valid`` is high

@@ -15,25 +15,26 @@ Taps and fill are left out.
 Where the cells came from
 -------------------------
 
-Cells added and kept to the end, with their power at tt under the workload
-(the rebuild of 521429e against this run, commit 2d4e93a):
+Cells added and kept to the end, with their power at tt under the workload,
+first for the rebuild of 521429e (run 009's flow), then for this run (commit
+2d4e93a):
 
-=====================================================  ===============  ===============
-origin                                                 run 009 flow     run 010
-=====================================================  ===============  ===============
-repair in timing-driven global placement               14,082  6.49 mW  5,087  4.16 mW
-placement repair after global placement                   436  0.18 mW    175  0.05 mW
-clock trees                                             1,044 12.64 mW  1,126 12.21 mW
-timing repair after the tree, buffers                   3,008  1.45 mW    567  0.56 mW
-timing repair after the tree, restructured gates        4,898  0.92 mW    874  0.22 mW
-hold repair (after the tree and at global routing)        960  0.00 mW    998  0.00 mW
-slew and load repair at global routing                  4,307  1.06 mW    582  0.15 mW
-port buffers                                              183  0.01 mW    185  0.01 mW
-antenna diodes (549 at the SRAM inputs) and buffers       631  0.01 mW    682  0.05 mW
-floorplan repair and tie cells                            226  0.04 mW    184  0.02 mW
-**added and kept**                                     29,775 22.79 mW 10,460 17.42 mW
-synthesized cells taken out by repair                   4,168            854
-=====================================================  ===============  ===============
+===================================================  =========  =========  =========  =========
+origin                                                   cells         mW      cells         mW
+===================================================  =========  =========  =========  =========
+repair in timing-driven global placement                14,082       6.49      5,087       4.16
+placement repair after global placement                    436       0.18        175       0.05
+clock trees                                              1,044      12.64      1,126      12.21
+timing repair after the tree, buffers                    3,008       1.45        567       0.56
+timing repair after the tree, restructured gates         4,898       0.92        874       0.22
+hold repair (after the tree and at global routing)         960       0.00        998       0.00
+slew and load repair at global routing                   4,307       1.06        582       0.15
+port buffers                                               183       0.01        185       0.01
+antenna diodes (549 at the SRAM inputs) and buffers        631       0.01        682       0.05
+floorplan repair and tie cells                             226       0.04        184       0.02
+added and kept                                          29,775      22.79     10,460      17.42
+synthesized cells taken out by repair                    4,168                   854
+===================================================  =========  =========  =========  =========
 
 By kind, run 009's flow added 12,287 buffers, 9,338 inverters, 3,507 clock
 buffers (the tree's own and ``clkbuf`` masters that repair and hold fixing
