@@ -4,10 +4,11 @@ Runs
 One row for each run that decided something, newest last. Slack is setup at
 ss 1.60 V 100 C unless marked, hold at ff -40 C 1.95 V. Area is the
 standard-cell area as the run reported it: with taps for run 002 (the flow's
-report), without taps for runs 003, 006, 009 and 010 (the sign-off's cell area). Runs
+report), without taps for runs 003, 006, 009, 010 and 011 (the sign-off's cell area). Runs
 004 and 005 are scratch builds of the flow that landed in 98b0aa1. Runs 007
 and 008 give the flow's own timing report (run 008 on run 006's placement),
-runs 006, 009 and 010 the sign-off's figures.
+runs 006, 009, 010 and 011 the sign-off's figures. Run 011 is release 1.0,
+whose sign-off passed with the release bars.
 
 =====  =======  ==================  =========  ========  =========  ========  =====  ==========  ==================================
 run    commit   stage reached       WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC    area (um2)  record
@@ -22,4 +23,5 @@ run    commit   stage reached       WNS (ns)   TNS (ns)  hold (ns)  overflow  DR
 008    b9d5e3e  GDS (scratch)       +0.42      0         +0.13      n/a       n/a    n/a         `008-sram-clock-tree.rst`
 009    f2c338b  GDS, SIGNOFF PASS   +0.93      0         +0.12      0         0      658,066     `009-release-build.rst`
 010    2d4e93a  GDS, SIGNOFF PASS   +0.39      0         +0.09      4         0      528,433     `010-slew-limit.rst`
+011    756bff4  GDS, SIGNOFF PASS   +0.39      0         +0.09      4         0      528,433     `011-release-1.0.rst`
 =====  =======  ==================  =========  ========  =========  ========  =====  ==========  ==================================

@@ -5,74 +5,78 @@ CTU and hands the best eight, with the three most probable modes, to the
 rate-distortion stage of a 720p60 camera encoder. It works on 2:1 decimated
 luma, has 32 two-tap interpolation lanes and two SATD lanes, and holds its
 source window, line buffer and results in ten sky130 SRAM macros. The block is
-built in sky130hd for 78 MHz at ss 1.60 V 100 C.
+built in sky130hd for 78 MHz at ss 1.60 V 100 C, on a die of 3040.6 x
+2031.8 um fixed at RTL freeze.
 
 ![Routed layout](doc/images/layout.png)
 
 ## Status
 
-The block is **signed off**: the sign-off command gave SIGNOFF PASS (29
-checks passed, none failed) on run 009, the release build of commit f2c338b
-made by one `make signoff` call from an empty build folder. The project's own
-checks passed on the same build, and no item is pending (there is no
-`signoff/pending`). The figures below come from that run (records in
-`runs/`).
+Release 1.0 (tag `v1.0`, commit 756bff4) is **signed off**: run 011, made
+from a fresh clone with an empty build folder by one
+`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`, gave SIGNOFF PASS with the
+sign-off's release bars, and the project's own checks passed on the same
+build. No item is pending (there is no `signoff/pending`). The release notes
+are in [doc/release.rst](doc/release.rst), the run records in `runs/`.
 
-The RTL was frozen at commit 25b6136 and changed after the freeze for two
-findings of the second review of the plan (`doc/design_review.rst`, S2 and
-S3): `src_ready` stays low one cycle longer after a core reset, and angular
-prediction is exact, without the close-reference approximation. The outline
-stays as fixed at the freeze (core 3022.2 x 2015.5 um, die 3040.6 x 2031.8
-um).
-
-| target | limit | measured on run 009, commit f2c338b | from |
-|---|---|---|---|
-| cycles per CTU, sustained | 1,200 | 964 | bench `workload`, in the sign-off |
-| setup slack, ss 1.60 V 100 C, 5% OCV | 0 | +0.935 ns | sign-off |
-| hold slack, ff -40 C 1.95 V | 0 | +0.119 ns | sign-off |
-| clock skew, core_clk at ss | 0.6 ns | 0.343 ns | own clock check, on the views' SPEF of each corner |
-| insertion delay, core_clk at ss | 3.5 ns | 3.311 ns | own clock check, on the views' SPEF of each corner |
-| static IR drop per rail | 3% | 0.04% (fed over the met5 pins) | sign-off |
-| utilization (cells, taps and macros over the core) | 45% | 45.0% | sign-off |
-| flops behind clock gates | 90% | 99.8% (8,300 of 8,318) | own power check |
-| idle standard-cell power against full load | 15% | 4.3% (2.47 mW against 57.6 mW) | own power check |
-| scan chains within 10%, shift through every chain | 10% | 916 to 952 flops, 9 of 9 chains shift | own scan test |
-| no unknown control output after reset | none | none in 1,878 cycles | own four-state run |
-| manufacturability rules, routed | 0 | 0, 0, 0 | own compliance report |
-| DRC, LVS, antennas, router violations | 0 | 0 | sign-off |
-| power, workload at tt | | 128.9 mW | sign-off |
-| placed cells (no fill or taps) | about 37,000 | 61,049 (35,442 synthesized) | sign-off |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | run 009 |
+| target | limit | measured | run, commit | from |
+|---|---|---|---|---|
+| cycles per CTU, sustained | 1,200 | 964 | 011, 756bff4 | bench `workload`, in the sign-off |
+| setup slack, ss 1.60 V 100 C, 5% OCV | 0 | +0.392 ns | 011, 756bff4 | sign-off |
+| hold slack, ff -40 C 1.95 V | 0 | +0.092 ns | 011, 756bff4 | sign-off |
+| clock skew, core_clk at ss | 0.6 ns | 0.374 ns | 011, 756bff4 | own clock check, views' SPEF of each corner |
+| insertion delay, core_clk at ss | 3.5 ns | 3.385 ns | 011, 756bff4 | own clock check, views' SPEF of each corner |
+| static IR drop per rail, fed at both ends of every met5 strap | 3% | 0.35% (VDD and VSS, worst at bank 5) | 011, 756bff4 | sign-off |
+| die area (outline fixed at RTL freeze) | 6,170,000 to 6,185,000 um2 | 6,178,013 um2 | 011, 756bff4 | sign-off goal |
+| utilization (cells, taps and macros over the core) | 45% at the freeze | 42.8% | 011, 756bff4 | own clock check's utilization item |
+| flops behind clock gates | 90% | 99.8% (8,300 of 8,318) | 011, 756bff4 | own power check |
+| idle standard-cell power against full load | 15% | 3.6% (2.22 mW against 61.7 mW) | 011, 756bff4 | own power check |
+| scan chains within 10%, shift through every chain | 10% | 916 to 952 flops, 9 of 9 chains shift | 011, 756bff4 | own scan test |
+| no unknown control output after reset | none | none in 1,878 cycles | 011, 756bff4 | own four-state run |
+| manufacturability rules, routed | 0 | 0, 0, 0 | 011, 756bff4 | compliance report |
+| DRC, LVS, antennas, router violations | 0 | 0 | 011, 756bff4 | sign-off |
+| power, workload at tt | | 125.6 mW | 011, 756bff4 | sign-off |
+| placed cells (no fill or taps) | about 37,000 | 43,351 (33,745 synthesized) | 011, 756bff4 | sign-off, cell accounting |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, release bars | 011, 756bff4 | sign-off |
 
 Timing through the SRAMs rests on their typical-only views and is an
 estimate, as are power and IR drop, which take the SRAMs' power from the
-specification's estimates. The placed cell count is well over the 37,000 that
-the requirements estimate: synthesis gives 35,442 cells, and repair of slew,
-fanout and timing in the placer and after the tree adds about 25,000 buffers,
-inverters and the 549 antenna diodes at the SRAM inputs. The sign-off reads
-the flow's run-time SRAM abstracts, whose met3 obstruction near the pin edges
-is taken from the macros' GDS, and whose inputs carry a gate area of
-0.06 um2 that the kit's LEF leaves out; the kit's DRC deck on the merged GDS
-passes.
+specification's estimates (doc/integration.rst lists which figures). The
+outline stays as fixed at the freeze, which sized it for 45% utilization. The
+block now measures 42.8% against it, because data nets may reach 1.28 ns of
+slew since run 010, in place of the SRAMs' 0.5 ns that held every net before
+and cost about 19,000 repair buffers (record 010, which accounts for every
+cell that the layout adds).
 
 Open and weak points, as far as they are known:
 
+- The placed cell count, 43,351, is above the requirements' estimate of about
+  37,000 for the whole block. Synthesis gives 33,745 cells, and the clock
+  trees, hold repair and the remaining slew and timing repair add the rest
+  (record 010).
+- The Liberty model reads better than the netlist on `core_rst_n` and the
+  two ring-domain scan chains (by up to 3.4 ns at ss), whose paths are bounded
+  by `set_max_delay -ignore_clock_latency`. Those ports must be timed on the
+  netlist (doc/integration.rst, Hand-off constraints).
+- Five mutants survive the sign-off's mutant check. None changes the ports,
+  and each fails the project's idle check, which probes clock gates and SRAM
+  pins inside the block and so runs on the RTL only (`make own-idle`).
 - On the two failing nets into SRAM inputs that were read, the sign-off's
-  antenna check credited a diode's diffusion but not the driver's, which the
-  router's own check does. The flow therefore puts a diode beside every SRAM
-  input pin (549 of them). A build with one leaf buffer per SRAM clock pin
-  but without the diodes failed on one data net into bank 2.
+  antenna check credited a diode's diffusion but not the driver's. The flow
+  puts a diode beside every SRAM input pin (549 of them).
 - The rule-1 manufacturability rule is met by a scripted ECO after routing in
-  two passes; the router alone leaves 20 to 32 faults.
+  two passes; the router alone leaves faults, and one placement left one that
+  the ECO could not clear (record 010).
 - The flop-to-pin distance of the SRAM capture flops (review B2) is not
   checked (the sign-off's capacitance items on the SRAM outputs pass).
-- The idle check (`make own-idle`) probes clock gates and SRAM pins inside
-  the block, which the sign-off's testbench may not do, so it runs on the RTL
-  only and outside the sign-off's mutant check.
 - The limits of the directed bench runs are listed in
   `doc/verification.rst`.
-- The idle-power run's netlist simulation takes about 28 minutes in the site
-  simulator.
+- Global routing of runs 010 and 011 ends with an overflow of 4 in the
+  datapath, which detailed routing clears (0 violations); run 009 had none.
+- Setup slack at ss is +0.392 ns, against +0.935 ns before the slew limit
+  changed; hold at ff is +0.092 ns.
+- The idle-power run's netlist simulation takes about 50 minutes beside other
+  jobs.
 
 ## Using it
 
@@ -91,14 +95,18 @@ design. Other targets:
 | `make floorplan`, `place`, `cts`, `route`, `finish`, `gds` | the layout, stage by stage, in `build/layout/` |
 | `make check`, `check-placed` | flow and floorplan checks of the placed design |
 | `make equiv-synth`, `equiv` | equivalence of the synthesized and placed netlists with the RTL |
-| `make views` | hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC |
+| `make views` | hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, hand-off SDCs |
 | `make handoff-read` | the hand-off views read one corner at a time, and the Liberty model's port slacks against the netlist's |
 | `make compliance` | the report of the three manufacturability rules on the final layout, in the hand-off folder |
 | `make signoff` | the whole sign-off on the final layout, then the project's own checks |
+| `make cell-accounting` | the cells that the layout adds, by stage, origin and kind, with their power |
+| `make power-sources` | the supply feed points of the drop analysis, from the final DEF |
+| `make integration-tables` | the generated tables of the integration notes, from a finished build |
 | `make images` | layout, placement and congestion pictures |
 
 `build/` is a scratch folder; each stage runs again only when the content of
-its inputs changes.
+its inputs changes. The thread count is part of the stages' inputs, so every
+call on one build folder needs the same `NUM_CORES` (the records use 8).
 
 ## What it needs
 
@@ -113,14 +121,14 @@ its inputs changes.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface, review table, verification and integration notes |
+| `doc/` | specification (`plan.rst`), interface, review table, verification and integration notes, release notes, generated tables |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench and simulation models of the SRAM macros |
 | `model/` | reference model, its tests, and the case generator |
-| `tests/cases/` | generated test cases |
+| `tests/` | generated test cases, the idle-check wrapper, scan and four-state harnesses |
 | `constraints/` | SDC by mode |
 | `flow/` | layout settings and hook scripts |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and report generators |
 | `tools/` | tool paths, synthesis script, equivalence set-up |
-| `signoff/` | sign-off configuration and locked limits, and the pending list while items are open |
+| `signoff/` | sign-off configuration, locked limits, supply feed points, and the pending list while items are open |
 | `runs/` | table of runs and their records |
