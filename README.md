@@ -37,7 +37,7 @@ are in [doc/release.rst](doc/release.rst), the run records in `runs/`.
 | DRC, LVS, antennas, router violations | 0 | 0 | 011, 756bff4 | sign-off |
 | power, workload at tt | | 125.6 mW | 011, 756bff4 | sign-off |
 | placed cells (no fill or taps) | about 37,000 | 43,351 (33,745 synthesized) | 011, 756bff4 | sign-off, cell accounting |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, release bars | 011, 756bff4 | sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed with the release bars and the record check | 011, 756bff4 | sign-off |
 
 Timing through the SRAMs rests on their typical-only views and is an
 estimate, as are power and IR drop, which take the SRAMs' power from the
@@ -55,7 +55,7 @@ Open and weak points, as far as they are known:
   trees, hold repair and the remaining slew and timing repair add the rest
   (record 010).
 - The Liberty model reads better than the netlist on `core_rst_n` and the
-  two ring-domain scan chains (by up to 3.4 ns at ss), whose paths are bounded
+  two ring-domain scan chains (by up to 3.5 ns at ss), whose paths are bounded
   by `set_max_delay -ignore_clock_latency`. Those ports must be timed on the
   netlist (doc/integration.rst, Hand-off constraints).
 - Five mutants survive the sign-off's mutant check. None changes the ports,
