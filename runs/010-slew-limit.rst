@@ -63,14 +63,19 @@ inside the library's characterized 1.5 ns. The SRAM inputs keep 0.5 ns,
 which the run-time copies of the SRAM Liberty now set on every input pin in
 place of the 0.04 ns on address and mask pins, and the sign-off reads those
 copies (the ``[[timing.macro_pin]]`` entry is gone). The clock trees are built
-under 0.5 ns as before. Three scratch builds found what that needed:
+under 0.5 ns as before. Three scratch builds (010a to 010c in the table of
+runs) found what that needed:
 
 * With a 0.5 ns clock-path limit in the SDC, the tree builder aimed its leaves
   at 326 ps of slew in place of 163 ps. The sign-off's clock check then found
   2,706 register clock pins over 150 ps at tt (184 ps at worst), and seven
   root nets reached 0.54 ns. The SDC now sets no clock-path limit.
-* Without it, the SRAM clock tree took ``bufinv_16`` leaves and a
-  ``clkinvlp_2`` in one branch, and the SRAM pins spread from 3.27 to
+* A second build (08cd48c) set the design's limit to 0.5 ns in the hook
+  before the tree, with the clock-path limit still in the SDC. Its layout came
+  out the same as the first. The hook's setting stays, as the condition under
+  which run 009's trees were built, but this build showed no effect of it.
+* Without the clock-path limit (b7017b8), the SRAM clock tree took
+  ``bufinv_16`` leaves and a ``clkinvlp_2`` in one branch, and the SRAM pins spread from 3.27 to
   3.63 ns at ss (insertion delay 3.626 ns against 3.5). That tree is now
   built from the ``buf`` and ``clkinv`` families, which run 009's tree kept
   to, and the pins spread from 3.385 to 3.466 ns.
@@ -79,7 +84,8 @@ under 0.5 ns as before. Three scratch builds found what that needed:
 
 The first of these builds also had a whole sign-off, but the SDC in its
 checkout was edited while it ran, and its exception items read the new file
-against the old line numbers. It is not used here.
+against the old line numbers. Only its clock-pin slew item, which reads the
+layout and not the SDC's lines, is used above.
 
 This run also carries the outline changes of the hand-off: the met5 straps run
 to the west and east edges, where the chip's met5 meets them, metal fill keeps

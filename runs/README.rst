@@ -8,7 +8,8 @@ report), without taps for runs 003, 006, 009, 010 and 011 (the sign-off's cell a
 004 and 005 are scratch builds of the flow that landed in 98b0aa1. Runs 007
 and 008 give the flow's own timing report (run 008 on run 006's placement),
 runs 006, 009, 010 and 011 the sign-off's figures. Run 011 is release 1.0,
-whose sign-off passed with the release bars.
+whose sign-off passed with the release bars. Runs 010a to 010c are the
+scratch builds of the slew-limit attempt, with the flow's own timing report.
 
 =====  =======  ==================  =========  ========  =========  ========  =====  ==========  ==================================
 run    commit   stage reached       WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC    area (um2)  record
@@ -22,6 +23,9 @@ run    commit   stage reached       WNS (ns)   TNS (ns)  hold (ns)  overflow  DR
 007    a660ee8  GDS (scratch)       +0.82      0         +0.14      8         n/a    n/a         `007-second-review-rtl.rst`
 008    b9d5e3e  GDS (scratch)       +0.42      0         +0.13      n/a       n/a    n/a         `008-sram-clock-tree.rst`
 009    f2c338b  GDS, SIGNOFF PASS   +0.93      0         +0.12      0         0      658,066     `009-release-build.rst`
+010a   08bdf5b  GDS (scratch)       +0.26      0         +0.14      1         0      n/a         `010-slew-limit.rst`
+010b   08cd48c  GDS (scratch)       +0.26      0         +0.14      1         0      n/a         `010-slew-limit.rst`
+010c   b7017b8  GDS (scratch)       +0.34      0         +0.14      4         0      n/a         `010-slew-limit.rst`
 010    2d4e93a  GDS, SIGNOFF PASS   +0.39      0         +0.09      4         0      528,433     `010-slew-limit.rst`
 011    756bff4  GDS, SIGNOFF PASS   +0.39      0         +0.09      4         0      528,433     `011-release-1.0.rst`
 =====  =======  ==================  =========  ========  =========  ========  =====  ==========  ==================================
