@@ -268,10 +268,18 @@ PU's blocks, without normalization. It is at most 261,120 for ``N`` = 16.
 **Cost.** With ``q = min(src_qp, 51)`` of the CTU and ``lambda[q]`` the
 12-bit table entry (unsigned, four fractional bits)::
 
-  cost = SATD + ((lambda[q] * bits) >> 4)
+  cost = SATD + ((lambda[q] * bits + 8) >> 4)
 
 where ``bits`` is 2 for MPM 0, 3 for MPMs 1 and 2, and 6 for every other mode.
-A cost fits in 19 bits.
+The rate term is rounded to nearest. At ``lambda[q]`` = 4095 it reaches 512
+for MPM 0, 768 for MPMs 1 and 2 and 1,536 for the other modes. A cost fits in
+19 bits.
+
+Release 1.0 truncated the rate term, ``(lambda[q] * bits) >> 4``, which is
+smaller by one wherever the discarded fraction is a half or more. With
+``lambda[q]`` = 24 (1.5), for example, the rate term of an MPM 1 is 5 in 1.1
+and 4 in 1.0. Release 1.1 changes only this term. Ports, result format,
+schedule and ring are as in 1.0.
 
 **MPMs.** The MPMs of a PU follow H.265 clause 8.4.2 with candidate A at
 (``x0-1``, ``y0``) and candidate B at (``x0``, ``y0-1``), where the
@@ -510,8 +518,8 @@ placed over the data pins, and a full cycle carries it on. The lanes form a
 fixed-latency pipeline: tile issue, bank capture, rotate and transpose,
 projection (extension and coarse window), fine window, interpolation, residual
 and first Hadamard stage, second stage and absolute value, block sum,
-accumulation and rank. The rank update adds the CTU's precomputed
-``lambda*bits`` for the mode's MPM class, compares the cost with all eight
+accumulation and rank. The rank update adds the CTU's precomputed rate term
+``(lambda*bits + 8) >> 4`` for the mode's MPM class, compares the cost with all eight
 entries and shifts, in one cycle, because in the wavefront 4x4 costs arrive
 every cycle. When a PU ends, its eight entries move to the lane's output copy
 in the same cycle and are written out with its MPM entries during the next
