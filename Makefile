@@ -381,3 +381,87 @@ signoff: views
 	signoff run signoff/rmd.toml --out $(SIGNOFF_RUN) -j $(NUM_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
+
+# Release 1.1: functional ECO on the released database
+# The patch in eco/ goes onto a copy of the released sources. The copy is a project of its own,
+# with its build folder beside it: its synthesis gives the patched netlist, the ECO stage edits
+# the released routed database into the copy's layout folder, and the copy's own targets then
+# write its views and run its checks. The released sources and database stay as they are.
+ECO_PATCH = eco/rate_round.patch
+ECO_SRC = $(BUILD)/eco/src
+ECO_BUILD = $(BUILD)/eco/build
+ECO_RESULTS = $(ECO_BUILD)/layout
+ECO_SOURCES := $(shell git ls-files Makefile design.json constraints flow model rtl scripts signoff tb tests tools \
+  doc/plan.rst doc/interface.rst runs/signoff.csv 2>/dev/null)
+ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD_DIR=$(ECO_BUILD) NUM_CORES=$(NUM_CORES)
+ECO_LAYOUT_MADE = -o $(ECO_RESULTS)/6_final.odb -o $(ECO_RESULTS)/6_final.gds
+ECO_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ECO_RESULTS) RESULTS_DIR=$(ECO_RESULTS) \
+  LOG_DIR=$(ECO_RESULTS)/logs REPORTS_DIR=$(ECO_RESULTS)/reports OBJECTS_DIR=$(ECO_RESULTS)/objects
+.PHONY: eco-src eco-synth eco eco-views eco-signoff
+
+$(HASH_DIR)/eco_src.sha: FORCE
+	$(call update_hash,$(ECO_PATCH) $(ECO_SOURCES),)
+
+$(ECO_SRC)/design.json: $(HASH_DIR)/eco_src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents -t $(ECO_SRC) $(ECO_SOURCES)
+	patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+
+eco-src: $(ECO_SRC)/design.json
+
+eco-synth: eco-src
+	$(ECO_MAKE) $(ECO_BUILD)/synth/rmd.v
+
+# ECO stage
+# Hold is repaired to a smaller margin than in the flow, since the held cells around the new
+# logic were repaired to the flow's margin already.
+ECO_HOLD_MARGIN = 0.05
+ECO_INPUTS = flow/eco_cones.py flow/eco_function.tcl flow/eco_rules.tcl flow/rules.tcl flow/global_route.tcl \
+  flow/macro_access.tcl
+
+$(HASH_DIR)/eco.sha: FORCE $(HASH_DIR)/finish.sha eco-synth
+	$(call update_hash,$(HASH_DIR)/finish.sha $(ECO_BUILD)/synth/rmd.v $(SYNTH_DIR)/rmd.v $(ECO_INPUTS),$(FLOW_SETTINGS) $(ECO_HOLD_MARGIN) $(ECO_PASSES))
+
+$(ECO_RESULTS)/5_route.odb: $(HASH_DIR)/eco.sha | $(RESULTS)/6_final.odb
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)/logs $(ECO_RESULTS)/reports
+	python3 flow/eco_cones.py $(SYNTH_DIR)/rmd.v $(ECO_BUILD)/synth/rmd.v $(ECO_RESULTS)/eco_patch.tcl \
+	  $(ECO_RESULTS)/reports/eco_patch.txt $(SLOW_LIB_FILE) $(SRAM_LIBS)
+	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_0_released.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_0_released.sdc
+	ECO_DESIGN=5_0_released.odb ECO_RESULT=5_route.odb ECO_PATCH=$(ECO_RESULTS)/eco_patch.tcl \
+	  ECO_REPORT=$(ECO_RESULTS)/reports/eco_function.txt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  SCAN_CHAIN_REPORT=$(RESULTS)/reports/scan_chains.txt ECO_SCAN_REPORT=$(ECO_RESULTS)/reports/scan_chains.txt \
+	  $(ECO_FLOW) RUN_SCRIPT=$(abspath flow/eco_function.tcl) RUN_LOG_NAME_STEM=5_6_function run
+	for pass in $(ECO_PASSES); do \
+	  $(ECO_FLOW) RUN_SCRIPT=$(abspath flow/eco_rules.tcl) RUN_LOG_NAME_STEM=$$pass run || exit 1; \
+	done
+	ODB_FILE=$@ DEF_FILE=$(ECO_RESULTS)/5_route.def $(WRITE_DEF) > $(ECO_RESULTS)/logs/write_def_5_route.log
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
+	rm -f $@
+	$(ECO_FLOW) do-finish
+	ODB_FILE=$@ DEF_FILE=$(ECO_RESULTS)/6_final.def $(WRITE_DEF) > $(ECO_RESULTS)/logs/write_def_6_final.log
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb flow/gds_final.py $(KLAYOUT_TECH)
+	rm -f $@
+	$(ECO_FLOW) KLAYOUT_TECH_FILE=$(KLAYOUT_TECH) do-gds
+	$(KLAYOUT_CMD) -rd gds=$@ -r flow/gds_final.py
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+eco-views: eco
+	$(ECO_MAKE) $(ECO_LAYOUT_MADE) views
+
+# Sign-off of the ECO runs in the copy, whose sources are the patched ones. The lock is compared
+# from this checkout, where the configuration includes the same locked limits.
+ECO_SIGNOFF_RUN = $(ECO_BUILD)/signoff/rmd-eco
+
+eco-signoff: eco-views
+	status=0; \
+	signoff run signoff/rmd_eco.toml --only lock --out $(SIGNOFF_OUT)/rmd-eco-lock 2>&1 | tee $(BUILD)/eco-lock.log || status=1; \
+	(cd $(ECO_SRC) && signoff run signoff/rmd_eco.toml -D build=$(ECO_BUILD) -D released=$(BUILD) --out $(ECO_SIGNOFF_RUN) \
+	  -j $(NUM_CORES) $(SIGNOFF_FLAGS)) 2>&1 | tee $(ECO_BUILD)/signoff.log || status=1; \
+	for check in $(OWN_CHECKS); do $(ECO_MAKE) $(ECO_LAYOUT_MADE) $$check || status=1; done; \
+	exit $$status
