@@ -252,23 +252,28 @@ include tools/equiv.mk
 # corner in a session of its own so that no view takes another corner's delays. The SDCs are then
 # written from the final database with the port budgets resolved (Integration notes, Hand-off
 # constraints): one for each mode, for the netlist with SPEF, and one for each corner of the
-# functional mode, for the Liberty model.
+# functional mode, for the Liberty model. Each model session also writes, for every port under a
+# latency-free bound, how far the model's arcs read above the netlist, and the model SDC of that
+# corner lowers the port's bound by it.
 VIEWS = $(BUILD)/views/rmd
 RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 VIEW_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 HANDOFF_CORNERS = $(foreach entry,$(VIEW_CORNERS),$(firstword $(subst :, ,$(entry))))
 MODEL_MODE = func
-NODRIVE_SDC = $(RUNTIME_VIEWS)/rmd_func_nodrive.sdc
+NODRIVE_SDC = $(RUNTIME_VIEWS)/rmd_$(MODEL_MODE)_nodrive.sdc
+DRIVE_SDC = $(RUNTIME_VIEWS)/rmd_$(MODEL_MODE)_drive.sdc
 
 views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	mkdir -p $(VIEWS)
-	rm -f $(VIEWS)/*.sdc
-	sed '/set_driving_cell/d' constraints/rmd_func.sdc > $(NODRIVE_SDC)
+	rm -f $(VIEWS)/*.sdc $(RUNTIME_VIEWS)/rmd_$(MODEL_MODE)_bounds_*.txt
+	sed '/set_driving_cell/d' constraints/rmd_$(MODEL_MODE).sdc > $(NODRIVE_SDC)
+	grep '^set_driving_cell' constraints/rmd_$(MODEL_MODE).sdc > $(DRIVE_SDC)
 	for entry in $(VIEW_CORNERS); do \
 	  corner=$${entry%%:*}; rc=$${entry##*:}; \
 	  FINAL_DB=$(RESULTS)/6_final.odb VIEWS_OUT=$(VIEWS) VIEW_CORNER=$$corner \
 	  VIEW_LIB=$(PDK_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib VIEW_RC_RULES=$(RC_RULES).$$rc.calibre \
-	  VIEW_SDC=$(NODRIVE_SDC) \
+	  VIEW_SDC=$(NODRIVE_SDC) VIEW_DRIVE_SDC=$(DRIVE_SDC) \
+	  VIEW_BOUNDS=$(RUNTIME_VIEWS)/rmd_$(MODEL_MODE)_bounds_$$corner.txt \
 	    $(ROUTER_CMD) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/rmd.gds
@@ -277,6 +282,7 @@ views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	  if [ $$mode = $(MODEL_MODE) ]; then model_corners="$(HANDOFF_CORNERS)"; fi; \
 	  FINAL_DB=$(RESULTS)/6_final.odb VIEWS_OUT=$(VIEWS) MODE_SDC=$(abspath constraints/rmd_$$mode.sdc) \
 	  VIEW_CORNERS="$(HANDOFF_CORNERS)" MODEL_CORNERS="$$model_corners" CORNER_LIB_DIR=$(PDK_LIB_DIR) \
+	  BOUNDS_DIR=$(RUNTIME_VIEWS) \
 	    $(ROUTER_CMD) flow/handoff_sdc.tcl > $(VIEWS)/handoff_sdc_$$mode.log 2>&1 || exit 1; \
 	done
 

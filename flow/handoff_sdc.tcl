@@ -100,7 +100,41 @@ proc is_command {line} {
   expr {[string trim $line] ne "" && ![string match "#*" [string trim $line]]}
 }
 
+# Bounds set with -ignore_clock_latency are written once for each port in the model form, lowered
+# by what flow/views.tcl found the model's arcs to add at the corner. An output's bound is lowered
+# further by the arrival that its resolved delay took off the budget, since on the netlist such a
+# bound ignores the reference register's arrival.
+proc read_bounds {path} {
+  if {![file readable $path]} {
+    give_up "missing $path: write the corner's views first"
+  }
+  set channel [open $path]
+  set rows [split [string trim [read $channel]] "\n"]
+  close $channel
+  return $rows
+}
+
+proc bound_lines {line rows shifts corner} {
+  set lines {}
+  foreach row $rows {
+    lassign $row bound_line side port value excess template
+    if {$bound_line ne $line} continue
+    set limit [expr {$value - $excess}]
+    if {$side eq "to" && [dict exists $shifts $port]} {
+      set limit [expr {$limit - [dict get $shifts $port]}]
+    }
+    lappend lines [format $template [format %.3f [expr {floor($limit * 1000.0) / 1000.0}]]]
+  }
+  if {![llength $lines]} {
+    give_up "$line: flow/views.tcl resolved no port of it at $corner"
+  }
+  return [join $lines "\n"]
+}
+
 foreach corner $model_corners {
+  set bound_rows [read_bounds $::env(BOUNDS_DIR)/[file rootname $mode_file]_bounds_$corner.txt]
+  set bounds {}
+  set shifts [dict create]
   set inner_variables {}
   set paragraphs {}
   foreach paragraph [split [string map [list "\n\n" "\x01"] [string trimright $netlist]] "\x01"] {
@@ -143,6 +177,16 @@ foreach corner $model_corners {
           set_output_delay,min { set delay [expr {$budget - $late}] }
         }
         set line [format "%s -clock %s -%s %.3f %s" $command $clock $side $delay $objects]
+        if {$command eq "set_output_delay" && $side eq "max"} {
+          foreach port [uplevel #0 [list subst $objects]] {
+            dict set shifts [get_full_name $port] [expr {$budget - [format %.3f $delay]}]
+          }
+        }
+      } elseif {[regexp {^set_max_delay\s.*-ignore_clock_latency} $line]} {
+        lappend bounds $line
+        set line "\x02[llength $bounds]\x03"
+      } elseif {[string first -ignore_clock_latency $line] >= 0} {
+        give_up "$line: extend this script for the model form"
       }
       lappend kept $line
       incr kept_commands
@@ -157,6 +201,13 @@ foreach corner $model_corners {
       [dict get $entry clock] [dict get $entry pin] $early $late]
   }
   set model [join $paragraphs "\n\n"]
+  set index 0
+  foreach line $bounds {
+    incr index
+    set resolved "# Resolved per port for the model's clock tree at $corner\n"
+    append resolved [bound_lines $line $bound_rows $shifts $corner]
+    set model [string map [list "\x02$index\x03" $resolved] $model]
+  }
   regsub -line {^# Each clock's reference register is [^\n]*$} $model \
     "# Resolved for $corner, the clock arrival at each clock's reference register:\n[join $arrivals \n]" model
   write_sdc_file $out/[file rootname $mode_file]_$corner.sdc \
