@@ -288,7 +288,8 @@ views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 
 # The hand-off views read as a chip reads them, one corner a session: the netlist with its SPEF
 # and SDC, then the LEF with the Liberty model and its SDC, whose port slacks are compared with
-# the netlist's. Any read that fails, warns or finds a file missing fails the target.
+# the netlist's. Any read that fails, warns or finds a file missing fails the target, and so does
+# a port check that the model reads more than 10 ps better than the netlist.
 HANDOFF_READ = $(BUILD)/handoff_read
 
 handoff-read: views

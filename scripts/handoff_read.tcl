@@ -213,5 +213,25 @@ set channel [open $table_file w]
 puts $channel [join $rows "\n"]
 close $channel
 puts [join $rows "\n"]
+
+# A port whose slack the model reads higher than the netlist does is a hand-off defect, since the
+# chip would spend slack that the block does not have
+set optimism_limit 0.01
+if {[info exists ::env(READ_OPTIMISM_NS)]} {
+  set optimism_limit $::env(READ_OPTIMISM_NS)
+}
+set optimistic {}
+foreach line $lines {
+  lassign $line port direction setup hold
+  foreach check {setup hold} model_slack [list $setup $hold] flat_slack [lrange $flat($port) 1 2] {
+    if {$model_slack ne "none" && $flat_slack ne "none"
+        && $model_slack - $flat_slack > $optimism_limit + 1e-9} {
+      lappend optimistic "$port $check [format %+.3f [expr {$model_slack - $flat_slack}]]"
+    }
+  }
+}
+if {[llength $optimistic]} {
+  give_up "[llength $optimistic] port checks read more than $optimism_limit ns better in the model: [join [lrange $optimistic 0 9] {, }]"
+}
 puts "HANDOFF READ PASS"
 exit 0
