@@ -50,8 +50,10 @@ file                     read with             differs from ``constraints/``
                                                functional mode
 ``rmd_func_CORNER.sdc``  ``rmd_CORNER.lib``    ports only: the reference register's clock
                          and ``rmd.lef``       arrival at that corner is added into every port
-                                               delay, and the constraints on inner pins and the
-                                               SRAM derates are left out
+                                               delay, each latency-free bound is set port by
+                                               port for the model's clock tree, and the
+                                               constraints on inner pins and the SRAM derates
+                                               are left out
 ``rmd_compliance.txt``   (report)              the manufacturability rules, ``make compliance``
 =======================  ====================  ================================================
 
@@ -77,17 +79,49 @@ early for ``-max``). The arrival changes with the corner, hence one file per
 corner. The models are written in the functional mode, with ``scan_mode`` and
 ``scan_en`` low, so scan shift is timed on the netlist with ``rmd_shift.sdc``.
 
+Three bounds in the functional SDC are set with ``set_max_delay
+-ignore_clock_latency``: ``core_rst_n`` to its synchronizer, the scan inputs
+into the ring domain and the ring domain out to the scan outputs. On the
+netlist such a bound runs from the port to the register pin and leaves the
+clock tree out. The model cannot leave it out, because its checks and
+clock-to-output arcs already hold the tree from the clock pin to each
+register, and the option only removes the latency that the chip's top adds in
+front of that pin. A bound copied as it stands would credit an input with the
+capture register's clock arrival (2.7 ns at ss for ``core_rst_n``) and charge
+an output with the launch register's. The model also has no arc for a bound
+that ends on a pin without a check. ``core_rst_n`` reaches the input of the
+reset bypass multiplexer that ``scan_mode`` deselects, and on the netlist that
+input closes the bound 0.76 ns (ss) before the synchronizer's recovery check
+does.
+
+Each session that writes a model therefore also times these bounds on the
+netlist, with the port drivers in place, and finds for every port that they
+reach how much higher the model would read its slack. For each end that the
+model can see, the netlist slack is raised by the capture register's tree
+delay from the clock pin (inputs) or lowered by the launch register's
+(outputs). The lowest of these, less the netlist's lowest slack over every end
+of the bound, is the amount. The model SDC sets that port's bound lower by it.
+An output's bound is also lowered by the reference arrival that its resolved
+output delay took off the budget, because the netlist ignores that arrival
+under this option. At ss, for example, the bound of ``core_rst_n`` becomes
+9.346 ns and that of ``scan_in[7]`` 10.981 ns. Inputs that a bound does not
+reach keep 12.82 ns, and outputs 12.82 ns less the reference arrival. The tree
+delays are taken on the rising edge, on which every register and SRAM of the
+block samples.
+
 ``make handoff-read`` reads the views as a chip would, one corner per session:
 the netlist with the corner's SPEF and each mode's SDC, and apart from it the
 kit's technology LEF with ``rmd.lef``, the Liberty model and its SDC on a top
 with one instance of the block. A missing file, a read that errors or warns
 (an SDC name that matches nothing, say), a loaded driver that the SPEF leaves
-out, or a pin that the LEF and the model do not share fails the target. It
-then compares the worst setup and hold slack through every signal port, model
-against netlist, in ``build/handoff_read/compare.txt``. Ports that agree
-within 0.2 ns are summed up by group and the others are listed on their own.
-From the build of 756bff4 (run 011), in ns, where the difference is the
-largest of the row's ports, model less netlist:
+out, or a pin that the LEF and the model do not share fails the target, and
+so does a port check that the model reads more than 10 ps better than the
+netlist. It then compares the worst setup and hold slack through every signal
+port, model against netlist, in ``build/handoff_read/compare.txt``. Ports that
+agree within 0.2 ns are summed up by group and the others are listed on their
+own. The release 1.0 database (756bff4, run 011) with the views and SDCs of
+c936575 reads as follows, in ns, where the difference is the largest of the
+row's ports, model less netlist:
 
 ===============  =====  ==========  ========  =======  ==========  ========  =======
 ports            check  ss netlist  ss model  ss diff  ff netlist  ff model  ff diff
@@ -104,31 +138,44 @@ ports            check  ss netlist  ss model  ss diff  ff netlist  ff model  ff 
 ``ring_*`` in    hold   0.560       0.560     -0.001   0.159       0.158     +0.001
 ``ring_*`` out   setup  27.104      27.019    -0.085   28.079      28.052    -0.027
 ``ring_*`` out   hold   0.832       0.752     -0.080   0.194       0.168     -0.026
-``scan_*`` in    setup  4.567       4.568     +0.002   6.422       6.421     -0.001
+``scan_*`` in    setup  2.412       2.412     +0.002   5.845       5.844     -0.001
 ``scan_*`` in    hold   0.806       0.806     +0.002   0.188       0.188     +0.001
-``scan_*`` out   setup  3.625       3.515     -0.112   6.167       6.126     -0.042
+``scan_*`` out   setup  3.469       3.462     -0.112   6.167       6.126     -0.042
 ``scan_*`` out   hold   1.059       0.950     -0.110   0.309       0.266     -0.043
-``core_rst_n``   setup  10.512      13.986    +3.474   12.028      13.232    +1.204
-``scan_in[7]``   setup  2.610       4.450     +1.840   5.901       6.521     +0.620
-``scan_in[8]``   setup  2.412       4.249     +1.837   5.845       6.471     +0.626
-``scan_out[7]``  setup  4.345       5.236     +0.891   6.578       6.969     +0.391
-``scan_out[8]``  setup  3.469       4.400     +0.931   6.276       6.685     +0.409
+``core_rst_n``   setup  10.512      10.512    +0.000   12.028      12.029    +0.001
 ===============  =====  ==========  ========  =======  ==========  ========  =======
 
-Every file read cleanly at ss, tt and ff, the shift SDC included. The
-netlist reads are the release's ``make handoff-read``, and
-``build/handoff_read/compare.txt`` holds the tt rows too.
+Every file read cleanly at ss, tt and ff, the shift SDC included, and
+``build/handoff_read/compare.txt`` holds the tt rows too. No port check reads
+more than 2 ps better in the model at any of the three corners.
 
 Inputs agree within 3 ps. Outputs read up to 0.11 ns worse in the model,
 because the netlist credits the clock path that the launching register shares
 with the reference register (reconvergence pessimism), and the model has no
-such path. That errs on the safe side. Five ports read better in the model, by
-up to 3.5 ns at ss:
-``core_rst_n`` and the two chains of the ring domain. Their paths are bounded
-by ``set_max_delay -ignore_clock_latency``, while the model's arcs already hold
-the insertion delay, which that option cannot take out. These ports must be
-timed on the netlist. With the model their slack is too high by up to the
-clock's insertion delay.
+such path. That errs on the safe side. The five ports under latency-free
+bounds now agree within 10 ps, outputs on the safe side. They read as follows,
+netlist and model setup slack in ns, with the model's reading before the
+bounds were resolved (release 1.0 views, 756bff4):
+
+===============  ================  ================  ================
+port             ss (before)       tt (before)       ff (before)
+===============  ================  ================  ================
+``core_rst_n``   10.512 / 10.512   11.603 / 11.603   12.028 / 12.029
+                 (13.986)          (13.438)          (13.232)
+``scan_in[7]``   2.610 / 2.611     4.972 / 4.972     5.901 / 5.900
+                 (4.450)           (5.933)           (6.521)
+``scan_in[8]``   2.412 / 2.412     4.884 / 4.884     5.845 / 5.844
+                 (4.249)           (5.852)           (6.471)
+``scan_out[7]``  4.345 / 4.337     5.961 / 5.958     6.578 / 6.576
+                 (5.236)           (6.495)           (6.969)
+``scan_out[8]``  3.469 / 3.462     5.463 / 5.460     6.276 / 6.274
+                 (4.400)           (6.023)           (6.685)
+===============  ================  ================  ================
+
+A chip team that times its top with the model and these SDCs therefore sees
+the bounds as the netlist does. A top that changes a bound must resolve it
+again from the netlist in the same way, since the value in the model SDC holds
+the block's own tree delay at that corner.
 
 Clocks and resets
 -----------------

@@ -54,10 +54,13 @@ Open and weak points, as far as they are known:
   37,000 for the whole block. Synthesis gives 33,745 cells, and the clock
   trees, hold repair and the remaining slew and timing repair add the rest
   (record 010).
-- The Liberty model reads better than the netlist on `core_rst_n` and the
-  two ring-domain scan chains (by up to 3.5 ns at ss), whose paths are bounded
-  by `set_max_delay -ignore_clock_latency`. Those ports must be timed on the
-  netlist (doc/integration.rst, Hand-off constraints).
+- The release 1.0 views let the Liberty model read `core_rst_n` and the two
+  ring-domain scan chains up to 3.5 ns better than the netlist at ss. The
+  views are now written with those latency-free bounds set port by port for
+  the model's clock tree, and no port reads more than 2 ps better in the
+  model. The values hold the block's tree delay at each corner, so a top that
+  changes those bounds must resolve them again (doc/integration.rst, Hand-off
+  constraints).
 - Five mutants survive the sign-off's mutant check. None changes the ports,
   and each fails the project's idle check, which probes clock gates and SRAM
   pins inside the block and so runs on the RTL only (`make own-idle`).
