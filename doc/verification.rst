@@ -216,3 +216,104 @@ four-state run                the RTL before its result markers had a reset
 model unit tests              four faulty copies of the model
 equivalence check             a placed netlist with one gate changed
 ============================  ===============================================
+
+Release 1.1
+-----------
+
+Release 1.1 rounds the rate term of the cost to nearest, as :doc:`plan`
+gives it (Cost and ranking). The model follows, and every ``expected.hex``
+was regenerated from it. The beats and configurations of the cases did not
+change. The unit tests now check rate terms with fractions just below a half
+and at exactly a half in each MPM class, half-up rounding for every 12-bit
+lambda, the terms 512, 768 and 1,536 at lambda 4095, and a cost of 262,656
+in 19 bits at the largest SATD. They also check that the committed cases
+equal the model's words. Release 1.0's truncation is a fifth faulty copy of
+the model, and it changes the words of ``core_reset``.
+
+Two directed cases were added:
+
+==============  ==============================================================
+case            what it checks
+==============  ==============================================================
+``rounding``    one CTU for each of the lambdas 8, 13, 9, 12, 24 and 19, whose
+                rate terms have fractions just below or at a half. In each
+                CTU, truncation ranks a PU differently with the same SATDs
+                and MPMs. CTU 0 is flat, with lambda 8 (0.5). Its PU 7 has DC
+                as MPM 0 and planar as MPM 1, and every SATD is 0, so DC
+                costs 1 and planar 2 where truncation gives both 1 and ranks
+                planar first. In the other CTUs the two modes that change
+                places have SATDs 2 apart
+``lambda_max``  lambda 4095 at every QP, so that the rate terms are 512, 768
+                and 1,536. Each class ranks first in some PU, and every entry
+                word costs one more than under truncation
+==============  ==============================================================
+
+The unit tests confirm each of these flips with the truncating copy of the
+model. SATDs are always even, because every coefficient of a 4x4 Hadamard
+transform has the parity of the block sum, so no two modes can differ by
+one, and 2 is the smallest gap.
+
+The sign-off allows at most twelve bench runs, and all twelve were already
+in use. The option ``+then=NAME`` therefore appends a case to a run, after
+the run's own case. ``rounding`` follows ``narrow``, and ``lambda_max``
+follows ``borders``. The appended case's first frame loads its own
+configuration, so it gives the same words as it would alone. Both cases
+can also run alone with ``+test=NAME``. Mismatch lines name the case and
+the CTU within it.
+
+Results
+~~~~~~~
+
+All runs below are on commit c6eba40 with the build folder
+``/var/cache/rmd-build/eco-src``.
+
+================================  ===========================================
+check                             result
+================================  ===========================================
+model unit tests                  59 passed
+design and bench (``so-bench``)   both pass, 12 runs, 7.8 s of simulation,
+                                  ``bench_ctu_cycles`` 964
+mutants (``so-mutants``)          27 of 30 caught over all modules (1
+                                  proved equivalent, 1 set aside), 18 of
+                                  20 in control logic (1 proved equivalent)
+coverage (``so-coverage``)        lines 1,386 of 1,386 (100%), branches 621
+                                  of 624 (99.5%)
+idle check (``make own-idle``)    passes all 12 runs
+================================  ===========================================
+
+The mutant draw left the same five survivors as release 1.0 (see `Coverage
+and mutants`_), and no new one. No drawn mutant lies in the logic of the
+rate term, as ``mutants.csv`` names it. The branches not covered are two in
+``rmd_ref_fetch.sv`` (lines 335 and 336) and one in ``rmd_reset_sync.sv``
+(line 23).
+
+The same bench and cases were run on the release 1.0 RTL (``rtl/`` of
+f6cd59d) in a scratch copy of the tree. In that copy, ``narrow`` and
+``borders`` kept their release 1.0 words, so that the runs reach the new
+cases. All twelve runs fail. ``narrow`` and ``borders`` pass and the
+appended cases fail on their first CTU:
+
+.. code-block:: text
+
+  mismatch: case rounding CTU 0 PU 0 word 2 (result word 1514): got 06001c01, expected 06001c02
+  mismatch: case rounding CTU 0 PU 3 word 0 (result word 1548): got 4a0101a0, expected 4a0005a0
+  mismatch: case lambda_max CTU 0 PU 0 word 1 (result word 2269): got 0101395f, expected 01013960
+
+The first line is the DC entry of PU 0 with a cost of 1 instead of 2. The
+second is the header of PU 3, which takes candidate B from PU 7's best mode.
+Its MPMs are DC, planar and 26 where 0, 1 and 26 are expected, because the
+1.0 RTL ranked planar first at PU 7. The bench stops after eight
+mismatches. A copy of the bench with that limit raised ran ``rounding``
+alone on the 1.0 RTL and showed PU 7 itself:
+
+.. code-block:: text
+
+  mismatch: case rounding CTU 0 PU 7 word 1 (result word 85): got 02000001, expected 05000001
+
+The first entry is planar tagged as MPM 1, where DC tagged as MPM 0 is
+expected. That run stops at the end of CTU 0, so the flips of CTUs 1 to 5
+were shown with the model only.
+
+Gate-level simulation and the checks after it were not run for release
+1.1. The four-state run takes the ``narrow`` case's beats and
+configuration, which did not change, and was not repeated.

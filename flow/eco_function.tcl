@@ -60,6 +60,41 @@ proc touch {net} {
   }
 }
 
+# Released fan-in cones of the changed pins, down to registers, ports and macros, whose size
+# bounds what the ECO may remove and reroute
+proc sequential_master {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+set cone_cells [dict create]
+set cone_nets [dict create]
+set pending {}
+foreach entry $eco_changed_pins {
+  lassign $entry name pin
+  lappend pending [[find_iterm $name/$pin] getNet]
+}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {$net eq "NULL" || [dict exists $cone_nets $net]} continue
+  dict set cone_nets $net 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [sequential_master [$inst getMaster]] || [dict exists $cone_cells $inst]} continue
+    dict set cone_cells $inst 1
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend pending [$input getNet]
+      }
+    }
+  }
+}
+note "Released cones of the changed pins: [dict size $cone_cells] cells, [dict size $cone_nets] nets."
+
 # Filler cells out, and incremental global routing from the routes as they are
 source $::env(PLATFORM_DIR)/fastroute.tcl
 source $::env(DESIGN_FLOW_DIR)/global_route.tcl
@@ -132,6 +167,15 @@ foreach entry $eco_gates {
   }
 }
 note "New cells: [llength $eco_new_cells] registers, [llength $eco_gates] gates."
+set patch_nets [dict create]
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      dict set patch_nets [$iterm getNet] 1
+    }
+  }
+}
+note "Nets on the new cells before the clock and scan links: [dict size $patch_nets]."
 
 # Changed pins onto their new cones
 set lost_loads {}
