@@ -235,7 +235,8 @@ check-placed: $(RESULTS)/3_place.odb
 	  $(ROUTER_CMD) scripts/check_placed.tcl 2>&1 | tee $(BUILD)/check_placed.log
 
 # Continuous integration: model tests, the bench with coverage and mutants, the flow through
-# placement with its checks, equivalence of the placed netlist, and the early sign-off
+# placement with its checks, equivalence of the placed netlist, the early sign-off, and the ECO's
+# lock, design and bench on the patched copy
 SIGNOFF_OUT = $(BUILD)/signoff
 ci:
 	python3 -m pytest -q model/test_model.py
@@ -244,6 +245,7 @@ ci:
 	$(MAKE) equiv
 	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$(RESULTS)/3_place.def $(WRITE_DEF) > $(BUILD)/write_def_ci.log
 	signoff run signoff/rmd.toml --early $(RESULTS)/3_place.def --out $(SIGNOFF_OUT)/ci-early -j $(NUM_CORES)
+	$(MAKE) eco-ci
 
 # Equivalence of the synthesized and placed netlists with the RTL
 include tools/equiv.mk
@@ -379,14 +381,32 @@ own-power: views
 
 OWN_CHECKS = own-rules own-clock own-scan own-xcheck own-idle own-power
 
-# Sign-off: every level rebuilt to GDS, the sign-off command, then the project's own checks.
-# Every check runs, and the target fails if any failed. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# Sign-off: every level rebuilt to GDS, both configurations (the released layout and the ECO),
+# and the project's own checks of both layouts. The two sign-off runs go one after the other, and
+# the own checks run beside them. Every check runs, and the target fails if any failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv (for the ECO, the copy's; see the runs table).
 SIGNOFF_FLAGS ?=
-signoff: views
+.PHONY: signoff signoff-runs own-checks
+
+signoff: views eco-views
+	status=0; \
+	$(MAKE) --no-print-directory signoff-runs > $(BUILD)/signoff-runs.log 2>&1 & runs=$$!; \
+	$(MAKE) --no-print-directory own-checks > $(BUILD)/own-checks.log 2>&1 || status=1; \
+	wait $$runs || status=1; \
+	grep -h '^SIGNOFF\|PASS  \|FAIL  \|^check_rules\|^power_check\|^clock_check\|PASS$$\|FAIL$$' \
+	  $(BUILD)/signoff-runs.log $(BUILD)/own-checks.log || true; \
+	exit $$status
+
+signoff-runs:
 	status=0; \
 	signoff run signoff/rmd.toml --out $(SIGNOFF_RUN) -j $(NUM_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
+	exit $$status
+
+own-checks:
+	status=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory eco-own || status=1; \
 	exit $$status
 
 # Release 1.1: functional ECO on the released database
@@ -464,11 +484,31 @@ eco-views: eco
 # Sign-off of the ECO runs in the copy, whose sources are the patched ones. The lock is compared
 # from this checkout, where the configuration includes the same locked limits.
 ECO_SIGNOFF_RUN = $(ECO_BUILD)/signoff/rmd-eco
+.PHONY: eco-signoff-run eco-own eco-handoff
 
-eco-signoff: eco-views
+eco-signoff-run: eco-views
 	status=0; \
 	signoff run signoff/rmd_eco.toml --only lock --out $(SIGNOFF_OUT)/rmd-eco-lock 2>&1 | tee $(BUILD)/eco-lock.log || status=1; \
 	(cd $(ECO_SRC) && signoff run signoff/rmd_eco.toml -D build=$(ECO_BUILD) -D released=$(BUILD) --out $(ECO_SIGNOFF_RUN) \
 	  -j $(NUM_CORES) $(SIGNOFF_FLAGS)) 2>&1 | tee $(ECO_BUILD)/signoff.log || status=1; \
+	exit $$status
+
+eco-own: eco-views
+	status=0; \
 	for check in $(OWN_CHECKS); do $(ECO_MAKE) $(ECO_LAYOUT_MADE) $$check || status=1; done; \
 	exit $$status
+
+eco-signoff: eco-signoff-run eco-own
+
+# Hand-off of the ECO layout: views, compliance report and the hand-off read
+eco-handoff: eco-views
+	$(ECO_MAKE) $(ECO_LAYOUT_MADE) compliance handoff-read
+
+# Continuous integration of the ECO: the lock from this checkout, then the model tests, design and
+# bench of the patched copy
+.PHONY: eco-ci
+eco-ci: eco-src
+	signoff run signoff/rmd_eco.toml --only lock --out $(SIGNOFF_OUT)/ci-eco-lock
+	cd $(ECO_SRC) && python3 -m pytest -q model/test_model.py
+	cd $(ECO_SRC) && signoff run signoff/rmd_eco.toml -D build=$(ECO_BUILD) --only design,bench \
+	  --out $(ECO_BUILD)/signoff/ci-function -j $(NUM_CORES)
