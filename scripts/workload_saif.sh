@@ -23,7 +23,9 @@ module power_top;
 endmodule
 TOP
 
-$VERILATE --binary --timing --trace-saif --timescale 1ns/1ps -j 8 \
+# Synthesis names most cells and nets _NNNNN_, and the dump leaves out every name that begins
+# with an underscore unless told otherwise, which hid more than half the pins from the power check.
+$VERILATE --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps -j 8 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
   -DFUNCTIONAL -DUNIT_DELAY= --top-module power_top --Mdir "$work/obj" -o bench \
   "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" tb/sram_models/*.v \
