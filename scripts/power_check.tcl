@@ -2,6 +2,7 @@
 
 set ratio_limit_pct 15.0
 set gated_limit_pct 90.0
+set annotated_limit_pct 99.0
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 if {![info exists ::env(PDK_ROOT)]} {
@@ -241,11 +242,156 @@ if {[llength $held_pins]} {
   }
 }
 read_activity $::env(WORKLOAD_ACTIVITY)
-report_activity_annotation
 set workload_power [cell_power]
 if {$workload_power <= 0.0} {
   give_up "no workload power: the activity file did not annotate the design"
 }
+
+# Where each cell pin's activity came from
+# Pins of a clock network that no gate stops take the clock's rate from the SDC, whatever the file
+# says, so they count as annotated. Any other pin without the file's activity gets one that the
+# timer propagates from its inputs, which can be far from the simulated one.
+set from_file 0
+set from_clock 0
+set constant 0
+set missing_count 0
+set whole_cells {}
+set whole_pins 0
+set missing_pins [dict create]
+foreach cell [sta::network_leaf_instances] {
+  if {[$cell liberty_cell] eq "NULL"} continue
+  set cell_missing {}
+  set cell_pins 0
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
+    incr cell_pins
+    switch -- [lindex [get_property $pin activity] 2] {
+      saif - vcd {
+        incr from_file
+      }
+      clock {
+        incr from_clock
+      }
+      constant {
+        incr constant
+      }
+      default {
+        lappend cell_missing $pin
+      }
+    }
+  }
+  incr missing_count [llength $cell_missing]
+  if {[llength $cell_missing] == 0} continue
+  if {[llength $cell_missing] == $cell_pins} {
+    lappend whole_cells $cell
+    incr whole_pins $cell_pins
+  } else {
+    foreach pin $cell_missing {
+      dict lappend missing_pins "[get_property $cell ref_name] [get_property $pin lib_pin_name]" $pin
+    }
+  }
+}
+set pin_count [expr {$from_file + $from_clock + $constant + $missing_count}]
+if {$pin_count == 0} {
+  give_up "no cell pins with a Liberty view"
+}
+puts [format "      activity of %d cell pins: %d from the workload file, %d from the clock, %d constant, %d without" \
+  $pin_count $from_file $from_clock $constant $missing_count]
+
+# Pins left without the file's activity, with what the file holds for a cell of each kind
+proc plain_name {object} {
+  string map {\\ {}} [get_full_name $object]
+}
+
+proc saif_entries {file cells} {
+  set wanted [dict create]
+  foreach cell $cells {
+    dict set wanted $cell 1
+  }
+  set found [dict create]
+  set channel [open [expr {[regexp {\.gz$} $file] ? "|gzip -dc [list $file]" : $file}]]
+  set current ""
+  while {[gets $channel line] >= 0} {
+    if {[string first "(INSTANCE" $line] >= 0} {
+      regexp {\(INSTANCE\s+(\S+)} $line -> name
+      set name [string map {\\ {}} $name]
+      set current [expr {[dict exists $wanted $name] ? $name : ""}]
+      if {$current ne "" && ![dict exists $found $current]} {
+        dict set found $current {}
+      }
+    } elseif {$current ne "" && [regexp {^\s*\((\S+)\s+\(T0} $line -> net]} {
+      dict lappend found $current [string map {\\ {}} $net]
+    }
+  }
+  close $channel
+  return $found
+}
+
+proc missing_reason {entries cell pin} {
+  if {$entries eq "none"} {
+    return "not looked up in a VCD"
+  }
+  if {![dict exists $entries $cell]} {
+    return "the file has no entry for $cell"
+  }
+  set names [dict get $entries $cell]
+  if {$pin eq ""} {
+    return "the file lists $cell with [join [lrange $names 0 5] {, }]"
+  }
+  if {[lsearch -exact $names $pin] >= 0} {
+    return "the file has $pin of $cell, which the timer did not take"
+  }
+  regsub {\[.*$} $pin {} base
+  set near [lsearch -all -inline -regexp $names "^[regsub -all {\W} $base {\\&}](\\\[|$)"]
+  if {[llength $near]} {
+    return "the file lists $cell with [join $near {, }] but no $pin"
+  }
+  return "the file lists $cell without $pin"
+}
+
+if {$missing_count} {
+  set shown_kinds 10
+  set kinds [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $missing_pins]
+  set kinds [lrange $kinds 0 [expr {2 * $shown_kinds - 1}]]
+  set lookups {}
+  if {[llength $whole_cells]} {
+    lappend lookups [plain_name [lindex $whole_cells 0]]
+  }
+  foreach {kind pins} $kinds {
+    lappend lookups [plain_name [get_cells -of_objects [lindex $pins 0]]]
+  }
+  if {[regexp {\.saif(\.gz)?$} $::env(WORKLOAD_ACTIVITY)]} {
+    set entries [saif_entries $::env(WORKLOAD_ACTIVITY) $lookups]
+  } else {
+    set entries none
+  }
+
+  if {[llength $whole_cells]} {
+    set names [lmap cell $whole_cells {plain_name $cell}]
+    set hidden [llength [lsearch -all -glob $names {_*}]]
+    puts [format "      without activity: %d cells with none of their pins (%d pins), e.g. %s: %s" \
+      [llength $whole_cells] $whole_pins \
+      [join [lrange $names 0 2] {, }] [missing_reason $entries [lindex $names 0] ""]]
+    if {$hidden} {
+      puts "      without activity: $hidden of those cells are named with a leading underscore, which a\
+        simulator's dump leaves out unless told to trace such names"
+    }
+  }
+  foreach {kind pins} $kinds {
+    set pin [lindex $pins 0]
+    set cell [plain_name [get_cells -of_objects $pin]]
+    set count [expr {[llength $pins] == 1 ? "1 pin" : "[llength $pins] pins"}]
+    puts [format "      without activity: %s, %s, e.g. %s: %s" $kind $count [plain_name $pin] \
+      [missing_reason $entries $cell [get_property $pin lib_pin_name]]]
+  }
+  if {[dict size $missing_pins] > $shown_kinds} {
+    puts "      without activity: [expr {[dict size $missing_pins] - $shown_kinds}] more kinds of cell pin"
+  }
+}
+
+set annotated_pct [expr {100.0 * ($pin_count - $missing_count) / $pin_count}]
+verdict [expr {$annotated_pct >= $annotated_limit_pct}] \
+  [format "%.3f%% of cell pins take the workload's activity, limit %.0f%%" $annotated_pct $annotated_limit_pct]
 
 set ratio [expr {100.0 * $idle_power / $workload_power}]
 puts [format "      workload: %.3f mW of standard-cell power (%s)" [expr {1e3 * $workload_power}] \
