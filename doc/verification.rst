@@ -186,6 +186,68 @@ the last step                           after the last step, power only
 The idle-power check limits the block's idle power to 15% of its full-load
 power. It measures the sum of such faults, not each gate.
 
+Idle-power check
+----------------
+
+``make own-power`` runs the bench's ``workload`` run on the final netlist and
+writes the activity of every net and cell pin as SAIF. The check then reads
+the routed database, the typical Liberty, the views' tt SPEF and that SAIF.
+The workload figure is the standard-cell power under the simulated activity,
+and the idle figure is the standard-cell power with the clocks running, the
+inputs quiet and every clock gate closed. Macros are left out of both. The
+check fails when idle power is above 15% of the workload's, when fewer than
+90% of the flops are behind a clock gate, and when fewer than 99% of the cell
+pins take their activity from the file.
+
+The last item guards the workload figure. A pin that the file misses gets an
+activity that the timer propagates from the cell's inputs, and on this
+block's datapath that estimate runs two to three times above the simulated
+one. Synthesis names most of its cells ``_NNNNN_``, and the simulator's dump
+leaves out every name that begins with an underscore unless it is told to
+trace such names. Before commit 8d3453d it was not told, so 58% of the
+release layout's cell pins (every pin of its 24,552 synthesized cells) took
+propagated activity. This gave 61.7 mW for release 1.0 and 57.6 mW for run
+009. The figure rose while the sign-off's fell because run 010 took about
+19,000 repair buffers out of the layout, which have names of their own and
+were simulated, and left 1,617 more synthesized cells. The propagated power
+of the synthesized cells grew from 13.6 to 22.6 mW, where their simulated
+power is 5.8 and 7.3 mW.
+
+The check counts the cell pins by the source of their activity. Pins of a
+clock network that no gate stops count as annotated, because the timer gives
+them the clock's rate from the SDC, which is also the rate in the file. Every
+pin that is left is listed by cell and pin, with what the file holds for its
+cell. One pin remains in both layouts. It is ``wmask0[0]`` of the line RAM,
+whose model declares the one-bit mask as a vector that the dump writes as
+``wmask0``. It is a macro input, and the power of its net is counted at the
+driver.
+
+================  =========  ========  ===========  =========  =====
+layout, dump      cell pins  without   workload     idle (mW)  ratio
+                             activity  (mW)
+================  =========  ========  ===========  =========  =====
+run 009, old      202,565    87,942    57.56        2.47       4.3%
+run 009, full     202,565    1         49.76        2.47       5.0%
+release, old      166,279    96,147    61.65        2.22       3.6%
+release, full     166,279    1         46.32        2.22       4.8%
+================  =========  ========  ===========  =========  =====
+
+These figures come from the check of commit 97cbf3c on the release build
+(run 011, commit 756bff4) and on run 009's build (commit f2c338b, read with
+the current SDC), each simulated with the dump of commit 8d3453d. The old-dump
+rows read the same SAIF with the underscore names taken out, which for the
+release is byte for byte the SAIF of the release run. The full-dump figures
+are the right ones. The idle ratio of release 1.0 is 4.8%.
+
+The sign-off's power check reports 46.16 mW of standard-cell power for the
+same layout (125.6 mW with its macro estimates). The remaining 0.17 mW is
+parasitics and activity. The views' SPEF holds 561.5 pF of net capacitance
+against 537.6 pF in the sign-off's own extraction with the same rules, which
+adds 0.36 mW. The sign-off's simulation resolves unknown values at random,
+and it toggles 267 of the 592 SRAM read-data pins differently from ours (the
+models drive their outputs unknown after every clock edge), which takes
+0.19 mW off our figure.
+
 Other checks of the project
 ---------------------------
 
@@ -215,4 +277,8 @@ four-state run                the RTL before its result markers had a reset
                               the first word), and a run without the ring load
 model unit tests              four faulty copies of the model
 equivalence check             a placed netlist with one gate changed
+idle-power check              the release layout's workload SAIF without its
+                              underscore names (42.2% of cell pins
+                              annotated), a SAIF cut off after 60 MB, a
+                              missing SAIF and a wrong scope
 ============================  ===============================================

@@ -30,7 +30,7 @@ are in [doc/release.rst](doc/release.rst), the run records in `runs/`.
 | die area (outline fixed at RTL freeze) | 6,170,000 to 6,185,000 um2 | 6,178,013 um2 | 011, 756bff4 | sign-off goal |
 | utilization (cells, taps and macros over the core) | 45% at the freeze | 42.8% | 011, 756bff4 | own clock check's utilization item |
 | flops behind clock gates | 90% | 99.8% (8,300 of 8,318) | 011, 756bff4 | own power check |
-| idle standard-cell power against full load | 15% | 3.6% (2.22 mW against 61.7 mW) | 011, 756bff4 | own power check |
+| idle standard-cell power against full load | 15% | 4.8% (2.22 mW against 46.3 mW) | 011, 756bff4 | own power check of 97cbf3c (doc/verification.rst, Idle-power check) |
 | scan chains within 10%, shift through every chain | 10% | 916 to 952 flops, 9 of 9 chains shift | 011, 756bff4 | own scan test |
 | no unknown control output after reset | none | none in 1,878 cycles | 011, 756bff4 | own four-state run |
 | manufacturability rules, routed | 0 | 0, 0, 0 | 011, 756bff4 | compliance report |
