@@ -330,19 +330,20 @@ the CTU within it.
 Results
 ~~~~~~~
 
-All runs below are on commit c6eba40 with the build folder
-``/var/cache/rmd-build/eco-src``.
+All runs below are on the patched sources that ``eco/rate_round.patch`` of
+commit f60f5c7 gives (``make eco-src``), each with the sign-off's ``--only``
+for the check named.
 
 ================================  ===========================================
 check                             result
 ================================  ===========================================
 model unit tests                  59 passed
-design and bench (``so-bench``)   both pass, 12 runs, 7.8 s of simulation,
+design and bench                  both pass, 12 runs, 7.8 s of simulation,
                                   ``bench_ctu_cycles`` 964
-mutants (``so-mutants``)          27 of 30 caught over all modules (1
+mutants                           27 of 30 caught over all modules (1
                                   proved equivalent, 1 set aside), 18 of
                                   20 in control logic (1 proved equivalent)
-coverage (``so-coverage``)        lines 1,386 of 1,386 (100%), branches 621
+coverage                          lines 1,386 of 1,386 (100%), branches 621
                                   of 624 (99.5%)
 idle check (``make own-idle``)    passes all 12 runs
 ================================  ===========================================
@@ -353,8 +354,8 @@ rate term, as ``mutants.csv`` names it. The branches not covered are two in
 ``rmd_ref_fetch.sv`` (lines 335 and 336) and one in ``rmd_reset_sync.sv``
 (line 23).
 
-The same bench and cases were run on the release 1.0 RTL (``rtl/`` of
-f6cd59d) in a scratch copy of the tree. In that copy, ``narrow`` and
+The same bench and cases were run on the release 1.0 RTL (``rtl/`` as
+committed, the 1.0 sources) in a scratch copy of the patched tree. In that copy, ``narrow`` and
 ``borders`` kept their release 1.0 words, so that the runs reach the new
 cases. All twelve runs fail. ``narrow`` and ``borders`` pass and the
 appended cases fail on their first CTU:
