@@ -397,6 +397,7 @@ signoff: views eco-views
 	  $(BUILD)/signoff-runs.log $(BUILD)/own-checks.log || true; \
 	exit $$status
 
+# The sign-off runs and own checks below expect the views of both layouts to be built
 signoff-runs:
 	status=0; \
 	signoff run signoff/rmd.toml --out $(SIGNOFF_RUN) -j $(NUM_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
@@ -486,19 +487,24 @@ eco-views: eco
 ECO_SIGNOFF_RUN = $(ECO_BUILD)/signoff/rmd-eco
 .PHONY: eco-signoff-run eco-own eco-handoff
 
-eco-signoff-run: eco-views
+# These two read the ECO's views as built, so that make signoff can run them side by side
+eco-signoff-run:
 	status=0; \
 	signoff run signoff/rmd_eco.toml --only lock --out $(SIGNOFF_OUT)/rmd-eco-lock 2>&1 | tee $(BUILD)/eco-lock.log || status=1; \
 	(cd $(ECO_SRC) && signoff run signoff/rmd_eco.toml -D build=$(ECO_BUILD) -D released=$(BUILD) --out $(ECO_SIGNOFF_RUN) \
 	  -j $(NUM_CORES) $(SIGNOFF_FLAGS)) 2>&1 | tee $(ECO_BUILD)/signoff.log || status=1; \
 	exit $$status
 
-eco-own: eco-views
+eco-own:
 	status=0; \
 	for check in $(OWN_CHECKS); do $(ECO_MAKE) $(ECO_LAYOUT_MADE) $$check || status=1; done; \
 	exit $$status
 
-eco-signoff: eco-signoff-run eco-own
+eco-signoff: eco-views
+	status=0; \
+	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
+	$(MAKE) --no-print-directory eco-own || status=1; \
+	exit $$status
 
 # Hand-off of the ECO layout: views, compliance report and the hand-off read
 eco-handoff: eco-views
