@@ -36,7 +36,7 @@ SPEF or log.
 Sign-off
 --------
 
-Run 011 gave SIGNOFF PASS, 29 checks passed and none failed (frozen, rebuilt,
+Run 011 gave SIGNOFF PASS, 30 checks passed and none failed (frozen, rebuilt,
 levels and faults not applicable), with the release bars and the record check
 against the figures of run 010. Its main figures are in the README, each with
 its run and commit.

@@ -44,8 +44,9 @@ export PRE_PDN_TCL = $(DESIGN_FLOW_DIR)/rules.tcl
 export MACRO_PLACE_HALO = 2 2
 
 # Repair
-# Slews are repaired to 10% under the limit at placement and global routing, since the detailed
-# routes come out longer than the estimates (one net reached 0.521 ns against 0.5 at sign-off).
+# Slews are repaired to 10% under their limits at placement, since the detailed routes come out
+# longer than the estimates. The limits are 1.28 ns on data nets (the SDC) and 0.5 ns at the SRAM
+# inputs (their run-time Liberty). Global routing sets a margin of its own in global_route.tcl.
 export SLEW_MARGIN = 10
 
 # Place
