@@ -149,7 +149,9 @@ foreach entry $eco_new_cells {
   if {$master eq "NULL"} {
     error "eco_function: no master $scan_name"
   }
-  lappend new_insts [odb::dbInst_create $block $master $name]
+  # The database keeps the brackets of a register's name escaped, as the netlist's other
+  # registers have them, so that the DEF and the extracted parasitics name it alike
+  lappend new_insts [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
 }
 foreach entry $eco_gates {
   lassign $entry name master_name pins
