@@ -483,14 +483,16 @@ eco-views: eco
 	$(ECO_MAKE) $(ECO_LAYOUT_MADE) views
 
 # Sign-off of the ECO runs in the copy, whose sources are the patched ones. The lock is compared
-# from this checkout, where the configuration includes the same locked limits.
+# from this checkout, where the configuration includes the same locked limits, together with the
+# size of the patched netlist.
 ECO_SIGNOFF_RUN = $(ECO_BUILD)/signoff/rmd-eco
 .PHONY: eco-signoff-run eco-own eco-handoff
 
 # These two read the ECO's views as built, so that make signoff can run them side by side
 eco-signoff-run:
 	status=0; \
-	signoff run signoff/rmd_eco.toml --only lock --out $(SIGNOFF_OUT)/rmd-eco-lock 2>&1 | tee $(BUILD)/eco-lock.log || status=1; \
+	signoff run signoff/rmd_eco.toml -D build=$(ECO_BUILD) --only lock,size --out $(SIGNOFF_OUT)/rmd-eco-lock -j $(NUM_CORES) \
+	  2>&1 | tee $(BUILD)/eco-lock.log || status=1; \
 	(cd $(ECO_SRC) && signoff run signoff/rmd_eco.toml -D build=$(ECO_BUILD) -D released=$(BUILD) --out $(ECO_SIGNOFF_RUN) \
 	  -j $(NUM_CORES) $(SIGNOFF_FLAGS)) 2>&1 | tee $(ECO_BUILD)/signoff.log || status=1; \
 	exit $$status
@@ -510,11 +512,12 @@ eco-signoff: eco-views
 eco-handoff: eco-views
 	$(ECO_MAKE) $(ECO_LAYOUT_MADE) compliance handoff-read
 
-# Continuous integration of the ECO: the lock from this checkout, then the model tests, design and
-# bench of the patched copy
+# Continuous integration of the ECO: the lock from this checkout with the size of the patched
+# netlist (a run must judge something where the lock has nothing to compare), then the model
+# tests, design and bench of the patched copy
 .PHONY: eco-ci
-eco-ci: eco-src
-	signoff run signoff/rmd_eco.toml --only lock --out $(SIGNOFF_OUT)/ci-eco-lock
+eco-ci: eco-synth
+	signoff run signoff/rmd_eco.toml -D build=$(ECO_BUILD) --only lock,size --out $(SIGNOFF_OUT)/ci-eco-lock -j $(NUM_CORES)
 	cd $(ECO_SRC) && python3 -m pytest -q model/test_model.py
 	cd $(ECO_SRC) && signoff run signoff/rmd_eco.toml -D build=$(ECO_BUILD) --only design,bench \
 	  --out $(ECO_BUILD)/signoff/ci-function -j $(NUM_CORES)
