@@ -382,32 +382,34 @@ own-power: views
 OWN_CHECKS = own-rules own-clock own-scan own-xcheck own-idle own-power
 
 # Sign-off: every level rebuilt to GDS, both configurations (the released layout and the ECO),
-# and the project's own checks of both layouts. The two sign-off runs go one after the other, and
-# the own checks run beside them. Every check runs, and the target fails if any failed.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv (for the ECO, the copy's; see the runs table).
+# and the project's own checks of both layouts. The four parts run side by side once the views
+# of both layouts are built, and the target fails if any check failed. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv; a release (--release) compares with it, and so does the ECO's
+# configuration, unless ECO_SIGNOFF_FLAGS says otherwise.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-runs own-checks
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_PARTS = signoff-released eco-signoff-run own-checks eco-own
+.PHONY: signoff signoff-released own-checks
 
 signoff: views eco-views
 	status=0; \
-	$(MAKE) --no-print-directory signoff-runs > $(BUILD)/signoff-runs.log 2>&1 & runs=$$!; \
-	$(MAKE) --no-print-directory own-checks > $(BUILD)/own-checks.log 2>&1 || status=1; \
-	wait $$runs || status=1; \
-	grep -h '^SIGNOFF\|PASS  \|FAIL  \|^check_rules\|^power_check\|^clock_check\|PASS$$\|FAIL$$' \
-	  $(BUILD)/signoff-runs.log $(BUILD)/own-checks.log || true; \
+	pids=; \
+	for part in $(SIGNOFF_PARTS); do \
+	  $(MAKE) --no-print-directory $$part > $(BUILD)/$$part.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for part in $(SIGNOFF_PARTS); do \
+	  echo "== $$part"; grep -h '^SIGNOFF\|^PASS\|^FAIL\|^ERROR\|PASS$$\|FAIL$$' $(BUILD)/$$part.log || true; \
+	done; \
 	exit $$status
 
-# The sign-off runs and own checks below expect the views of both layouts to be built
-signoff-runs:
-	status=0; \
-	signoff run signoff/rmd.toml --out $(SIGNOFF_RUN) -j $(NUM_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
-	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
-	exit $$status
+# The parts below read the views as built
+signoff-released:
+	signoff run signoff/rmd.toml --out $(SIGNOFF_RUN) -j $(NUM_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log
 
 own-checks:
 	status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	$(MAKE) --no-print-directory eco-own || status=1; \
 	exit $$status
 
 # Release 1.1: functional ECO on the released database
@@ -488,13 +490,13 @@ eco-views: eco
 ECO_SIGNOFF_RUN = $(ECO_BUILD)/signoff/rmd-eco
 .PHONY: eco-signoff-run eco-own eco-handoff
 
-# These two read the ECO's views as built, so that make signoff can run them side by side
+# These two read the ECO's views as built, so that make signoff can run them beside the others
 eco-signoff-run:
 	status=0; \
 	signoff run signoff/rmd_eco.toml -D build=$(ECO_BUILD) --only lock,size --out $(SIGNOFF_OUT)/rmd-eco-lock -j $(NUM_CORES) \
 	  2>&1 | tee $(BUILD)/eco-lock.log || status=1; \
 	(cd $(ECO_SRC) && signoff run signoff/rmd_eco.toml -D build=$(ECO_BUILD) -D released=$(BUILD) --out $(ECO_SIGNOFF_RUN) \
-	  -j $(NUM_CORES) $(SIGNOFF_FLAGS)) 2>&1 | tee $(ECO_BUILD)/signoff.log || status=1; \
+	  -j $(NUM_CORES) $(ECO_SIGNOFF_FLAGS)) 2>&1 | tee $(ECO_BUILD)/signoff.log || status=1; \
 	exit $$status
 
 eco-own:
