@@ -251,3 +251,69 @@ request, ``above_rows`` for the line buffer's bottom-row copy).
      - every bench run (all nine earlier runs fail on the old projection);
        model unit tests of the second tap inside the projected part and at
        the corner
+
+Release review
+--------------
+
+A reading of release 1.0 with a repeat of its sign-off from a clean checkout
+(SIGNOFF PASS, the figures of run 011 to the last digit) found the faults
+below in what was handed off and documented.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The Liberty model read ``core_rst_n`` up to 3.474 ns, and
+       ``scan_in[7:8]`` and ``scan_out[7:8]`` up to 1.84 ns, better than the
+       netlist at ss. The model writer puts the block's own clock tree into
+       every arc, and the model SDCs copied the latency-free bounds of these
+       ports unchanged, so the tree delay was credited to them. A chip team
+       timing its top with the model would have missed it.
+     - serious
+     - The model SDCs carry each bound resolved per port and corner, lowered
+       by the model's tree delay to the port's registers (and by the
+       reference arrival for outputs). The hand-off read fails where any
+       port reads more than 10 ps better in the model.
+     - ``make handoff-read`` on the 1.0 database (no port above 2 ps) and on
+       the 1.1 ECO database (run 013)
+   * - R2
+     - The own power check's workload power rose from 57.6 to 61.7 mW
+       between runs 009 and 010 while the sign-off's fell, and it left 96,147
+       of 166,279 pins without activity from the workload.
+     - moderate
+     - The simulator's dump left out every name that begins with an
+       underscore, which is every synthesized cell. The dump now keeps them,
+       and the check counts pins by the source of their activity and fails
+       below 99% from the file. The 1.0 workload figure is 46.3 mW, and idle
+       is 4.8% of it.
+     - ``make own-power`` on the 1.0 layout (doc/verification.rst,
+       Idle-power check) and on both layouts in run 013
+   * - R3
+     - The release notes said that run 011 passed 29 checks, where its record
+       and the README say 30.
+     - minor
+     - Corrected to 30.
+     - reading of ``doc/release.rst``
+   * - R4
+     - The comment over ``SLEW_MARGIN`` cited a net at 0.521 ns against a
+       0.5 ns limit, which no longer holds for data nets.
+     - minor
+     - The comment gives the limits as they are (1.28 ns on data nets,
+       0.5 ns at the SRAM inputs).
+     - reading of ``flow/config.mk``; the 1.0 database rebuilt with it is
+       identical to run 011's
+   * - R5
+     - Global routing of 1.0 ends with an overflow of 4 in two datapath hot
+       spots while the north-east of the die is empty. An ECO that added to
+       them could leave routing faults.
+     - moderate
+     - The ECO places its cells beside the cells they connect to, routes only
+       the changed nets and reports its global route's congestion.
+     - ECO stage of run 013: the incremental global route stored no
+       congestion marker, and detailed routing ended with 0 violations

@@ -1,3 +1,106 @@
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with one functional change, made as an ECO on the
+1.0 routed database: the rate term of the rough cost is rounded to nearest,
+``cost = SATD + ((lambda[q] * bits + 8) >> 4)``, where 1.0 truncated it
+(:doc:`plan`, Cost). At lambda 4095 the term reaches 512, 768 and 1,536, so
+the MPM 0 rate register gained a bit. Ports, result format, schedule and ring
+are as in 1.0.
+
+How it was made
+---------------
+
+The released sources stay as they are, and ``make`` still rebuilds the 1.0
+database exactly and signs it off. The change to the RTL, the model, the
+cases and the testbench is ``eco/rate_round.patch``, which ``make eco-src``
+applies to a copy of the sources in ``build/eco/src``. That copy is a project
+of its own, with its build folder in ``build/eco/build``.
+
+``make eco`` then runs the ECO stage on the 1.0 routed database:
+
+#. The copy is synthesized as the released sources are.
+#. ``flow/eco_cones.py`` compares the released and patched netlists. Every
+   register, clock gate and macro input pin is simulated in both on the same
+   4,096 random values at all register outputs, ports and macro outputs, and a
+   pin that reads a new register counts as changed however rarely that shows.
+   It found the 30 rate-term register inputs, two ``rate`` registers that
+   synthesis now gives an enable pin (they get a multiplexer in front of the
+   kept flop), and one new flop, ``rate_mpm0[9]``. The fan-in cones of these
+   pins are taken from the patched netlist: 168 gates.
+#. ``flow/eco_function.tcl`` edits the routed database: it adds the cones and
+   the flop, moves the changed pins onto them, and removes the 32 cells that
+   drive nothing any more. The new cells are placed with every other cell
+   locked, the flop goes on the nearest leaf of the ``u_cost`` clock tree and
+   into the nearest scan chain (chain 2, now 918 flops). Repair of slew, setup
+   and hold sees every untouched cell and net under ``dont_touch``, and so do
+   antenna repair and detailed routing, which route only the changed nets.
+#. The rule ECO of the flow runs its two passes, and the finish stage of the
+   flow fills (off the reserved tracks), extracts and streams out the GDS.
+
+The ECO's own configuration, ``signoff/rmd_eco.toml``, includes the same
+locked limits and supply feed points, freezes ports, pins, pin order, outline,
+placement and clock tree against the 1.0 database (except the 32 removed
+cells and the new flop, each named), bounds what the ECO adds, removes, moves
+and reroutes from the patch's cones, and proves the ECO netlist against the
+resynthesized patched RTL. It runs in the copy, so that its RTL, bench and
+cases are the patched ones.
+
+Sign-off
+--------
+
+Run 012 gave SIGNOFF PASS for the ECO's configuration, 29 checks passed with
+the frozen check and the ECO's goals among them (record
+``runs/012-eco-rate-round.rst``), and recorded its figures. The release is
+cut from a fresh clone by one ``make signoff`` with the release bars for both
+configurations.
+
+Changes since release 1.0
+-------------------------
+
+* The rate term is rounded to nearest. The bench has two new directed cases,
+  ``rounding``, in which rounding and truncation rank PUs differently, and
+  ``lambda_max``, lambda 4095 at every MPM class. Both fail on the 1.0 RTL
+  (:doc:`verification`, Release 1.1).
+* The Liberty models' SDCs now carry bounds resolved port by port for the
+  model's clock tree, so that no port reads better in the model than on the
+  netlist by more than 10 ps, and the hand-off read fails where one does
+  (:doc:`integration`, Hand-off constraints).
+* The own power check annotates every cell of the workload run. Its workload
+  figure of 1.0 was 61.7 mW, because the dump left out the synthesized cells,
+  whose activity the timer then guessed. With them it reads 46.3 mW, and the
+  idle ratio is 4.8% (:doc:`verification`, Idle-power check).
+
+Known weaknesses and open items
+-------------------------------
+
+No sign-off item is open. The weak points of release 1.0 stand (README,
+Status), and the ECO adds these:
+
+* The cone finder decides by simulation on random vectors which pins changed,
+  and by structure for pins that read a new register. A pin that it misses
+  keeps its 1.0 logic, and only the sign-off's equivalence check of the ECO
+  netlist against the patched netlist would show it (it proved all 8,319
+  registers).
+* The new cones are placed where their connections pull them, which for the
+  rate terms is a column about 1 mm long between the lambda registers and
+  the ranker, with buffers on the long nets.
+* The ECO's configuration runs in the patched copy, where the lock has
+  nothing to compare, so ``make`` compares the lock from the checkout in a
+  run of its own together with the size of the patched netlist.
+
+Rebuilding
+----------
+
+From a clone of ``v1.1`` with ``build/`` empty::
+
+  make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release
+  make eco-handoff NUM_CORES=8
+
+The first builds release 1.0 and the ECO on it and signs off both. The second
+writes the hand-off views of the ECO layout to ``build/eco/build/views/rmd``,
+with its compliance report, and reads them back.
+
 Release 1.0
 ===========
 
