@@ -49,11 +49,17 @@ cases are the patched ones.
 Sign-off
 --------
 
-Run 012 gave SIGNOFF PASS for the ECO's configuration, 29 checks passed with
-the frozen check and the ECO's goals among them (record
-``runs/012-eco-rate-round.rst``), and recorded its figures. The release is
-cut from a fresh clone by one ``make signoff`` with the release bars for both
-configurations.
+Release 1.1 is commit ccab77e, tagged ``v1.1``. It was built from a fresh
+clone of that commit with an empty build folder by one
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` call (run 013, record
+``runs/013-release-1.1.rst``), which rebuilt release 1.0, ran the ECO on it
+and gave SIGNOFF PASS for both configurations with the release bars: 30
+checks passed for ``rmd`` (1.0, the figures of run 011) and 30 for
+``rmd-eco`` (1.1, the frozen check, the ECO's goals and the record check
+against the figures of run 012 among them). The project's own checks passed
+on both layouts, and ``make eco-handoff`` then wrote and read the hand-off
+set of the ECO layout. The ECO's figures against the 1.0 database: 261 cells
+added, 32 removed, none moved or resized, 400 nets routed again.
 
 Changes since release 1.0
 -------------------------
@@ -99,7 +105,11 @@ From a clone of ``v1.1`` with ``build/`` empty::
 
 The first builds release 1.0 and the ECO on it and signs off both. The second
 writes the hand-off views of the ECO layout to ``build/eco/build/views/rmd``,
-with its compliance report, and reads them back.
+with its compliance report, and reads them back. At eight threads both
+layouts repeat exactly (run 013 against runs 011 and 012).
+
+The hand-off set of 1.1 has the same files as that of 1.0 (below), written
+from the ECO layout.
 
 Release 1.0
 ===========

@@ -10,6 +10,11 @@ and 008 give the flow's own timing report (run 008 on run 006's placement),
 runs 006, 009, 010 and 011 the sign-off's figures. Run 011 is release 1.0,
 whose sign-off passed with the release bars. Runs 010a to 010c are the
 scratch builds of the slew-limit attempt, with the flow's own timing report.
+Runs 012a, 012 and 013 are of the release 1.1 ECO on the 1.0 database, with
+the ECO configuration's figures; their overflow is that of the released
+global route, to which the ECO added no congestion marker. Run 013 is release
+1.1, in which release 1.0 was signed off again as well (SIGNOFF PASS, the
+figures of run 011).
 
 =====  =======  ==================  =========  ========  =========  ========  =====  ==========  ==================================
 run    commit   stage reached       WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC    area (um2)  record
@@ -28,4 +33,7 @@ run    commit   stage reached       WNS (ns)   TNS (ns)  hold (ns)  overflow  DR
 010c   b7017b8  GDS (scratch)       +0.34      0         +0.14      4         0      n/a         `010-slew-limit.rst`
 010    2d4e93a  GDS, SIGNOFF PASS   +0.39      0         +0.09      4         0      528,433     `010-slew-limit.rst`
 011    756bff4  GDS, SIGNOFF PASS   +0.39      0         +0.09      4         0      528,433     `011-release-1.0.rst`
+012a   8e03265  ECO, sign-off       +0.39      0         +0.09      4         0      529,913     `012-eco-rate-round.rst`
+012    2a6c99c  ECO, SIGNOFF PASS   +0.39      0         +0.09      4         0      529,913     `012-eco-rate-round.rst`
+013    ccab77e  ECO, SIGNOFF PASS   +0.39      0         +0.09      4         0      529,913     `013-release-1.1.rst`
 =====  =======  ==================  =========  ========  =========  ========  =====  ==========  ==================================
