@@ -69,6 +69,13 @@ core_clk    ``u_loader.slot_qp[9]$_DFFE_PP_/CLK``        2.974 3.287  1.625 1.79
 ring_clk    ``u_config.staging[159]$_DFF_P_/CLK``        2.144 2.370  1.140 1.260  0.751 0.830
 ==========  ===========================================  ===========  ===========  ===========
 
+The release 1.1 views, written from the ECO layout (ccab77e, run 013), take
+``u_loader.slot_qp[18]$_DFFE_PP_/CLK`` as the reference register of
+``core_clk``, since the ECO's new flop moved the mean arrival a little. Its
+arrivals are 2.974 and 3.288 ns at ss, 1.625 and 1.797 ns at tt, and 1.095 and
+1.210 ns at ff. The reference register of ``ring_clk`` and its arrivals are
+unchanged.
+
 The Liberty model needs SDCs of its own because it has no pin for the
 reference register. It times its registers from the clock pin through clock
 tree arcs, so with propagated clocks it sees the same capture edge as the
@@ -148,6 +155,11 @@ ports            check  ss netlist  ss model  ss diff  ff netlist  ff model  ff 
 Every file read cleanly at ss, tt and ff, the shift SDC included, and
 ``build/handoff_read/compare.txt`` holds the tt rows too. No port check reads
 more than 2 ps better in the model at any of the three corners.
+
+The release 1.1 views of the ECO layout (ccab77e, run 013, ``make
+eco-handoff``) read as cleanly. No port check reads more than 1 ps better in
+the model at any corner, and the rows above hold for them within 3 ps
+(record 013 lists the ss rows).
 
 Inputs agree within 3 ps. Outputs read up to 0.11 ns worse in the model,
 because the netlist credits the clock path that the launching register shares
@@ -287,9 +299,10 @@ rings are joined to the met5 straps above them. The SRAMs' ``vccd1`` and
 
 .. include:: generated/supply.rst
 
-The static drop figures come from the sign-off of run 011 (commit 756bff4),
-with a source at each of these feed points, 0.8 um inside both ends of every
-strap in the table above, and no others (``signoff/power_sources.toml``,
+The static drop figures come from the sign-off of run 011 (release 1.0,
+commit 756bff4). The ECO layout of release 1.1 (run 013) drops 6.29 mV on
+VDD as well (0.35%). Both runs have a source at each of these feed points,
+0.8 um inside both ends of every strap in the table above, and no others (``signoff/power_sources.toml``,
 written by ``make power-sources``). A chip that feeds fewer strap ends, or
 feeds them through a resistive met5 stub, must add its own drop to it.
 

@@ -140,7 +140,41 @@ SRAM model declares as a vector (doc/verification.rst, Idle-power check).
 Hand-off of release 1.1
 -----------------------
 
-HANDOFF_RESULTS
+``make eco-handoff`` wrote the views of the ECO layout (GDS, LEF, netlist,
+Liberty, SPEF and model SDCs at ss, tt and ff, netlist SDCs of both modes)
+and its compliance report, and read them back one corner a session; every
+read was clean. The compliance report::
+
+  Result: PASS
+  Rule 1 (clock trunks): violations 0
+  Rule 2 (padding of wide cells): violations 0
+  Rule 3 (reserved met4 tracks, fill counted): violations 0
+
+The hand-off read at ss, model against netlist, in ns (``compare.txt``; the
+difference is the largest of the group's ports, model less netlist)::
+
+  corner         ports          dir  check   netlist    model     worst   largest
+  ss_100C_1v60   core_*         in   setup    10.512   10.512    +0.000    +0.000
+  ss_100C_1v60   res_*          in   hold      0.771    0.770    -0.001    -0.001
+  ss_100C_1v60   res_*          in   setup     2.100    2.100    +0.000    +0.000
+  ss_100C_1v60   res_*          out  hold      0.874    0.787    -0.087    -0.089
+  ss_100C_1v60   res_*          out  setup     4.831    4.738    -0.093    -0.094
+  ss_100C_1v60   ring_*         in   hold      0.560    0.560    +0.000    -0.001
+  ss_100C_1v60   ring_*         in   setup    22.866   22.863    -0.003    -0.003
+  ss_100C_1v60   ring_*         out  hold      0.832    0.752    -0.080    -0.080
+  ss_100C_1v60   ring_*         out  setup    27.104   27.019    -0.085    -0.085
+  ss_100C_1v60   scan_*         in   hold      0.806    0.806    +0.000    +0.001
+  ss_100C_1v60   scan_*         in   setup     2.411    2.411    +0.000    -0.003
+  ss_100C_1v60   scan_*         out  hold      1.059    0.949    -0.110    -0.110
+  ss_100C_1v60   scan_*         out  setup     3.469    3.462    -0.007    -0.112
+  ss_100C_1v60   src_*          in   hold      1.199    1.197    -0.002    -0.002
+  ss_100C_1v60   src_*          in   setup     1.396    1.396    +0.000    +0.001
+  ss_100C_1v60   src_*          out  hold      1.554    1.467    -0.087    -0.087
+  ss_100C_1v60   src_*          out  setup     5.368    5.276    -0.092    -0.092
+
+No port check reads better in the model than on the netlist by more than
+1 ps at any of the three corners (the largest is +0.001 ns); outputs read up
+to 0.112 ns worse, on the safe side, as for 1.0.
 
 Before and after
 ----------------
@@ -169,7 +203,9 @@ routing ended with 0 violations.
 Not run
 -------
 
-The integration notes' generated tables were written from this build's ECO
-layout afterwards by ``make integration-tables``-style calls of
-``scripts/integration_tables.sh`` on ``build/eco/build``. The cell accounting
-of record 010 was not repeated for the ECO.
+The integration notes' generated tables were then written from this build's
+ECO layout by ``scripts/integration_tables.sh`` on ``build/eco/build`` (the
+script behind ``make integration-tables``, pointed at the ECO's build folder),
+and the picture of the layout from its final DEF. The cell accounting of
+record 010 was not repeated for the ECO, and the placement and congestion
+pictures stay those of release 1.0.
