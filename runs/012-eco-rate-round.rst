@@ -94,9 +94,10 @@ final DEF has the same SHA-256 as run 011's, with the comment over
   make eco-signoff-run NUM_CORES=8 SIGNOFF_FLAGS=--record
 
 The lock was compared from the checkout (``PASS lock 1 of 1``); in the copy
-it has nothing to compare. Verdict lines of the copy's run::
+it has nothing to compare. Verdict lines of the copy's run (the lock line's reason is
+reworded here, since it names a folder outside the repository)::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no locked copy beside the patched copy, so nothing was compared)
   N/A   rebuilt      no [[rebuilt]] view is listed
   PASS  design       14 of 14 items passed, 4 s
   PASS  size         2 of 2 items passed, 14 s

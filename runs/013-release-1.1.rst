@@ -63,12 +63,13 @@ Sign-off of release 1.1 (the ECO)
 ---------------------------------
 
 From the checkout (lock compared with the locked limits, and the size of the
-patched netlist), then in the patched copy::
+patched netlist), then in the patched copy (the lock line's reason is
+reworded here, since it names a folder outside the repository)::
 
   PASS  lock         1 of 1 items passed, 0 s
   PASS  size         2 of 2 items passed, 16 s
   N/A   rebuilt      no [[rebuilt]] view is listed
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no locked copy beside the patched copy, so nothing was compared)
   PASS  design       14 of 14 items passed, 6 s
   PASS  size         2 of 2 items passed, 20 s
   PASS  bench        16 of 16 items passed, 61 s
