@@ -44,8 +44,8 @@
       "+test=ring_reset",
       "+test=config",
       "+test=limits",
-      "+test=narrow",
-      "+test=borders",
+      "+test=narrow +then=rounding",
+      "+test=borders +then=lambda_max",
       "+test=withdrawn",
       "+test=half_row",
       "+test=above_rows",

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the simulation cases in tests/cases from the reference model."""
 
+import importlib.util
 import os
 import random
 import sys
@@ -709,6 +710,157 @@ def reset_update():
     return case
 
 
+# Rate term
+
+def truncating_model():
+    """The model with release 1.0's rate term, (lambda * bits) >> 4."""
+    spec = importlib.util.spec_from_file_location(
+        "rmd_model_truncating", model.__file__)
+    copy = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(copy)
+    copy.lambda_cost = lambda lmbda, bits: (lmbda * bits) >> 4
+    return copy
+
+
+# One lambda for each CTU of the rounding case. Over bits 2, 3 and 6 their
+# rate-term fractions are just below a half (19 at bits 2, 13 at bits 3, 9
+# at bits 6) or exactly a half (12 at bits 2 and 6, 8 at bits 3), and each
+# rounds one class up where another keeps its truncated value
+ROUNDING_LAMBDAS = (8, 13, 9, 12, 24, 19)
+FLAT_LEVEL = 100
+
+
+def first_flip(details, truncated):
+    """First PU in processing order that the two rate terms rank differently.
+
+    Returns (pu, rounded mode, truncated mode) at the first list position
+    where they part, or None.
+    """
+    for pu in model.PROCESS_ORDER:
+        rounded = details[pu].entries
+        other = truncated[pu].entries
+        if rounded != other:
+            position = next(i for i, (a, b) in enumerate(zip(rounded, other))
+                            if a != b)
+            return pu, rounded[position], other[position]
+    return None
+
+
+def rounding():
+    case = Case("rounding", 1313, "")
+    width, rows = 3, 2
+    count = len(ROUNDING_LAMBDAS)
+    lambdas = [ROUNDING_LAMBDAS[q % count] for q in range(52)]
+    qps = [index + count * case.random.randrange(8) for index in range(count)]
+    truncating = truncating_model()
+    frame = [[0] * (16 * width) for _ in range(16 * rows)]
+    maps = {}
+    flips = []
+    for cy in range(rows):
+        for cx in range(width):
+            left_map = maps.get((cx - 1, cy))
+            left_column = None if left_map is None else [
+                left_map[row][3] for row in range(4)]
+            above_row = None if cy == 0 else list(maps[(cx, cy - 1)][3])
+            qp = qps[width * cy + cx]
+            for attempt in range(200):
+                if (cx, cy) == (0, 0):
+                    for y in range(16):
+                        frame[y][:16] = [FLAT_LEVEL] * 16
+                else:
+                    case.content.fill(frame, cx, cy,
+                                      case.random.choice(MIXED))
+                words, best, details = model.process_ctu(
+                    frame, width, cx, cy, qp, lambdas, left_column,
+                    above_row, keep_details=True)
+                truncated = truncating.process_ctu(
+                    frame, width, cx, cy, qp, lambdas, left_column,
+                    above_row, keep_details=True)[2]
+                flip = first_flip(details, truncated)
+                if flip is None:
+                    continue
+                pu, rounded_mode, truncated_mode = flip
+                satds = details[pu].satds
+                if (cx, cy) == (0, 0) or abs(satds[rounded_mode]
+                                             - satds[truncated_mode]) == 2:
+                    break
+            else:
+                raise AssertionError("rounding: CTU (%d, %d) found no flip"
+                                     % (cx, cy))
+            maps[(cx, cy)] = best
+            flips.append((width * cy + cx, pu, rounded_mode, truncated_mode,
+                          details[pu]))
+
+    case.add_frame(frame, width, qps, (lambdas, width))
+    case.flips = [flip[:4] for flip in flips]
+
+    # The flat CTU: DC ranks first at PU 7 where truncation ranks planar
+    assert flips[0][:4] == (0, 7, model.DC, model.PLANAR), flips[0][:4]
+    ctu, pu, rounded_mode, truncated_mode, detail = flips[1]
+    lmbda = lambdas[qps[ctu]]
+
+    def describe(mode):
+        bits = model.mode_bits(mode, detail.mpms)
+        return ("mode %d (SATD %d, %d bits, rate term %d rounded and %d "
+                "truncated)" % (mode, detail.satds[mode], bits,
+                                model.lambda_cost(lmbda, bits),
+                                (lmbda * bits) >> 4))
+
+    listed = ", ".join(str(value) for value in ROUNDING_LAMBDAS[:-1])
+    case.summary = (
+        "One frame of width %d by %d rows, one CTU for each of the lambdas "
+        "%s and %d (Q8.4), whose rate terms have fractions from just below "
+        "a half to exactly a half. CTU 0 is flat at %d with lambda 8, where "
+        "the terms of MPM 0 and MPM 1 are both 1 truncated but 1 and 2 "
+        "rounded. Its PU 7 has DC as MPM 0 and planar as MPM 1, every SATD "
+        "is 0, and DC ranks first where truncation ranks planar first. "
+        "Every other CTU is drawn until, with the same SATDs and MPMs, "
+        "truncation ranks a PU differently at a pair of modes whose SATDs "
+        "differ by 2 (SATDs are even). In CTU %d, lambda %d, PU %d puts "
+        "%s ahead of %s, and truncation puts them the other way round."
+        % (width, rows, listed, ROUNDING_LAMBDAS[-1], FLAT_LEVEL, ctu, lmbda,
+           pu, describe(rounded_mode), describe(truncated_mode)))
+    return case
+
+
+def lambda_max():
+    case = Case("lambda_max", 1414, "")
+    width, rows = 3, 3
+    lambdas = [4095] * 52
+    frame = make_frame(width, rows, case.content, MIXED + ("bent",))
+    mark_frame_border(frame, case.random)
+    qps = [51, 63] + case.random_qps(width * rows - 2, 0, 63)
+    case.add_frame(frame, width, qps, (lambdas, width))
+
+    # Every class of the rate term takes rank 0 somewhere, and each costs
+    # one more than truncated, in every entry word
+    words = model.process_stream(case.beats, case.configs)
+    truncated = truncating_model().process_stream(case.beats, case.configs)
+    first_tags = set()
+    listed = [0] * 4
+    for start in range(0, len(words), model.RECORD_WORDS):
+        count = (words[start] >> 22) & 15
+        entries = words[start + 1:start + 1 + count]
+        first_tags.add((entries[0] >> 24) & 3)
+        for word in entries[:model.LIST_LENGTH]:
+            listed[(word >> 24) & 3] += 1
+        for word, other in zip(entries, truncated[start + 1:]):
+            assert word == other + 1, (start, word, other)
+    assert first_tags == {0, 1, 2, 3}, first_tags
+    case.summary = (
+        "One frame of width %d by %d rows with mixed content and bent 0/255 "
+        "patterns, under a lambda table of 4095 at every QP. QPs 51 and 63 "
+        "come first and the others lie in 0 to 63. The rate terms are 512 "
+        "for MPM 0, 768 for MPMs 1 and 2 and 1,536 for other modes, one "
+        "more than truncated in every class, so every entry word differs "
+        "from what truncation gives. Each class ranks first in some PU, and "
+        "the eight best entries of the %d PUs hold %d MPM 0, %d MPM 1, %d "
+        "MPM 2 and %s other entries."
+        % (width, rows, width * rows * model.PU_COUNT, listed[1], listed[2],
+           listed[3], "{:,}".format(listed[0])))
+    return case
+
+
 def write_readme(cases):
     name_width = max(len(case.name) + 4 for case in cases)
     rule = "%s  %s  %s  %s  %s" % ("=" * name_width, "=" * 6, "=" * 4,
@@ -754,7 +906,8 @@ def write_readme(cases):
 
 
 BUILDERS = (workload, stalls, core_reset, ring_reset, config, limits, narrow,
-            borders, withdrawn, half_row, above_rows, reset_update)
+            borders, withdrawn, half_row, above_rows, reset_update, rounding,
+            lambda_max)
 
 
 def main():

@@ -317,7 +317,7 @@ def mode_bits(mode, mpms):
 
 
 def lambda_cost(lmbda, bits):
-    return (lmbda * bits) >> 4
+    return (lmbda * bits + 8) >> 4
 
 
 def rank(satds, mpms, lmbda):

@@ -4,6 +4,7 @@ import importlib.util
 import os
 import random
 import sys
+from fractions import Fraction
 
 import pytest
 
@@ -336,10 +337,55 @@ def test_satd_bound():
 # Cost and ranking
 
 def test_cost_rounding():
-    assert model.lambda_cost(31, 3) == 5
+    assert model.lambda_cost(31, 3) == 6
     assert model.lambda_cost(17, 2) == 2
-    assert model.lambda_cost(4095, 6) == 1535
+    assert model.lambda_cost(24, 3) == 5
     assert model.lambda_cost(0, 6) == 0
+
+
+def test_rate_term_at_and_below_a_half():
+    # (lambda, bits): fraction of lambda * bits / 16 just below a half
+    for lmbda, bits, rounded in ((19, 2, 2), (13, 3, 2), (9, 6, 3),
+                                 (3, 2, 0), (1, 6, 0)):
+        assert (lmbda * bits) % 16 in (6, 7)
+        assert model.lambda_cost(lmbda, bits) == rounded == \
+            (lmbda * bits) >> 4
+    # Exactly a half rounds up
+    for lmbda, bits, rounded in ((12, 2, 2), (4, 2, 1), (8, 3, 2),
+                                 (24, 3, 5), (12, 6, 5), (4, 6, 2)):
+        assert (lmbda * bits) % 16 == 8
+        assert model.lambda_cost(lmbda, bits) == rounded == \
+            ((lmbda * bits) >> 4) + 1
+    # Half up over every table entry
+    for bits in (2, 3, 6):
+        for lmbda in range(4096):
+            assert model.lambda_cost(lmbda, bits) == int(
+                Fraction(lmbda * bits, 16) + Fraction(1, 2)), (lmbda, bits)
+
+
+def test_rate_term_at_lambda_4095():
+    assert [model.lambda_cost(4095, bits) for bits in (2, 3, 6)] == [
+        512, 768, 1536]
+    # Truncation gave 511, 767 and 1535, and 512 needs a tenth bit
+    assert [(4095 * bits) >> 4 for bits in (2, 3, 6)] == [511, 767, 1535]
+    mpms = (10, 18, 0)
+    costs, entries = model.rank([1000] * 35, mpms, 4095)
+    assert costs[10] == 1512
+    assert costs[18] == costs[0] == 1768
+    assert costs[1] == costs[34] == 2536
+    assert entries == [10, 0, 18, 1, 2, 3, 4, 5]
+
+
+def test_cost_fits_19_bits():
+    largest = 261120 + model.lambda_cost(4095, 6)
+    assert largest == 262656
+    assert 1 << 18 <= largest < 1 << 19
+    costs, entries = model.rank([261120] * 35, (10, 18, 0), 4095)
+    assert max(costs) == largest
+    words = model.record_words(model.PU_SHAPES[0], (10, 18, 0), entries,
+                               costs)
+    assert words[8] == (5 << 26) | largest
+    assert all((word >> 19) & 31 == 0 for word in words[1:9])
 
 
 def test_ties_by_mode_number():
@@ -554,6 +600,7 @@ FAULTS = [
      "positions[i] = -((i * INVERSE_ANGLE[mode]) >> 8)"),
     ("left_column = [maps[(cx - 1, cy)][row][3] for row in range(4)]",
      "left_column = [maps[(cx - 1, cy)][row][0] for row in range(4)]"),
+    ("return (lmbda * bits + 8) >> 4", "return (lmbda * bits) >> 4"),
 ]
 
 
@@ -593,3 +640,76 @@ def test_generation_is_deterministic():
     second = gen_cases.ring_reset()
     assert first.beats == second.beats
     assert first.configs == second.configs
+
+
+CASES_DIR = os.path.join(os.path.dirname(MODEL_PATH), os.pardir, "tests",
+                         "cases")
+CASE_NAMES = sorted(name for name in os.listdir(CASES_DIR)
+                    if os.path.isdir(os.path.join(CASES_DIR, name)))
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_case_files_are_current(name):
+    beats, configs, expected = model.read_case(os.path.join(CASES_DIR, name))
+    assert model.process_stream(beats, configs) == expected
+
+
+# Rounded rate term against release 1.0's truncation
+
+@pytest.fixture(scope="module")
+def rounding_case():
+    return gen_cases.rounding()
+
+
+def test_rounding_case_ranks_differently_under_truncation(rounding_case):
+    case = rounding_case
+    truncating = gen_cases.truncating_model()
+    assert len(case.flips) == 6
+    assert truncating.process_stream(case.beats, case.configs) != \
+        model.process_stream(case.beats, case.configs)
+
+    for ctu, pu, rounded_mode, truncated_mode in case.flips:
+        result = model.run_stream(case.beats, case.configs,
+                                  keep_details_for=ctu)[ctu]
+        detail = result.details[pu]
+        entries = truncating.rank(detail.satds, detail.mpms, result.lam)[1]
+        assert entries != detail.entries
+        assert detail.entries.index(rounded_mode) < \
+            detail.entries.index(truncated_mode)
+        assert entries.index(truncated_mode) < entries.index(rounded_mode)
+        if ctu:
+            assert abs(detail.satds[rounded_mode]
+                       - detail.satds[truncated_mode]) == 2
+
+
+def test_rounding_case_flat_ctu(rounding_case):
+    # CTU 0, PU 7 at (0, 4): A is DC left of the frame, B the planar above
+    case = rounding_case
+    result = model.run_stream(case.beats, case.configs,
+                              keep_details_for=0)[0]
+    detail = result.details[7]
+    assert result.lam == 8
+    assert detail.mpms == (model.DC, model.PLANAR, 26)
+    assert set(detail.satds) == {0}
+    assert detail.costs[:2] == [2, 1] and detail.costs[26] == 2
+    assert detail.entries[:3] == [model.DC, model.PLANAR, 26]
+    costs, entries = gen_cases.truncating_model().rank(
+        detail.satds, detail.mpms, 8)
+    assert costs[:2] == [1, 1] and costs[26] == 1
+    assert entries[:3] == [model.PLANAR, model.DC, 26]
+
+
+def test_lambda_max_case_costs_one_more_than_truncated():
+    beats, configs, expected = model.read_case(os.path.join(CASES_DIR,
+                                                            "lambda_max"))
+    assert {lmbda for config in configs for lmbda in config.lambdas} == {
+        4095}
+    truncated = gen_cases.truncating_model().process_stream(beats, configs)
+    tags = set()
+    for start in range(0, len(expected), model.RECORD_WORDS):
+        count = (expected[start] >> 22) & 15
+        for offset in range(1, count + 1):
+            word = expected[start + offset]
+            assert word == truncated[start + offset] + 1
+            tags.add((word >> 24) & 3)
+    assert tags == {0, 1, 2, 3}

@@ -144,18 +144,22 @@ module rmd_ranker
     end
   end
 
-  // Rate terms (lambda * bits) >> 4 of the CTU
+  // Rate terms (lambda * bits + 8) >> 4 of the CTU, rounded to nearest
+  logic [9:0]  rate_mpm0_next;
+  logic [9:0]  rate_mpm12_next;
   logic [10:0] rate_other_next;
-  logic [8:0]  rate_mpm0;
+  logic [9:0]  rate_mpm0;
   logic [9:0]  rate_mpm12;
   logic [10:0] rate_other;
 
-  assign rate_other_next = 11'((15'(ctx.lambda) * 15'd6) >> 4);
+  assign rate_mpm0_next = 10'((14'(ctx.lambda) * 14'd2 + 14'd8) >> 4);
+  assign rate_mpm12_next = 10'((14'(ctx.lambda) * 14'd3 + 14'd8) >> 4);
+  assign rate_other_next = 11'((15'(ctx.lambda) * 15'd6 + 15'd8) >> 4);
 
   always_ff @(posedge clk) begin
     if (stage_valid[2] && stage_tag[2].ctu_first) begin
-      rate_mpm0 <= ctx.lambda[11:3];
-      rate_mpm12 <= rate_other_next[10:1];
+      rate_mpm0 <= rate_mpm0_next;
+      rate_mpm12 <= rate_mpm12_next;
       rate_other <= rate_other_next;
     end
   end

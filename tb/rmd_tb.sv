@@ -146,7 +146,7 @@ module rmd_tb;
 
   // Run settings
   string test_name = "";
-  string case_dir = "";
+  string then_name = "";
   int    seed = 1;
   int    src_gap_percent = 0;
   int    src_gap_max = 1;
@@ -162,78 +162,108 @@ module rmd_tb;
     return 1'b1;
   endfunction
 
-  task automatic load_case();
-    string names [4] = '{"beats.hex", "config.hex", "expected.hex", "counts.hex"};
-    int    config_seen;
+  // Cases of the run, each appended after the one before
+  localparam int MAX_CASES = 2;
+  string case_names [MAX_CASES];
+  int    case_first_word [MAX_CASES];
+  int    case_count = 0;
 
+  task automatic load_case(input string name);
+    string names [4] = '{"beats.hex", "config.hex", "expected.hex", "counts.hex"};
+    string dir;
+    int    beats;
+    int    configs;
+    int    words;
+    int    frames;
+    int    first_beat;
+    int    first_config;
+    int    first_word;
+    int    first_frame;
+    int    config_seen;
+    int    f;
+
+    dir = {"tests/cases/", name, "/"};
     foreach (names[i]) begin
-      if (!file_readable({case_dir, names[i]})) fail({"missing case file ", case_dir, names[i]});
+      if (!file_readable({dir, names[i]})) fail({"missing case file ", dir, names[i]});
     end
+    if (case_count >= MAX_CASES) fail($sformatf("case %s: more than %0d cases in one run", name, MAX_CASES));
 
     foreach (count_mem[i]) count_mem[i] = '0;
-    $readmemh({case_dir, "counts.hex"}, count_mem);
-    beat_count = int'(count_mem[0]);
-    config_count = int'(count_mem[1]);
-    word_count = int'(count_mem[2]);
-    frame_count = int'(count_mem[3]);
+    $readmemh({dir, "counts.hex"}, count_mem);
+    beats = int'(count_mem[0]);
+    configs = int'(count_mem[1]);
+    words = int'(count_mem[2]);
+    frames = int'(count_mem[3]);
+    first_beat = beat_count;
+    first_config = config_count;
+    first_word = word_count;
+    first_frame = frame_count;
 
-    if (beat_count < CTU_BEATS || beat_count > MAX_BEATS || beat_count % CTU_BEATS != 0)
-      fail($sformatf("case %s: beat count %0d", test_name, beat_count));
-    if (config_count < 1 || config_count > MAX_CONFIGS)
-      fail($sformatf("case %s: configuration count %0d", test_name, config_count));
-    if (word_count != beat_count / CTU_BEATS * CTU_WORDS || word_count > MAX_WORDS)
-      fail($sformatf("case %s: %0d result words for %0d beats", test_name, word_count, beat_count));
-    if (frame_count < 1 || frame_count > MAX_FRAMES)
-      fail($sformatf("case %s: frame count %0d", test_name, frame_count));
+    if (beats < CTU_BEATS || first_beat + beats > MAX_BEATS || beats % CTU_BEATS != 0)
+      fail($sformatf("case %s: beat count %0d", name, beats));
+    if (configs < 1 || first_config + configs > MAX_CONFIGS)
+      fail($sformatf("case %s: configuration count %0d", name, configs));
+    if (words != beats / CTU_BEATS * CTU_WORDS)
+      fail($sformatf("case %s: %0d result words for %0d beats", name, words, beats));
+    if (frames < 1 || first_frame + frames > MAX_FRAMES)
+      fail($sformatf("case %s: frame count %0d", name, frames));
 
     // Fill values that no valid line can hold, so that a short file shows
-    for (int i = 0; i < beat_count; i++) beat_mem[i] = {2'b10, 134'd0};
-    for (int i = 0; i < config_count; i++) config_mem[i] = '1;
-    for (int i = 0; i < word_count; i++) expect_mem[i] = NO_WORD;
-    $readmemh({case_dir, "beats.hex"}, beat_mem, 0, beat_count - 1);
-    $readmemh({case_dir, "config.hex"}, config_mem, 0, config_count - 1);
-    $readmemh({case_dir, "expected.hex"}, expect_mem, 0, word_count - 1);
-    for (int i = 0; i < beat_count; i++) begin
-      if (beat_mem[i] == {2'b10, 134'd0}) fail($sformatf("case %s: beats.hex ends at beat %0d", test_name, i));
+    for (int i = first_beat; i < first_beat + beats; i++) beat_mem[i] = {2'b10, 134'd0};
+    for (int i = first_config; i < first_config + configs; i++) config_mem[i] = '1;
+    for (int i = first_word; i < first_word + words; i++) expect_mem[i] = NO_WORD;
+    $readmemh({dir, "beats.hex"}, beat_mem, first_beat, first_beat + beats - 1);
+    $readmemh({dir, "config.hex"}, config_mem, first_config, first_config + configs - 1);
+    $readmemh({dir, "expected.hex"}, expect_mem, first_word, first_word + words - 1);
+    for (int i = first_beat; i < first_beat + beats; i++) begin
+      if (beat_mem[i] == {2'b10, 134'd0}) fail($sformatf("case %s: beats.hex ends at beat %0d", name, i - first_beat));
     end
-    for (int i = 0; i < config_count; i++) begin
-      if (config_mem[i] == '1) fail($sformatf("case %s: config.hex ends at configuration %0d", test_name, i));
+    for (int i = first_config; i < first_config + configs; i++) begin
+      if (config_mem[i] == '1) fail($sformatf("case %s: config.hex ends at configuration %0d", name, i - first_config));
       if (config_mem[i][629:624] < 6'd1 || config_mem[i][629:624] > 6'(MAX_WIDTH))
-        fail($sformatf("case %s: configuration %0d has width %0d", test_name, i, config_mem[i][629:624]));
+        fail($sformatf("case %s: configuration %0d has width %0d", name, i - first_config, config_mem[i][629:624]));
     end
-    for (int i = 0; i < word_count; i++) begin
-      if (expect_mem[i] == NO_WORD) fail($sformatf("case %s: expected.hex ends at word %0d", test_name, i));
+    for (int i = first_word; i < first_word + words; i++) begin
+      if (expect_mem[i] == NO_WORD) fail($sformatf("case %s: expected.hex ends at word %0d", name, i - first_word));
     end
 
-    // Frame table
-    foreach (frame_at_beat[i]) frame_at_beat[i] = -1;
+    // Frame table, with the case's beats, words and configurations after those already loaded
+    if (case_count == 0) foreach (frame_at_beat[i]) frame_at_beat[i] = -1;
     config_seen = 0;
-    for (int f = 0; f < frame_count; f++) begin
-      frame_first_beat[f] = int'(count_mem[4 + 2 * f]);
-      frame_first_word[f] = int'(count_mem[5 + 2 * f]);
-      if (frame_first_beat[f] % CTU_BEATS != 0 || frame_first_beat[f] >= beat_count
-          || (f > 0 && frame_first_beat[f] <= frame_first_beat[f - 1])
+    for (int local_frame = 0; local_frame < frames; local_frame++) begin
+      f = first_frame + local_frame;
+      frame_first_beat[f] = first_beat + int'(count_mem[4 + 2 * local_frame]);
+      frame_first_word[f] = first_word + int'(count_mem[5 + 2 * local_frame]);
+      if (frame_first_beat[f] % CTU_BEATS != 0 || frame_first_beat[f] >= first_beat + beats
+          || (local_frame > 0 && frame_first_beat[f] <= frame_first_beat[f - 1])
           || frame_first_word[f] != frame_first_beat[f] / CTU_BEATS * CTU_WORDS)
-        fail($sformatf("case %s: frame %0d starts at beat %0d, word %0d", test_name, f,
-                       frame_first_beat[f], frame_first_word[f]));
+        fail($sformatf("case %s: frame %0d starts at beat %0d, word %0d", name, local_frame,
+                       frame_first_beat[f] - first_beat, frame_first_word[f] - first_word));
       if (!beat_mem[frame_first_beat[f]][134])
-        fail($sformatf("case %s: frame %0d first beat has no src_sof", test_name, f));
+        fail($sformatf("case %s: frame %0d first beat has no src_sof", name, local_frame));
       frame_at_beat[frame_first_beat[f]] = f;
       frame_config[f] = -1;
       if (beat_mem[frame_first_beat[f]][135]) begin
-        frame_config[f] = config_seen;
+        frame_config[f] = first_config + config_seen;
         config_seen++;
       end
     end
-    if (frame_first_beat[0] != 0 || frame_config[0] != 0)
-      fail($sformatf("case %s: frame 0 must start at beat 0 with the first configuration", test_name));
-    if (config_seen != config_count)
-      fail($sformatf("case %s: %0d frames load a configuration, config.hex has %0d", test_name,
-                     config_seen, config_count));
-    for (int b = 0; b < beat_count; b++) begin
+    if (frame_first_beat[first_frame] != first_beat || frame_config[first_frame] != first_config)
+      fail($sformatf("case %s: frame 0 must start at beat 0 with the first configuration", name));
+    if (config_seen != configs)
+      fail($sformatf("case %s: %0d frames load a configuration, config.hex has %0d", name, config_seen, configs));
+    for (int b = first_beat; b < first_beat + beats; b++) begin
       if (beat_mem[b][135] && frame_at_beat[b] < 0)
-        fail($sformatf("case %s: configuration flag on beat %0d, which starts no frame", test_name, b));
+        fail($sformatf("case %s: configuration flag on beat %0d, which starts no frame", name, b - first_beat));
     end
+
+    beat_count += beats;
+    config_count += configs;
+    word_count += words;
+    frame_count += frames;
+    case_names[case_count] = name;
+    case_first_word[case_count] = first_word;
+    case_count++;
   endtask
 
   // The picture ends inside its last CTU row, whose CTUs repeat its last row down to row 15
@@ -339,9 +369,14 @@ module rmd_tb;
 
     if (res_data != expect_mem[res_index]) begin
       mismatches++;
-      if (mismatches <= MISMATCH_LIMIT)
-        $display("mismatch: CTU %0d PU %0d word %0d (result word %0d): got %08h, expected %08h",
-                 ctu, offset / PU_WORDS, offset % PU_WORDS, res_index, res_data, expect_mem[res_index]);
+      if (mismatches <= MISMATCH_LIMIT) begin
+        int in_case;
+        in_case = 0;
+        while (in_case + 1 < case_count && res_index >= case_first_word[in_case + 1]) in_case++;
+        $display("mismatch: case %s CTU %0d PU %0d word %0d (result word %0d): got %08h, expected %08h",
+                 case_names[in_case], (res_index - case_first_word[in_case]) / CTU_WORDS, offset / PU_WORDS,
+                 offset % PU_WORDS, res_index, res_data, expect_mem[res_index]);
+      end
       if (mismatches >= MISMATCH_LIMIT)
         fail($sformatf("%0d result words differ from the expected results", mismatches));
     end
@@ -1050,7 +1085,6 @@ module rmd_tb;
 
     if (!$value$plusargs("test=%s", test_name)) fail("no +test given");
     void'($value$plusargs("seed=%d", seed));
-    case_dir = {"tests/cases/", test_name, "/"};
 
     case (test_name)
       "workload": idle_junk = 1'b0;
@@ -1061,7 +1095,7 @@ module rmd_tb;
         res_stall_max = 16;
       end
       "core_reset", "ring_reset", "config", "withdrawn", "above_rows", "reset_update": ;
-      "limits", "narrow", "borders", "half_row": begin
+      "limits", "narrow", "borders", "half_row", "rounding", "lambda_max": begin
         src_gap_percent = 10;
         src_gap_max = 3;
         res_stall_percent = 10;
@@ -1073,7 +1107,7 @@ module rmd_tb;
     result_random ^= 32'(seed) * 32'h85eb_ca6b;
     ring_random ^= 32'(seed) * 32'hc2b2_ae35;
 
-    load_case();
+    load_case(test_name);
     $display("test %s: %0d frames, %0d CTUs, %0d configurations, core_clk %0.3f ns, seed %0d",
              test_name, frame_count, beat_count / CTU_BEATS, config_count, core_period, seed);
 
@@ -1118,6 +1152,17 @@ module rmd_tb;
 
     if (test_name == "half_row") check_half_row();
     if (test_name == "above_rows") check_above_rows();
+
+    // A short directed case may follow the run's own, since the bench has at most twelve runs. Its
+    // first frame loads its own configuration, so its words are those it gives alone.
+    if ($value$plusargs("then=%s", then_name)) begin
+      if (test_name != "narrow" && test_name != "borders")
+        fail({"+then follows only narrow or borders, whose runs have no sequence of their own, not ", test_name});
+      load_case(then_name);
+      foreach (gate_needed[f]) gate_needed[f] = f < frame_count && frame_config[f] >= 0;
+      $display("test %s: case %s follows from result word %0d, %0d frames, %0d CTUs in all", test_name, then_name,
+               case_first_word[1], frame_count, beat_count / CTU_BEATS);
+    end
 
     // Both resets asserted with an edge, then released
     #(DRIVE_DELAY);
