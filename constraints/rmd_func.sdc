@@ -1,7 +1,15 @@
 # Functional mode of the rough-mode-decision block
 
+# Core period
+# The layout is closed at the fast grade's 11.11 ns. Sign-off of the standard grade sets
+# CORE_PERIOD to 12.82 ns. The crossings' bounds and the slew limit follow it.
+set core_period 11.11
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+
 # Clocks
-create_clock -name core_clk -period 12.82 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.4 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
@@ -31,7 +39,7 @@ set_load 0.020 [get_ports *]
 # Liberty, which set it on every input pin in place of the 0.04 ns on address and mask pins that
 # no cell meets. No clock-path limit is set: the tree builder would aim its leaves at it and
 # leave register clock pins slower than the sign-off's 150 ps at tt.
-set_max_transition 1.28 [current_design]
+set_max_transition [expr {$core_period / 10.0}] [current_design]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -75,7 +83,7 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports ring_out]
 # paths into and out of the ring domain are crossings, bounded below.
 set scan_inputs [get_ports {scan_mode scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set scan_budget [expr {0.4 * 12.82}]
+set scan_budget [expr {0.4 * $core_period}]
 set_input_delay {*}$core_outside -max $scan_budget $scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $scan_inputs
 set_output_delay {*}$core_outside -max $scan_budget $scan_outputs
@@ -85,7 +93,7 @@ set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 # core_rst_n is asserted asynchronously and released through a two-flop synchronizer (and, in
 # scan, reaches the registers straight). Its wires are bounded to one core period, with no
 # hold check against an edge that it has no relation to.
-set_max_delay 12.82 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # Clock crossings
@@ -94,21 +102,21 @@ set_false_path -hold -from [get_ports core_rst_n]
 set sync_first_stages [get_pins u_config.*stage1*/D]
 
 # The ring's update request enters the core through a two-flop synchronizer
-set_max_delay 12.82 -ignore_clock_latency -from [get_clocks ring_clk] -to $sync_first_stages
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to $sync_first_stages
 set_false_path -hold -from [get_clocks ring_clk] -to $sync_first_stages
 
 # The core's acknowledge enters the ring through a two-flop synchronizer
-set_max_delay 12.82 -ignore_clock_latency -from [get_clocks core_clk] -to $sync_first_stages
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $sync_first_stages
 set_false_path -hold -from [get_clocks core_clk] -to $sync_first_stages
 
 # The core reads the live table (lambda through the 52-way multiplexer, and the frame width) only
 # when it starts a CTU and never while it acknowledges, so the table is still while it is captured
 set live_table [get_cells {u_config.live_lambda* u_config.live_width*}]
-set_max_delay 12.82 -ignore_clock_latency -from $live_table -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $live_table -to [get_clocks core_clk]
 set_false_path -hold -from $live_table -to [get_clocks core_clk]
 
 # Scan ports into and out of the ring domain (chains of ring flops, the ring's clock gates)
-set_max_delay 12.82 -ignore_clock_latency -from $scan_inputs -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from $scan_inputs -to [get_clocks ring_clk]
 set_false_path -hold -from $scan_inputs -to [get_clocks ring_clk]
-set_max_delay 12.82 -ignore_clock_latency -from [get_clocks ring_clk] -to $scan_outputs
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to $scan_outputs
 set_false_path -hold -from [get_clocks ring_clk] -to $scan_outputs

@@ -1,5 +1,11 @@
 # Scan shift mode of the rough-mode-decision block: both clocks at 20 MHz, scan enabled
 
+# Functional core period, which bounds the crossings as in the functional mode
+set core_period 11.11
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+
 # Clocks
 create_clock -name core_clk -period 50.0 [get_ports core_clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
@@ -28,7 +34,7 @@ set_load 0.020 [get_ports *]
 # Liberty, which set it on every input pin in place of the 0.04 ns on address and mask pins that
 # no cell meets. No clock-path limit is set: the tree builder would aim its leaves at it and
 # leave register clock pins slower than the sign-off's 150 ps at tt.
-set_max_transition 1.28 [current_design]
+set_max_transition [expr {$core_period / 10.0}] [current_design]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -80,21 +86,21 @@ set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 
 # Core reset
 # In scan mode core_rst_n reaches the registers straight, past its synchronizer. Its wires keep
-# the functional bound of 12.82 ns, with no hold check against an edge that it has no relation to.
-set_max_delay 12.82 -ignore_clock_latency -from [get_ports core_rst_n]
+# the functional bound of one core period, with no hold check against an edge that it has no relation to.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # Clock crossings
 # core_clk and ring_clk are still asynchronous in shift. The crossings keep the functional bound
-# of 12.82 ns and no hold check, for the paths that scan_en leaves.
+# of one core period and no hold check, for the paths that scan_en leaves.
 set sync_first_stages [get_pins u_config.*stage1*/D]
 
 # The ring's update request enters the core through a two-flop synchronizer
-set_max_delay 12.82 -ignore_clock_latency -from [get_clocks ring_clk] -to $sync_first_stages
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to $sync_first_stages
 set_false_path -hold -from [get_clocks ring_clk] -to $sync_first_stages
 
 # The core's acknowledge enters the ring through a two-flop synchronizer
-set_max_delay 12.82 -ignore_clock_latency -from [get_clocks core_clk] -to $sync_first_stages
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $sync_first_stages
 set_false_path -hold -from [get_clocks core_clk] -to $sync_first_stages
 
 # The core reads the live table (lambda through the 52-way multiplexer, and the frame width) only
@@ -103,5 +109,5 @@ set_false_path -hold -from [get_clocks core_clk] -to $sync_first_stages
 # flop, and its path to scan_out keeps the scan port budget like every other chain.
 set live_table [get_cells {u_config.live_lambda* u_config.live_width*}]
 set core_captures [all_registers -clock core_clk -data_pins]
-set_max_delay 12.82 -ignore_clock_latency -from $live_table -to $core_captures
+set_max_delay $core_period -ignore_clock_latency -from $live_table -to $core_captures
 set_false_path -hold -from $live_table -to $core_captures
