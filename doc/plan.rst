@@ -10,7 +10,9 @@ sixteen 4x4 sample blocks, 21 PUs in all.
 
 At 720p60 a frame has 40 x 22.5 CTUs, so 78 MHz leaves 1,444 cycles per CTU.
 The block is specified to need at most 1,200 cycles per CTU sustained and is
-scheduled for about 1,000.
+scheduled for about 1,000. From release 2.0 one layout serves two speed
+grades, the standard grade at 78 MHz and a fast grade at 90 MHz (see `Speed
+grades`_).
 
 This document is the specification. Ports and registers are tabulated in
 :doc:`interface`, and the findings of the design review in
@@ -19,8 +21,9 @@ This document is the specification. Ports and registers are tabulated in
 Clocks and resets
 -----------------
 
-``core_clk`` runs at 78 MHz (12.82 ns) and clocks everything except the
-configuration ring. ``ring_clk`` runs at 20 MHz (50 ns), is asynchronous to
+``core_clk`` runs at 78 MHz (12.82 ns) in the standard grade and at 90 MHz
+(11.11 ns) in the fast grade, and clocks everything except the configuration
+ring. ``ring_clk`` runs at 20 MHz (50 ns), is asynchronous to
 ``core_clk`` and clocks the ring, its staging register and the live
 configuration. In scan shift (mode ``shift``) both clocks run at 20 MHz.
 
@@ -33,6 +36,50 @@ master. The ring has no release synchronizer, so it acts on the first
 
 A reset of one domain alone leaves the other domain's state and the live
 configuration untouched (see `Reset of one domain`_).
+
+Speed grades
+------------
+
+The standard grade and the fast grade are the same netlist and layout. The
+layout is built and closed with the fast grade's constraints and signed off
+against each grade's limits. Only the functional core period differs, 12.82 ns
+against 11.11 ns, and with it the SRAM power estimates, which scale with the
+clock (5.8 mW for a 256x32 or 512x32 macro and 3.5 mW for the 1024x8 macro at
+90 MHz). Port delays, uncertainties, OCV, corners, the clock tree limits, the
+idle limits, the IR-drop limit and the 1,200 cycles per CTU are the same in
+both, so a neighbour's logic sees the same budget at either speed.
+
+Both SDCs take the core period from one variable, ``CORE_PERIOD``, which
+defaults to the fast grade's 11.11 ns. The clock-domain crossings are bounded
+to one core period, the data-net slew limit is a tenth of it and the scan ports
+get 40% of it, so all of these follow the grade. The hand-off carries one
+Liberty model and netlist, and each grade its own SDCs.
+
+At 90 MHz a path between two enable scan flops (``sedfxtp``, about 0.89 ns
+from clock to output and 0.90 ns of setup at ss) has about 11.11 - 0.4
+(uncertainty) - 1.8 (flops) - 0.5 (OCV on a 3.4 ns tree and the data) - 0.4
+(skew) = 8.0 ns for its logic, against about 9.7 ns at 78 MHz. Release 1.1 met
+78 MHz with 0.39 ns to spare, so any path with more than about 8 ns of logic
+had to be repaired or cut. The port groups keep their absolute delays. A
+source input has 11.11 - 4.5 = 6.6 ns left before the uncertainty and the
+capture flop, and a result output 11.11 - 5.8 = 5.3 ns after the launch.
+
+The 1.1 RTL was placed at 11.11 ns first, with scan flops, clock gates, OCV
+and uncertainty in place. No endpoint was negative at ss, in any register
+group or port group. The worst group was the DC sum (``active_left`` to
+``dc_part``, ten full adders behind enable flops) at +0.27 ns with ideal
+clocks, and the source inputs had +1.00 ns, because repair at the new period
+sizes and buffers the paths that 1.1 never had to shorten. The routed layout
+has +0.35 ns of setup slack at ss in the sign-off. The RTL therefore stays as
+in release 1.1. The cuts that were considered (registered DC partial sums, the
+cost add a stage ahead of the rank update, source inputs captured beside the
+pins, enable flops off the critical endpoints) have no failing path to answer,
+and each would add flops to the scan chains and latency to the clock tree.
+Run 014 has the path groups.
+
+The scan chains therefore keep their flops. The two ``ring_clk`` chains hold
+951 and 952 flops and the seven ``core_clk`` chains 916 or 917, which is
+within 10% of each other.
 
 Source interface and frame format
 ---------------------------------
@@ -563,8 +610,9 @@ pin. With the gate area of 0.06 um2 that the run-time SRAM LEF gives each
 input, about 15 um of met4 on such a net exceeds the side-area ratio of 400
 unless a diode protects it.
 
-Data nets may reach 1.28 ns of slew, a tenth of the core period, which stays
-inside the 1.5 ns that the library is characterized for. The SRAM inputs keep
+Data nets may reach a tenth of the core period of slew, 1.11 ns in the fast
+grade under which the layout is built, which stays inside the 1.5 ns that the
+library is characterized for. The SRAM inputs keep
 the macros' own limit of 0.5 ns, and the clock trees are built as if every net
 were held to 0.5 ns. Until run 010 every net was held to 0.5 ns. At the slow
 corner an ordinary driver with a few hundred microns of wire exceeds that, and
@@ -630,7 +678,11 @@ is pending, and during a ring reset.
 RTL freeze
 ----------
 
-The RTL in ``rtl/`` was frozen as of commit 25b6136. A later RTL change needs
+Release 2.0 keeps the RTL of release 1.1, with the rounded rate term folded
+into ``rtl/`` as of commit 1b400ad, which is the RTL freeze of 2.0. The 90 MHz
+trial called for no RTL change (see `Speed grades`_).
+
+The RTL in ``rtl/`` was first frozen as of commit 25b6136. A later RTL change needs
 a reason from a report, a review or a failing test, named in its commit.
 
 Two findings of the second review of the plan (S2 and S3 in
