@@ -8,6 +8,9 @@ set bank_count 8
 set chain_count 9
 set chain_spread 0.10
 set top_signal_layer met4
+set sram_pattern sky130_sram_*
+set capture_flop_pattern {^sky130_fd_sc_hd__s?e?df}
+set capture_distance_um 100.0
 set pin_sides {
   src_*      west
   res_*      east
@@ -477,6 +480,115 @@ if { $report_path == "" } {
   verdict [expr { [llength $mismatches] == 0 }] \
     "chain report $report_path matches the netlist [join [lrange $mismatches 0 3] {; }]"
 }
+
+# SRAM read capture
+proc pin_centre { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
+}
+
+set sram_kinds [dict create]
+set unused_pins [dict create]
+set used_pins 0
+set capture_pins {}
+set capture_faults {}
+foreach macro $macros {
+  set master [[$macro getMaster] getName]
+  if { ![string match $sram_pattern $master] } {
+    continue
+  }
+  dict lappend sram_kinds $master [$macro getName]
+  set used 0
+  foreach iterm [$macro getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set pin_name [[$iterm getMTerm] getName]
+    set pin "[$macro getName]/$pin_name"
+    # An output with nothing else on its net is left out, as the write port's
+    # outputs are, and only a macro with no output in use fails
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getITermCount] + [$net getBTermCount] < 2 } {
+      dict incr unused_pins [regsub {\[.*} $pin_name {}]
+      continue
+    }
+    incr used
+
+    # Buffers and inverters are followed to the flop, so that a pin behind
+    # them still shows where its flop sits
+    set between {}
+    set flop_pin NULL
+    while { 1 } {
+      set loads [lmap load [$net getITerms] { expr { [$load isInputSignal] ? $load : [continue] } }]
+      if { [llength $loads] != 1 || [$net getBTermCount] } {
+        lappend capture_faults "$pin drives [llength $loads] cell pins and [$net getBTermCount] ports on [$net getName]"
+        break
+      }
+      set load [lindex $loads 0]
+      set cell [[$load getInst] getMaster]
+      if { [regexp $capture_flop_pattern [$cell getName]] && [[$load getMTerm] getName] == "D" } {
+        set flop_pin $load
+        break
+      }
+      set pins [single_input_output [$load getInst]]
+      if { ![llength $pins] || [[lindex $pins 1] getNet] == "NULL" || [llength $between] >= 16 } {
+        lappend capture_faults "$pin reaches [[$load getInst] getName]/[[$load getMTerm] getName], no flop"
+        break
+      }
+      lappend between "[[$load getInst] getName] ([regsub {^sky130_fd_sc_hd__} [$cell getName] {}])"
+      set net [[lindex $pins 1] getNet]
+    }
+    if { $flop_pin == "NULL" } {
+      continue
+    }
+    set flop [[$flop_pin getInst] getName]
+    if { [llength $between] } {
+      lappend capture_faults "$pin through [join $between {, }] to $flop"
+    }
+    lassign [pin_centre $iterm] pin_x pin_y
+    lassign [pin_centre $flop_pin] flop_x flop_y
+    set distance [expr { (abs($pin_x - $flop_x) + abs($pin_y - $flop_y)) / $dbu }]
+    lappend capture_pins [list $master $pin $flop $distance [llength $between]]
+  }
+  incr used_pins $used
+  if { $used == 0 } {
+    lappend capture_faults "[$macro getName] has no data output in use"
+  }
+}
+
+set capture_pins [lsort -real -decreasing -index 3 $capture_pins]
+dict for {master instances} $sram_kinds {
+  set pins [lsearch -all -inline -index 0 $capture_pins $master]
+  if { [llength $pins] == 0 } {
+    puts "check_placed:        $master  [llength $instances] macros, no capture flop found"
+    continue
+  }
+  lassign [lindex $pins 0] master pin flop distance
+  set behind [llength [lsearch -all -inline -not -index 4 $pins 0]]
+  set over [llength [lmap capture $pins { expr { [lindex $capture 3] > $capture_distance_um ? 1 : [continue] } }]]
+  puts [format "check_placed:        %s  %d macros, %d pins, %d behind other cells, %d over %.0f um,\
+    worst %.1f um (%s to %s)" $master [llength $instances] [llength $pins] $behind $over $capture_distance_um \
+    $distance $pin $flop]
+}
+dict for {bus count} $unused_pins {
+  puts "check_placed:        $count SRAM $bus pins without a load, not checked"
+}
+verdict [expr { $used_pins > 0 && [llength $capture_faults] == 0 }] \
+  "$used_pins SRAM data outputs in use, each with one load, a flop D pin\
+    ([llength $capture_faults] not) [join [lrange $capture_faults 0 4] {; }]"
+
+set far_pins {}
+foreach capture $capture_pins {
+  lassign $capture master pin flop distance
+  if { $distance > $capture_distance_um } {
+    lappend far_pins [format "%s to %s %.1f um" $pin $flop $distance]
+  }
+}
+set worst_um [expr { [llength $capture_pins] ? [lindex $capture_pins 0 3] : 0.0 }]
+verdict [expr { [llength $capture_pins] > 0 && [llength $capture_pins] == $used_pins && [llength $far_pins] == 0 }] \
+  [format "SRAM data pin to capture flop D pin at most %.0f um (%d of %d pins measured, worst %.1f um,\
+    %d over) %s" $capture_distance_um [llength $capture_pins] $used_pins $worst_um [llength $far_pins] \
+    [join [lrange $far_pins 0 4] {; }]]
 
 if { $::failures } {
   puts "check_placed: $::failures checks failed"
