@@ -545,6 +545,17 @@ macro                                    count  use
                                                 ``p`` at ``256*slot + 12*p``
 =======================================  =====  ==============================
 
+Every data output in use (``dout1`` of all ten macros) drives exactly one
+load, the D pin of its capture flop, with no buffer or other cell in front.
+The write ports' ``dout0`` outputs have no load. The macros allow 27.56 fF on
+a data output, and the capture flop (``sdfxtp_1`` or ``sdfxtp_2``) takes at
+most 1.69 fF at its D pin at ss, which leaves 25.87 fF for the wire. The
+router takes such a net from its met4 pin on met1 to met4, and the highest
+capacitance among these in the layout flow's layer RC values for sky130hd is
+met3's 0.215 fF/um, so the wire may be 120 um long. With 20% allowed for the
+detour from Manhattan distance to routed length, the capture flop's D pin must
+lie within 100 um (Manhattan) of the centre of the macro pin that it captures.
+
 Clocking, power and test
 ------------------------
 
