@@ -161,9 +161,12 @@ Budgets
      - Capture flops inside each RAM wrapper, placed in the channel over the
        macro's data-out pins with no logic in front, and a full cycle to
        carry the data on. The same holds for the line and result buffers.
-     - sign-off capacitance items, run 003 (worst ``dout1`` load
-       18.18 fF against 27.56 fF); the flop-to-pin distance itself is not
-       checked
+     - placed-design check in CI (one load per SRAM data output, capture
+       flop within 100 um of its pin), which fails on the layout placed from
+       commit 65f8b09, where 273 of the 296 ``dout1`` pins drive buffers or
+       inverters added in global placement and 239 flops lie more than
+       100 um away (up to 1,284 um); sign-off capacitance items, run 003
+       (worst ``dout1`` load 18.18 fF against 27.56 fF)
    * - B3
      - Every macro has pins on all four sides, so a macro flush with the
        core edge strands pins, and the 0.04 ns slew limit on address and
