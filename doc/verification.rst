@@ -281,7 +281,23 @@ idle-power check              the release layout's workload SAIF without its
                               underscore names (42.2% of cell pins
                               annotated), a SAIF cut off after 60 MB, a
                               missing SAIF and a wrong scope
+SRAM read capture             a scratch copy of the placed database with
+                              every capture flop moved beside its pin and
+                              the cells in front removed (passes, worst
+                              14.5 um), then with one flop of it
+                              (``g_bank[5]`` bit 31) moved 300 um east
+                              (314.2 um, the flop named), a second load on a
+                              line-buffer output, or every SRAM output
+                              disconnected
 ============================  ===============================================
+
+The SRAM read capture items of the placed-design check follow every SRAM data
+output in use through any buffers and inverters to its capture flop. They fail
+when anything but the flop's D pin is on the pin's net, or when the Manhattan
+distance from the centre of the macro pin to the centre of the D pin exceeds
+the 100 um of :doc:`plan` (Memories). The layout placed from commit 65f8b09
+fails both items, with the worst flops 1,284 um from a bank pin, 805 um from
+the line buffer and 370 um from the result buffer.
 
 Release 1.1
 -----------
