@@ -363,6 +363,41 @@ proc on_macro {net} {
   return 0
 }
 
+# Signal nets with met3 or met4 wire near a trunk's jog off its layers
+# A trunk drops to met2 where the met3 and met4 tracks beside its path are taken, and a keepout on
+# the jog alone only moves the jog. These nets reroute with the trunk, so that the tracks can be
+# shared out again. Trunks and nets into the SRAMs, whose stubs are fixed, stay as they are.
+set crowd_window [expr {round(3.0 * $dbu)}]
+
+proc crowding_nets {box} {
+  lassign $box x1 y1 x2 y2
+  set wx1 [expr {$x1 - $::crowd_window}]
+  set wy1 [expr {$y1 - $::crowd_window}]
+  set wx2 [expr {$x2 + $::crowd_window}]
+  set wy2 [expr {$y2 + $::crowd_window}]
+  set trunks [dict create]
+  foreach net $::trunk_nets {
+    dict set trunks $net 1
+  }
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [dict exists $trunks $net]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set extent [$wire getBBox]
+    if {[$extent xMax] < $wx1 || [$extent xMin] > $wx2 || [$extent yMax] < $wy1 || [$extent yMin] > $wy2} continue
+    if {[on_macro $net]} continue
+    foreach shape [net_shapes $net {met3 met4}] {
+      lassign $shape name sx1 sy1 sx2 sy2
+      if {$sx2 >= $wx1 && $sx1 <= $wx2 && $sy2 >= $wy1 && $sy1 <= $wy2} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
 proc violation_nets {report} {
   set names {}
   if {[file exists $report]} {
@@ -485,6 +520,9 @@ for {set round 1} {$round <= 8 && $count + $violations > 0} {incr round} {
     lassign $box x1 y1 x2 y2
     if {$kind eq "layer"} {
       add_keepout $name $x1 $y1 $x2 $y2
+      foreach net [crowding_nets $box] {
+        dict set touched $net 1
+      }
     } elseif {[$other getSigType] in {POWER GROUND}} {
       lassign $other_box ox1 oy1 ox2 oy2
       set bloat $keepout_bloat($name)
