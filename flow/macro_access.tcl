@@ -136,20 +136,55 @@ proc edge_to_die_y {y edge edge_y} {
   expr {$edge eq "S" ? $edge_y + $y : $edge_y - $y}
 }
 
-# Reserved-track blockages on met4 that end at, or just short of, a macro edge
-proc reserved_at {edge edge_y x1 x2 reach} {
-  set found {}
-  foreach obstruction [[ord::get_db_block] getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box getTechLayer] ne $::met4} continue
-    if {[$box xMax] < $x1 - $reach || [$box xMin] > $x2 + $reach} continue
-    if {$edge eq "S" && [$box yMax] <= $edge_y && [$box yMax] > $edge_y - 1000} {
-      lappend found $obstruction
-    } elseif {$edge eq "N" && [$box yMin] >= $edge_y && [$box yMin] < $edge_y + 1000} {
-      lappend found $obstruction
+# met4 blockages by 20 um column
+# The trunk keepouts that global routing leaves add about 100,000 obstructions, so the lookups
+# below go through an index of the met4 ones. Each lookup returns its blockages in the order of
+# their database ids, the order in which the block lists them.
+set ::column_width 20000
+set ::met4_columns [dict create]
+
+proc index_blockage {obstruction} {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne $::met4} return
+  set entry [list $obstruction [$obstruction getId] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  for {set column [expr {[$box xMin] / $::column_width}]} {$column <= [$box xMax] / $::column_width} {incr column} {
+    dict lappend ::met4_columns $column $entry
+  }
+}
+
+proc unindex_blockage {obstruction} {
+  dict for {column entries} $::met4_columns {
+    set kept [lsearch -all -inline -not -index 0 $entries $obstruction]
+    if {[llength $kept] != [llength $entries]} {
+      dict set ::met4_columns $column $kept
     }
   }
-  return $found
+}
+
+foreach obstruction [$block getObstructions] {
+  index_blockage $obstruction
+}
+
+# Reserved-track blockages on met4 that end at, or just short of, a macro edge
+proc reserved_at {edge edge_y x1 x2 reach} {
+  set found [dict create]
+  for {set column [expr {($x1 - $reach) / $::column_width}]} {$column <= ($x2 + $reach) / $::column_width} {incr column} {
+    if {![dict exists $::met4_columns $column]} continue
+    foreach entry [dict get $::met4_columns $column] {
+      lassign $entry obstruction id bx1 by1 bx2 by2
+      if {$bx2 < $x1 - $reach || $bx1 > $x2 + $reach} continue
+      if {$edge eq "S" && $by2 <= $edge_y && $by2 > $edge_y - 1000} {
+        dict set found $id $obstruction
+      } elseif {$edge eq "N" && $by1 >= $edge_y && $by1 < $edge_y + 1000} {
+        dict set found $id $obstruction
+      }
+    }
+  }
+  set ordered {}
+  foreach id [lsort -integer [dict keys $found]] {
+    lappend ordered [dict get $found $id]
+  }
+  return $ordered
 }
 
 # A blockage's end moved to a distance from the macro edge
@@ -160,9 +195,10 @@ proc shorten {obstruction edge edge_y cut} {
   } else {
     set y1 [expr {max($y1, $edge_y + $cut)}]
   }
+  unindex_blockage $obstruction
   odb::dbObstruction_destroy $obstruction
   if {$y2 > $y1} {
-    odb::dbObstruction_create [ord::get_db_block] $::met4 $x1 $y1 $x2 $y2
+    index_blockage [odb::dbObstruction_create [ord::get_db_block] $::met4 $x1 $y1 $x2 $y2]
   }
 }
 
