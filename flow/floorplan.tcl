@@ -331,3 +331,75 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 913 [format "%d configuration cells held to the north band." $config_count]
+
+# Capture flops over the SRAM read pins
+# Each read data output must drive its capture flop alone, within 100 um (specification,
+# Memories). Left free, the placer put the flops up to 1.3 mm from their pins, behind repair
+# buffers, and with one band along each macro it still slid them up to 220 um along the edge
+# towards their loads. The flops are held in boxes 25 um deep beyond the halo, each over a run of
+# read pins no more than 30 um wide, and the nets into them are kept from repair. Like the
+# configuration band, this is set after the swap, which makes the flops anew.
+set capture_depth 25.0
+set capture_margin 6.0
+set capture_run 30.0
+set capture_count 0
+set capture_boxes 0
+foreach macro [concat $banks $line_buffer $result_buffer] {
+  set captures {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      if {[[$load getMTerm] getName] ne "D" || [llength [$net getITerms]] != 2} {
+        utl::error FLW 916 "[$macro getName]/[[$iterm getMTerm] getName] drives more than the D pin of a flop."
+      }
+      set box [$iterm getBBox]
+      lappend captures [list [microns [$box xMin]] [microns [$box xMax]] \
+        [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2}] [$load getInst]]
+      $net setDoNotTouch 1
+    }
+  }
+  if {[llength $captures] == 0} {
+    utl::error FLW 917 "[$macro getName] has no read data output in use."
+  }
+
+  set macro_box [$macro getBBox]
+  set top [microns [$macro_box yMax]]
+  set bottom [microns [$macro_box yMin]]
+  if {[lindex $captures 0 2] > ($top + $bottom) / 2} {
+    set y1 [expr {$top + $macro_halo}]
+    set y2 [expr {$y1 + $capture_depth}]
+  } else {
+    set y2 [expr {$bottom - $macro_halo}]
+    set y1 [expr {$y2 - $capture_depth}]
+  }
+
+  # Runs of neighbouring pins, west to east
+  set runs {}
+  set run {}
+  foreach capture [lsort -real -index 0 $captures] {
+    if {[llength $run] && [lindex $capture 1] - [lindex $run 0 0] > $capture_run} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $capture
+  }
+  lappend runs $run
+
+  foreach run $runs {
+    set x1 [expr {[lindex $run 0 0] - $capture_margin}]
+    set x2 [expr {[lindex $run end 1] + $capture_margin}]
+    set name capture_[string map {. _ [ _ ] _} [$macro getName]]_[incr capture_boxes]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach capture $run {
+      $group addInst [lindex $capture 3]
+      incr capture_count
+    }
+  }
+}
+utl::info FLW 918 [format "%d SRAM capture flops held in %d boxes %.0f um deep over their read pins." \
+  $capture_count $capture_boxes $capture_depth]
