@@ -162,11 +162,11 @@ Budgets
        macro's data-out pins with no logic in front, and a full cycle to
        carry the data on. The same holds for the line and result buffers.
      - placed-design check in CI (one load per SRAM data output, capture
-       flop within 100 um of its pin), which fails on the layout placed from
-       commit 65f8b09, where 273 of the 296 ``dout1`` pins drive buffers or
-       inverters added in global placement and 239 flops lie more than
-       100 um away (up to 1,284 um); sign-off capacitance items, run 003
-       (worst ``dout1`` load 18.18 fF against 27.56 fF)
+       flop within 100 um of its pin), which failed on the layout placed
+       from commit 65f8b09 (273 of the 296 ``dout1`` pins behind buffers
+       added in global placement, flops up to 1,284 um away) and passes
+       since the floorplan holds the flops over their pins (R6); sign-off
+       capacitance items
    * - B3
      - Every macro has pins on all four sides, so a macro flush with the
        core edge strands pins, and the 0.04 ns slew limit on address and
@@ -320,3 +320,104 @@ below in what was handed off and documented.
        the changed nets and reports its global route's congestion.
      - ECO stage of run 013: the incremental global route stored no
        congestion marker, and detailed routing ended with 0 violations
+
+Review of the 90 MHz grade
+--------------------------
+
+The plan of the fast grade (`Speed grades` in :doc:`plan`) was read against
+the requirements for faults in its budgets and mode changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The budget counted register-to-register paths only. The source
+       input delay stays at 4.5 ns, so the ``src_*`` inputs' setup slack at
+       ss, +1.396 ns at 12.82 ns in the 1.1 hand-off read, would lose the
+       whole 1.71 ns and end near -0.31 ns. ``src_valid`` reaches the
+       loader's enables and its root clock gate in its arrival cycle, and
+       ``res_ready`` keeps only about +0.39 ns.
+     - serious
+     - Every port group is timed at 11.11 ns from the first placement on,
+       and a port group that fails gets its inputs captured beside the pins.
+       None failed: repair at the new period closes the source inputs with
+       about 1 ns to spare, so the loader is unchanged.
+     - ``scripts/timing_groups.tcl`` by port group in the trial (run 014:
+       ``src_*`` +0.998 ns placed, +0.976 ns after the tree); the sign-off's
+       setup and port items of ``rmd90``
+   * - G2
+     - The two ``ring_clk`` chains hold 951 and 952 flops, so the seven
+       ``core_clk`` chains can take at most 906 more flops than 1.1's 6,416
+       within 10%. An input register, DC partial sums, registered costs and
+       one more stage across the lanes can pass that.
+     - minor
+     - Every cut's flops are counted against 906, and a tenth chain is
+       decided before the first placement. The 2.0 RTL adds no flop.
+     - placed-design check in CI (916 to 952 flops); own scan shift through
+       every chain
+   * - G3
+     - The power check holds the workload to the SDC's period within 1%.
+       Both grades read the design file's 12.82 ns, 15% off the fast
+       grade's 11.11 ns, so the fast grade's power item fails.
+     - minor
+     - The fast grade's sign-off runs its power workload at 11.11 ns. The
+       design file keeps 12.82 ns for the standard grade.
+     - power items of the ``rmd90`` sign-off
+   * - G4
+     - The lock now holds the 2.0 bench, its cases and the fast grade's
+       limits. At the 1.0 and 1.1 commits those files differ or are missing,
+       so a sign-off there with the present lock beside it fails.
+     - minor
+     - The 1.x commits were signed off against the lock of their release and
+       are signed off again only without the present lock. The standard
+       grade ships from 2.0 on.
+     - README and :doc:`release`
+
+The reading of release 1.1 found four more points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R6
+     - The distance from the SRAM read pins to their capture flops (B2) was
+       never checked, and the half-cycle bank read loses 0.86 ns at 90 MHz.
+       Once checked, 273 of the 296 read pins of the trial placement reached
+       their flops through repair buffers, up to 1,284 um away.
+     - serious
+     - A bound of 100 um is derived in :doc:`plan` (Memories) and checked on
+       the placed design. The floorplan holds the capture flops in boxes
+       over their pins and keeps the read nets from repair.
+     - placed-design check, seen to fail on a moved flop, a second load and
+       disconnected outputs; worst 49.8 um from run 015 on
+   * - R7
+     - The core SDCs wrote 12.82 ns in nine places, and the slew comment
+       derived 1.28 ns from the period, so two grades could drift apart.
+     - moderate
+     - One variable, ``CORE_PERIOD``, sets the period, and the crossings'
+       bounds, the scan budget and the slew limit follow it.
+     - the sign-off's ``sdc`` items of both configurations
+   * - R8
+     - The layout adds about 10,000 cells to synthesis's 33,561, and repair
+       at 90 MHz adds more, without an account of which stage adds them.
+     - minor
+     - ``make cell-accounting`` is run on the 2.0 layout and compared with
+       1.1's 43,584 placed cells.
+     - the release record of 2.0
+   * - R9
+     - A checkout of the repository shows no tags, so a release named only by
+       its tag cannot be found.
+     - minor
+     - The release notes and the README name each release's commit.
+     - :doc:`release`

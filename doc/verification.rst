@@ -296,8 +296,10 @@ output in use through any buffers and inverters to its capture flop. They fail
 when anything but the flop's D pin is on the pin's net, or when the Manhattan
 distance from the centre of the macro pin to the centre of the D pin exceeds
 the 100 um of :doc:`plan` (Memories). The layout placed from commit 65f8b09
-fails both items, with the worst flops 1,284 um from a bank pin, 805 um from
-the line buffer and 370 um from the result buffer.
+failed both items, with the worst flops 1,284 um from a bank pin, 805 um from
+the line buffer and 370 um from the result buffer. Since the floorplan holds
+the capture flops in boxes over their pins (commit eeba435), both pass, with
+the worst flop 49.8 um from its pin.
 
 Release 1.1
 -----------
