@@ -1,6 +1,7 @@
 # Synthesis and layout of the rough-mode-decision block
 #
 #   make synth | floorplan | place | cts | route | finish | gds | images | check
+#   make views | handoff-read | signoff | ci
 #
 # Results go to $(BUILD_DIR) (build/ is a link outside the repository): the netlist to synth/,
 # the layout's databases by step to layout/. A stage runs again when the content of its inputs
@@ -19,7 +20,25 @@ BUILD_DIR ?= build
 BUILD := $(abspath $(BUILD_DIR))
 HASH_DIR = $(BUILD)/hash
 
-.PHONY: synth floorplan place cts route finish gds images check clean views handoff-read compliance FORCE
+# Grades
+# The one layout, closed at the fast grade's period (the constraints' default), serves two
+# grades: the standard grade at 78 MHz, signed off by signoff/rmd.toml, and the fast grade at
+# 90 MHz, signed off by signoff/rmd90.toml. The constraints take the core period from
+# CORE_PERIOD. Each grade's period is read from the functional mode of its sign-off
+# configuration, so that the hand-off SDCs and the own power check use the period that sign-off
+# judges. The hand-off names each grade's SDCs after the grade (rmd78_*.sdc, rmd90_*.sdc).
+GRADES = rmd78 rmd90
+GRADE_CONFIG_rmd78 = signoff/rmd.toml
+GRADE_CONFIG_rmd90 = signoff/rmd90.toml
+config_period = $(shell python3 -c 'import sys, tomllib; print(*[mode["vars"]["CORE_PERIOD"] \
+  for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] if mode["name"] == "func"])' $(1))
+$(foreach grade,$(GRADES),$(eval GRADE_PERIOD_$(grade) := $(call config_period,$(GRADE_CONFIG_$(grade)))))
+$(foreach grade,$(GRADES),$(if $(filter 1,$(words $(GRADE_PERIOD_$(grade)))),,\
+  $(error $(GRADE_CONFIG_$(grade)) gives the functional mode no one CORE_PERIOD)))
+GRADE_PERIODS = $(foreach grade,$(GRADES),$(grade):$(GRADE_PERIOD_$(grade)))
+
+.PHONY: synth floorplan place cts route finish gds images check check-placed clean views handoff-read compliance ci \
+  power-sources cell-accounting FORCE
 FORCE:
 
 # Content hashes
@@ -234,80 +253,142 @@ check-placed: $(RESULTS)/3_place.odb
 	PLACED_DESIGN=$(RESULTS)/3_place.odb SCAN_CHAIN_REPORT=$(RESULTS)/reports/scan_chains.txt MAX_ROUTING_LAYER=met4 \
 	  $(ROUTER_CMD) scripts/check_placed.tcl 2>&1 | tee $(BUILD)/check_placed.log
 
-# Continuous integration: model tests, the bench with coverage and mutants, the flow through
-# placement with its checks, equivalence of the placed netlist, the early sign-off, and the ECO's
-# lock, design and bench on the patched copy
+# Continuous integration: model tests, the bench with coverage and mutants, the lock of both
+# grades, the flow through placement with its checks (at the constraints' default period, the fast
+# grade's), equivalence of the placed netlist, and the early sign-off of both grades on the
+# placed DEF, each into a folder of its own. The function checks are the same in both grades, so
+# they run once, in the standard grade's configuration.
+# CI aims at 20 minutes. The function checks (mutants the longest, about 20 minutes with 4 threads)
+# read only the RTL and the bench, so they run beside the layout part, and the two early runs
+# beside each other; each part keeps NUM_CORES threads and a log of its own, printed whole once it
+# ends. The target fails if any part failed.
 SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_CONFIGS = rmd rmd90
+.PHONY: ci-function ci-layout ci-early
+
 ci:
 	python3 -m pytest -q model/test_model.py
+	signoff run signoff/rmd90.toml --only lock --out $(SIGNOFF_OUT)/ci-lock-rmd90 -j $(NUM_CORES)
+	mkdir -p $(BUILD)
+	status=0; \
+	$(MAKE) --no-print-directory ci-function > $(BUILD)/ci-function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-layout || status=1; \
+	wait $$function || status=1; \
+	echo "== function checks"; \
+	cat $(BUILD)/ci-function.log; \
+	exit $$status
+
+# The parts are targets of their own, so that make -n ci prints them and runs none
+ci-function:
 	signoff run signoff/rmd.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function -j $(NUM_CORES)
-	$(MAKE) place check check-placed
-	$(MAKE) equiv
+
+ci-layout:
+	$(MAKE) --no-print-directory place check check-placed
+	$(MAKE) --no-print-directory equiv
 	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$(RESULTS)/3_place.def $(WRITE_DEF) > $(BUILD)/write_def_ci.log
-	signoff run signoff/rmd.toml --early $(RESULTS)/3_place.def --out $(SIGNOFF_OUT)/ci-early -j $(NUM_CORES)
-	$(MAKE) eco-ci
+	$(MAKE) --no-print-directory ci-early
+
+# The early sign-off of both grades on the placed DEF, as it stands
+ci-early:
+	status=0; \
+	pids=; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml --early $(RESULTS)/3_place.def --out $(SIGNOFF_OUT)/ci-early-$$config \
+	    -j $(NUM_CORES) > $(BUILD)/ci-early-$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  echo "== early sign-off: signoff run signoff/$$config.toml --early $(RESULTS)/3_place.def"; \
+	  cat $(BUILD)/ci-early-$$config.log; \
+	done; \
+	exit $$status
 
 # Equivalence of the synthesized and placed netlists with the RTL
 include tools/equiv.mk
 
 # Hand-off views: abstract, netlist, and parasitics and a timing model for each corner, each
-# corner in a session of its own so that no view takes another corner's delays. The SDCs are then
-# written from the final database with the port budgets resolved (Integration notes, Hand-off
-# constraints): one for each mode, for the netlist with SPEF, and one for each corner of the
-# functional mode, for the Liberty model. Each model session also writes, for every port under a
-# latency-free bound, how far the model's arcs read above the netlist, and the model SDC of that
-# corner lowers the port's bound by it.
+# corner in a session of its own so that no view takes another corner's delays. These serve both
+# grades. The SDCs are then written from the final database with the port budgets resolved
+# (Integration notes, Hand-off constraints), for each grade with its CORE_PERIOD, and named after
+# the grade: one for each mode, for the netlist with SPEF (rmd78_func.sdc, rmd78_shift.sdc), and
+# one for each corner of the functional mode, for the Liberty model (rmd78_func_ss_100C_1v60.sdc
+# and so on). Each model session also writes, for every port under a latency-free bound, how far
+# the model's arcs read above the netlist, and the model SDC of that corner lowers the port's
+# bound, as the grade sets it, by that much. The excess is the difference between two slacks of
+# the same paths under the same bound, so it does not follow the period (the sessions of both
+# periods wrote the same excesses at every corner): the model SDCs of the two grades differ only
+# where the period enters, as do the netlist SDCs.
+#
+# The Liberty model is written under the fast grade's SDC (MODEL_GRADE), and serves both grades.
+# The period enters none of its arcs: models written under the two grades' SDCs differ only in
+# the SDC's slew limit, a tenth of the period, which becomes the max_transition of every input
+# pin and the last point of every table's slew axis (1.11 ns against 1.28 ns); at the points
+# that both share, every value is the same. The fast grade's limit is the tighter one and the one
+# that the layout was closed to, so a chip of either grade that keeps it stays within what the
+# block was built for, where the standard grade's would let a chip of the fast grade drive the
+# block's inputs slower than the block was closed for.
 VIEWS = $(BUILD)/views/rmd
 RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 VIEW_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 HANDOFF_CORNERS = $(foreach entry,$(VIEW_CORNERS),$(firstword $(subst :, ,$(entry))))
 MODEL_MODE = func
+MODEL_GRADE = rmd90
 NODRIVE_SDC = $(RUNTIME_VIEWS)/rmd_$(MODEL_MODE)_nodrive.sdc
 DRIVE_SDC = $(RUNTIME_VIEWS)/rmd_$(MODEL_MODE)_drive.sdc
 
 views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	mkdir -p $(VIEWS)
-	rm -f $(VIEWS)/*.sdc $(RUNTIME_VIEWS)/rmd_$(MODEL_MODE)_bounds_*.txt
+	rm -f $(VIEWS)/*.sdc $(VIEWS)/handoff_sdc_*.log $(RUNTIME_VIEWS)/rmd_$(MODEL_MODE)_bounds_*.txt
 	sed '/set_driving_cell/d' constraints/rmd_$(MODEL_MODE).sdc > $(NODRIVE_SDC)
 	grep '^set_driving_cell' constraints/rmd_$(MODEL_MODE).sdc > $(DRIVE_SDC)
 	for entry in $(VIEW_CORNERS); do \
 	  corner=$${entry%%:*}; rc=$${entry##*:}; \
 	  FINAL_DB=$(RESULTS)/6_final.odb VIEWS_OUT=$(VIEWS) VIEW_CORNER=$$corner \
 	  VIEW_LIB=$(PDK_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib VIEW_RC_RULES=$(RC_RULES).$$rc.calibre \
-	  VIEW_SDC=$(NODRIVE_SDC) VIEW_DRIVE_SDC=$(DRIVE_SDC) \
+	  CORE_PERIOD=$(GRADE_PERIOD_$(MODEL_GRADE)) VIEW_SDC=$(NODRIVE_SDC) VIEW_DRIVE_SDC=$(DRIVE_SDC) \
 	  VIEW_BOUNDS=$(RUNTIME_VIEWS)/rmd_$(MODEL_MODE)_bounds_$$corner.txt \
 	    $(ROUTER_CMD) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/rmd.gds
-	for mode in $(MODES); do \
-	  model_corners=; \
-	  if [ $$mode = $(MODEL_MODE) ]; then model_corners="$(HANDOFF_CORNERS)"; fi; \
-	  FINAL_DB=$(RESULTS)/6_final.odb VIEWS_OUT=$(VIEWS) MODE_SDC=$(abspath constraints/rmd_$$mode.sdc) \
-	  VIEW_CORNERS="$(HANDOFF_CORNERS)" MODEL_CORNERS="$$model_corners" CORNER_LIB_DIR=$(PDK_LIB_DIR) \
-	  BOUNDS_DIR=$(RUNTIME_VIEWS) \
-	    $(ROUTER_CMD) flow/handoff_sdc.tcl > $(VIEWS)/handoff_sdc_$$mode.log 2>&1 || exit 1; \
+	for entry in $(GRADE_PERIODS); do \
+	  grade=$${entry%%:*}; period=$${entry##*:}; \
+	  for mode in $(MODES); do \
+	    model_corners=; \
+	    if [ $$mode = $(MODEL_MODE) ]; then model_corners="$(HANDOFF_CORNERS)"; fi; \
+	    FINAL_DB=$(RESULTS)/6_final.odb VIEWS_OUT=$(VIEWS) MODE_SDC=$(abspath constraints/rmd_$$mode.sdc) \
+	    CORE_PERIOD=$$period HANDOFF_NAME=$$grade \
+	    VIEW_CORNERS="$(HANDOFF_CORNERS)" MODEL_CORNERS="$$model_corners" CORNER_LIB_DIR=$(PDK_LIB_DIR) \
+	    BOUNDS_DIR=$(RUNTIME_VIEWS) \
+	      $(ROUTER_CMD) flow/handoff_sdc.tcl > $(VIEWS)/handoff_sdc_$${grade}_$$mode.log 2>&1 \
+	      || { tail -3 $(VIEWS)/handoff_sdc_$${grade}_$$mode.log; exit 1; }; \
+	  done; \
 	done
 
-# The hand-off views read as a chip reads them, one corner a session: the netlist with its SPEF
-# and SDC, then the LEF with the Liberty model and its SDC, whose port slacks are compared with
-# the netlist's. Any read that fails, warns or finds a file missing fails the target, and so does
-# a port check that the model reads more than 10 ps better than the netlist.
+# The hand-off views read as a chip reads them, for each grade and one corner a session: the
+# netlist with its SPEF and the grade's SDC of each mode, then the LEF with the Liberty model and
+# the grade's model SDC, whose port slacks are compared with the netlist's under the grade's
+# functional SDC. Any read that fails, warns or finds a file missing fails the target, and so
+# does a port check that the model reads more than 10 ps better than the netlist. Each grade's
+# reads go to a folder of their own, and compare.txt gathers the comparisons of both.
 HANDOFF_READ = $(BUILD)/handoff_read
 
 handoff-read: views
 	rm -rf $(HANDOFF_READ)
-	mkdir -p $(HANDOFF_READ)
-	for corner in $(HANDOFF_CORNERS); do \
-	  for read in netlist:func netlist:shift model:$(MODEL_MODE); do \
-	    kind=$${read%%:*}; mode=$${read##*:}; name=$${kind}_$${mode}_$$corner; \
-	    HANDOFF_DIR=$(VIEWS) READ_CORNER=$$corner READ_KIND=$$kind READ_MODE=$$mode CORNER_LIB_DIR=$(PDK_LIB_DIR) \
-	    READ_SLACKS=$(HANDOFF_READ)/$$name.slacks \
-	      $(ROUTER_CMD) scripts/handoff_read.tcl > $(HANDOFF_READ)/$$name.log 2>&1 \
-	      || { tail -3 $(HANDOFF_READ)/$$name.log; exit 1; }; \
+	for grade in $(GRADES); do \
+	  mkdir -p $(HANDOFF_READ)/$$grade; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    for read in netlist:func netlist:shift model:$(MODEL_MODE); do \
+	      kind=$${read%%:*}; mode=$${read##*:}; name=$${kind}_$${mode}_$$corner; \
+	      HANDOFF_DIR=$(VIEWS) READ_GRADE=$$grade READ_CORNER=$$corner READ_KIND=$$kind READ_MODE=$$mode \
+	      CORNER_LIB_DIR=$(PDK_LIB_DIR) READ_SLACKS=$(HANDOFF_READ)/$$grade/$$name.slacks \
+	        $(ROUTER_CMD) scripts/handoff_read.tcl > $(HANDOFF_READ)/$$grade/$$name.log 2>&1 \
+	        || { tail -3 $(HANDOFF_READ)/$$grade/$$name.log; exit 1; }; \
+	    done; \
 	  done; \
 	done
-	{ printf '%-14s %-14s %-4s %-6s %8s %8s %9s %9s\n' corner ports dir check netlist model worst largest; \
-	  cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_READ)/compare_$(corner).txt); } | tee $(HANDOFF_READ)/compare.txt
+	{ printf '%-6s %-14s %-14s %-4s %-6s %8s %8s %9s %9s\n' grade corner ports dir check netlist model worst largest; \
+	  cat $(foreach grade,$(GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_READ)/$(grade)/compare_$(corner).txt)); } \
+	  | tee $(HANDOFF_READ)/compare.txt
 
 # Compliance report of the routed database with the three manufacturability rules, in full, into
 # the hand-off folder
@@ -336,17 +417,22 @@ cell-accounting: $(RESULTS)/6_final.odb
 # Tables of the integration notes, from a finished build and its views
 # The target reads the build as it stands and starts no stage of it, so run make views first.
 # BUILD_LABEL names the build in the tables. It defaults to the commit at HEAD, from which the
-# release build is made.
+# release build is made. The tables are of one grade, INTEGRATION_GRADE, the standard one unless
+# set: its limits give the SRAM power estimates and its period the SRAM paths' slacks.
 INTEGRATION_TABLES = doc/generated
 BUILD_LABEL ?= build of $(shell git rev-parse --short HEAD)
+INTEGRATION_GRADE = rmd78
+GRADE_LIMITS_rmd78 = signoff/rmd.limits.toml
+GRADE_LIMITS_rmd90 = signoff/rmd90.limits.toml
 .PHONY: integration-tables
 
 integration-tables:
-	ROUTER_CMD="$(ROUTER_CMD)" CORNERS="$(foreach entry,$(VIEW_CORNERS),$(firstword $(subst :, ,$(entry))))" \
+	ROUTER_CMD="$(ROUTER_CMD)" CORNERS="$(HANDOFF_CORNERS)" LIMITS=$(abspath $(GRADE_LIMITS_$(INTEGRATION_GRADE))) \
 	  scripts/integration_tables.sh $(BUILD) $(INTEGRATION_TABLES) $(BUILD)/integration "$(BUILD_LABEL)"
 
 # The project's own checks of the final layout
 OWN = $(BUILD)/own
+# The cell accounting takes its power from the standard grade's sign-off run
 SIGNOFF_RUN = $(SIGNOFF_OUT)/rmd
 
 own-rules: $(RESULTS)/6_final.odb
@@ -372,30 +458,51 @@ own-idle:
 	SIM="$(SIM)" scripts/idle_check.sh $(OWN)/idle 2>&1 | tee $(OWN)/idle.log
 
 # Idle against full-load power, with the workload's activity on the final netlist
+# The workload runs at OWN_POWER_PERIOD, and the power check reads the functional SDC with the
+# same CORE_PERIOD, so that the clock pins (whose rate comes from the SDC) and the simulated
+# activity (counted per second) run at one rate. The figures are the standard grade's, at
+# 78 MHz. The idle share is judged for that grade alone, since it bounds the fast grade's: both
+# powers are the same leakage plus switching that grows with the clock rate, and the idle
+# switching is the smaller, so the share falls as the clock speeds up (by this reasoning, not
+# measured at both periods). The workload's figure in mW is the standard grade's only;
+# OWN_POWER_PERIOD=11.11 gives the fast grade's.
+OWN_POWER_PERIOD = $(GRADE_PERIOD_rmd78)
+
 own-power: views
 	mkdir -p $(OWN)
-	VERILATE="$(VERILATE)" scripts/workload_saif.sh $(VIEWS)/rmd.v $(OWN)/saif 2>&1 | tee $(OWN)/saif.log
+	VERILATE="$(VERILATE)" WORKLOAD_PERIOD=$(OWN_POWER_PERIOD) scripts/workload_saif.sh $(VIEWS)/rmd.v $(OWN)/saif \
+	  2>&1 | tee $(OWN)/saif.log
 	POWER_DESIGN=$(RESULTS)/6_final.odb SRAM_LIB_FILES="$(SRAM_LIBS)" SPEF_FILE=$(VIEWS)/rmd_tt_025C_1v80.spef \
-	  WORKLOAD_ACTIVITY=$(OWN)/saif/workload.saif ACTIVITY_SCOPE=power_top/bench/dut \
+	  CORE_PERIOD=$(OWN_POWER_PERIOD) WORKLOAD_ACTIVITY=$(OWN)/saif/workload.saif ACTIVITY_SCOPE=power_top/bench/dut \
 	  $(ROUTER_CMD) scripts/power_check.tcl 2>&1 | tee $(OWN)/power.log
 
 OWN_CHECKS = own-rules own-clock own-scan own-xcheck own-idle own-power
+.PHONY: own-rules own-clock own-scan own-xcheck own-idle own-power own-checks
 
-# Sign-off: every level rebuilt to GDS, both configurations (the released layout and the ECO),
-# and the project's own checks of both layouts. The four parts run side by side once the views
-# of both layouts are built, and the target fails if any check failed. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv; a release (--release) compares with it, and so does the ECO's
-# configuration, unless ECO_SIGNOFF_FLAGS says otherwise.
+# Every own check runs, and the target fails if any failed. The views are built once, before the
+# checks, which then read them as built.
+own-checks: views
+	status=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -o views $$check || status=1; done; \
+	exit $$status
+
+# Sign-off: the one layout built to GDS with its views, then three parts side by side: the
+# sign-off of the standard grade (signoff/rmd.toml, into $(SIGNOFF_OUT)/rmd), that of the fast
+# grade (signoff/rmd90.toml, into $(SIGNOFF_OUT)/rmd90), and the project's own checks, which do
+# not depend on the grade but for the power check (see own-power). Each part writes its log to
+# $(BUILD)/PART.log, and the target prints the verdict lines of each and fails if any part
+# failed. SIGNOFF_FLAGS goes to both sign-off runs: --record renews runs/signoff.csv, and a
+# release (--release) compares with it.
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-SIGNOFF_PARTS = signoff-released eco-signoff-run own-checks eco-own
-.PHONY: signoff signoff-released own-checks
+SIGNOFF_RUNS = $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+SIGNOFF_PARTS = $(SIGNOFF_RUNS) own-checks
+.PHONY: signoff $(SIGNOFF_RUNS)
 
-signoff: views eco-views
+signoff: views
 	status=0; \
 	pids=; \
 	for part in $(SIGNOFF_PARTS); do \
-	  $(MAKE) --no-print-directory $$part > $(BUILD)/$$part.log 2>&1 & pids="$$pids $$!"; \
+	  $(MAKE) --no-print-directory -o views $$part > $(BUILD)/$$part.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for part in $(SIGNOFF_PARTS); do \
@@ -403,123 +510,6 @@ signoff: views eco-views
 	done; \
 	exit $$status
 
-# The parts below read the views as built
-signoff-released:
-	signoff run signoff/rmd.toml --out $(SIGNOFF_RUN) -j $(NUM_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log
-
-own-checks:
-	status=0; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	exit $$status
-
-# Release 1.1: functional ECO on the released database
-# The patch in eco/ goes onto a copy of the released sources. The copy is a project of its own,
-# with its build folder beside it: its synthesis gives the patched netlist, the ECO stage edits
-# the released routed database into the copy's layout folder, and the copy's own targets then
-# write its views and run its checks. The released sources and database stay as they are.
-ECO_PATCH = eco/rate_round.patch
-ECO_SRC = $(BUILD)/eco/src
-ECO_BUILD = $(BUILD)/eco/build
-ECO_RESULTS = $(ECO_BUILD)/layout
-ECO_SOURCES := $(shell git ls-files Makefile design.json constraints flow model rtl scripts signoff tb tests tools \
-  doc/plan.rst doc/interface.rst runs/signoff.csv 2>/dev/null)
-ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD_DIR=$(ECO_BUILD) NUM_CORES=$(NUM_CORES)
-ECO_LAYOUT_MADE = -o $(ECO_RESULTS)/6_final.odb -o $(ECO_RESULTS)/6_final.gds
-ECO_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ECO_RESULTS) RESULTS_DIR=$(ECO_RESULTS) \
-  LOG_DIR=$(ECO_RESULTS)/logs REPORTS_DIR=$(ECO_RESULTS)/reports OBJECTS_DIR=$(ECO_RESULTS)/objects
-.PHONY: eco-src eco-synth eco eco-views eco-signoff
-
-$(HASH_DIR)/eco_src.sha: FORCE
-	$(call update_hash,$(ECO_PATCH) $(ECO_SOURCES),)
-
-$(ECO_SRC)/design.json: $(HASH_DIR)/eco_src.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp --parents -t $(ECO_SRC) $(ECO_SOURCES)
-	patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
-
-eco-src: $(ECO_SRC)/design.json
-
-eco-synth: eco-src
-	$(ECO_MAKE) $(ECO_BUILD)/synth/rmd.v
-
-# ECO stage
-# Hold is repaired to a smaller margin than in the flow, since the held cells around the new
-# logic were repaired to the flow's margin already.
-ECO_HOLD_MARGIN = 0.05
-ECO_INPUTS = flow/eco_cones.py flow/eco_function.tcl flow/eco_rules.tcl flow/rules.tcl flow/global_route.tcl \
-  flow/macro_access.tcl
-
-$(HASH_DIR)/eco.sha: FORCE $(HASH_DIR)/finish.sha eco-synth
-	$(call update_hash,$(HASH_DIR)/finish.sha $(ECO_BUILD)/synth/rmd.v $(SYNTH_DIR)/rmd.v $(ECO_INPUTS),$(FLOW_SETTINGS) $(ECO_HOLD_MARGIN) $(ECO_PASSES))
-
-$(ECO_RESULTS)/5_route.odb: $(HASH_DIR)/eco.sha | $(RESULTS)/6_final.odb
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)/logs $(ECO_RESULTS)/reports
-	python3 flow/eco_cones.py $(SYNTH_DIR)/rmd.v $(ECO_BUILD)/synth/rmd.v $(ECO_RESULTS)/eco_patch.tcl \
-	  $(ECO_RESULTS)/reports/eco_patch.txt $(SLOW_LIB_FILE) $(SRAM_LIBS)
-	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_0_released.odb
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_0_released.sdc
-	ECO_DESIGN=5_0_released.odb ECO_RESULT=5_route.odb ECO_PATCH=$(ECO_RESULTS)/eco_patch.tcl \
-	  ECO_REPORT=$(ECO_RESULTS)/reports/eco_function.txt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  SCAN_CHAIN_REPORT=$(RESULTS)/reports/scan_chains.txt ECO_SCAN_REPORT=$(ECO_RESULTS)/reports/scan_chains.txt \
-	  $(ECO_FLOW) RUN_SCRIPT=$(abspath flow/eco_function.tcl) RUN_LOG_NAME_STEM=5_6_function run
-	for pass in $(ECO_PASSES); do \
-	  $(ECO_FLOW) RUN_SCRIPT=$(abspath flow/eco_rules.tcl) RUN_LOG_NAME_STEM=$$pass run || exit 1; \
-	done
-	ODB_FILE=$@ DEF_FILE=$(ECO_RESULTS)/5_route.def $(WRITE_DEF) > $(ECO_RESULTS)/logs/write_def_5_route.log
-
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
-	rm -f $@
-	$(ECO_FLOW) do-finish
-	ODB_FILE=$@ DEF_FILE=$(ECO_RESULTS)/6_final.def $(WRITE_DEF) > $(ECO_RESULTS)/logs/write_def_6_final.log
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb flow/gds_final.py $(KLAYOUT_TECH)
-	rm -f $@
-	$(ECO_FLOW) KLAYOUT_TECH_FILE=$(KLAYOUT_TECH) do-gds
-	$(KLAYOUT_CMD) -rd gds=$@ -r flow/gds_final.py
-
-eco: $(ECO_RESULTS)/6_final.gds
-
-eco-views: eco
-	$(ECO_MAKE) $(ECO_LAYOUT_MADE) views
-
-# Sign-off of the ECO runs in the copy, whose sources are the patched ones. The lock is compared
-# from this checkout, where the configuration includes the same locked limits, together with the
-# size of the patched netlist.
-ECO_SIGNOFF_RUN = $(ECO_BUILD)/signoff/rmd-eco
-.PHONY: eco-signoff-run eco-own eco-handoff
-
-# These two read the ECO's views as built, so that make signoff can run them beside the others
-eco-signoff-run:
-	status=0; \
-	signoff run signoff/rmd_eco.toml -D build=$(ECO_BUILD) --only lock,size --out $(SIGNOFF_OUT)/rmd-eco-lock -j $(NUM_CORES) \
-	  2>&1 | tee $(BUILD)/eco-lock.log || status=1; \
-	(cd $(ECO_SRC) && signoff run signoff/rmd_eco.toml -D build=$(ECO_BUILD) -D released=$(BUILD) --out $(ECO_SIGNOFF_RUN) \
-	  -j $(NUM_CORES) $(ECO_SIGNOFF_FLAGS)) 2>&1 | tee $(ECO_BUILD)/signoff.log || status=1; \
-	exit $$status
-
-eco-own:
-	status=0; \
-	for check in $(OWN_CHECKS); do $(ECO_MAKE) $(ECO_LAYOUT_MADE) $$check || status=1; done; \
-	exit $$status
-
-eco-signoff: eco-views
-	status=0; \
-	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
-	$(MAKE) --no-print-directory eco-own || status=1; \
-	exit $$status
-
-# Hand-off of the ECO layout: views, compliance report and the hand-off read
-eco-handoff: eco-views
-	$(ECO_MAKE) $(ECO_LAYOUT_MADE) compliance handoff-read
-
-# Continuous integration of the ECO: the lock from this checkout with the size of the patched
-# netlist (a run must judge something where the lock has nothing to compare), then the model
-# tests, design and bench of the patched copy
-.PHONY: eco-ci
-eco-ci: eco-synth
-	signoff run signoff/rmd_eco.toml -D build=$(ECO_BUILD) --only lock,size --out $(SIGNOFF_OUT)/ci-eco-lock -j $(NUM_CORES)
-	cd $(ECO_SRC) && python3 -m pytest -q model/test_model.py
-	cd $(ECO_SRC) && signoff run signoff/rmd_eco.toml -D build=$(ECO_BUILD) --only design,bench \
-	  --out $(ECO_BUILD)/signoff/ci-function -j $(NUM_CORES)
+# One sign-off configuration, reading the layout and views as built
+$(SIGNOFF_RUNS): signoff-%:
+	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* -j $(NUM_CORES) $(SIGNOFF_FLAGS)

@@ -74,7 +74,9 @@ write_spef $out/rmd_$corner.spef
 read_spef $out/rmd_$corner.spef
 
 # The model is written from an SDC without the driving cells, which would
-# otherwise count the slow library's port driver into every arc
+# otherwise count the slow library's port driver into every arc. The SDC reads the core period
+# from CORE_PERIOD, which the Makefile sets to the grade that the one model is written for (its
+# slew limit is the model's max_transition); the bounds below do not depend on the period.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 write_timing_model -library_name rmd_$corner $out/rmd_$corner.lib

@@ -1,6 +1,12 @@
-# Hand-off views read as a chip will read them, at one corner: the netlist with its SPEF and a mode's SDC, or the LEF with the Liberty model
+# Hand-off views read as a chip will read them, for one grade at one corner: the netlist with its SPEF and the grade's SDC of a mode, or the LEF with the Liberty model and the grade's model SDC
+#
+# The netlist, LEF, Liberty models and SPEF serve every grade; the SDCs are the grade's
+# (READ_GRADE_MODE.sdc for the netlist, READ_GRADE_func_CORNER.sdc for the model). The model's
+# slacks are compared with those of the netlist's functional read of the same grade and corner,
+# which must be made first into the same folder.
 
 set views $::env(HANDOFF_DIR)
+set grade $::env(READ_GRADE)
 set corner $::env(READ_CORNER)
 set kind $::env(READ_KIND)
 set slack_file $::env(READ_SLACKS)
@@ -60,7 +66,7 @@ if {$kind eq "netlist"} {
   if {[llength $unannotated]} {
     give_up "rmd_$corner.spef leaves [llength $unannotated] loaded drivers out, such as [lindex $unannotated 0]"
   }
-  read_view read_sdc $views/rmd_$::env(READ_MODE).sdc
+  read_view read_sdc $views/${grade}_$::env(READ_MODE).sdc
 } elseif {$kind eq "model"} {
   read_view read_lef $views/rmd.lef
   read_view read_liberty $views/rmd_$corner.lib
@@ -103,7 +109,7 @@ if {$kind eq "netlist"} {
   close $channel
   read_view read_def $def_file
   read_view read_liberty $cell_lib 1
-  read_view read_sdc $views/rmd_func_$corner.sdc
+  read_view read_sdc $views/${grade}_func_$corner.sdc
 } else {
   give_up "READ_KIND is netlist or model, not $kind"
 }
@@ -205,7 +211,7 @@ foreach key $ordered {
   if {$worst_flat ne "none" && $worst_model ne "none"} {
     set worst_difference [format %+.3f [expr {$worst_model - $worst_flat}]]
   }
-  lappend rows [format "%-14s %-14s %-4s %-6s %8s %8s %9s %9s" $corner $group $direction $check \
+  lappend rows [format "%-6s %-14s %-14s %-4s %-6s %8s %8s %9s %9s" $grade $corner $group $direction $check \
     $worst_flat $worst_model $worst_difference [format %+.3f $largest]]
 }
 set table_file [file dirname $slack_file]/compare_$corner.txt

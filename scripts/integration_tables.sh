@@ -19,11 +19,30 @@ lib_dir=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/lib
 tech_lef=${TECH_LEF:-${FLOW_HOME:-/opt/orfs/flow}/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef}
 corners=${CORNERS:-ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 
+# The tables are of one grade. Its limits file (LIMITS, by default the standard grade's) gives the
+# SRAM power estimates and the shift clock, and its functional core period is the constraints'
+# CORE_PERIOD in the timing sessions, which give the SRAM paths' slacks.
+limits=$(realpath -m "${LIMITS:-$root/signoff/rmd.limits.toml}")
+if [[ ! -f $limits ]]; then
+  echo "integration_tables: $limits is missing" >&2
+  exit 1
+fi
+CORE_PERIOD=$(python3 -c '
+import sys, tomllib
+clocks = tomllib.load(open(sys.argv[1], "rb")).get("timing", {}).get("clock", [])
+print(*[clock["period_ns"] for clock in clocks if "core_clk" in clock["name"] and "func" in clock["modes"]])
+' "$limits")
+if [[ ! $CORE_PERIOD =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
+  echo "integration_tables: $limits gives core_clk no one functional period ('$CORE_PERIOD')" >&2
+  exit 1
+fi
+export CORE_PERIOD
+
 # Inputs
 layout=$build/layout
 views=$build/views
 inputs=("$layout/6_final.def" "$layout/6_final.odb" "$layout/reports/scan_chains.txt" "$views/rmd/rmd.lef"
-  "$tech_lef" "$root/signoff/rmd.limits.toml")
+  "$tech_lef")
 for corner in $corners; do
   inputs+=("$views/rmd/rmd_$corner.spef" "$lib_dir/sky130_fd_sc_hd__$corner.lib")
 done
@@ -67,11 +86,11 @@ for corner in $corners; do
   fi
   reports+=("$corner=$report")
 done
-python3 corner_tables.py "$root/signoff/rmd.limits.toml" "$tables/clocks.rst" "$tables/sram_paths.rst" "$label" "${reports[@]}"
+python3 corner_tables.py "$limits" "$tables/clocks.rst" "$tables/sram_paths.rst" "$label" "${reports[@]}"
 
 # Scan
-python3 scan_table.py "$layout/reports/scan_chains.txt" "$views/rmd/rmd.lef" "$root/signoff/rmd.limits.toml" \
+python3 scan_table.py "$layout/reports/scan_chains.txt" "$views/rmd/rmd.lef" "$limits" \
   "$tables/scan.rst" "$label"
 
 cp "$tables"/*.rst "$out"/
-echo "integration_tables: $(ls "$tables" | wc -l) tables in $out"
+echo "integration_tables: $(ls "$tables" | wc -l) tables in $out, of the grade of $limits (core period $CORE_PERIOD ns)"

@@ -71,9 +71,12 @@ if {[regexp {\.odb$} $design]} {
   }
 }
 
+# The SDC takes the core period from CORE_PERIOD, which must be the period that the workload ran
+# at, since the clock pins take their rate from the SDC and the rest from the activity file
 set ::clock_tree_built 1
 read_checked read_sdc [env_or CHECK_SDC $root/constraints/rmd_func.sdc]
 set_propagated_clock [all_clocks]
+set core_period [get_property [get_clocks core_clk] period]
 if {[info exists ::env(SPEF_FILE)]} {
   read_checked read_spef $::env(SPEF_FILE)
 } else {
@@ -394,8 +397,8 @@ verdict [expr {$annotated_pct >= $annotated_limit_pct}] \
   [format "%.3f%% of cell pins take the workload's activity, limit %.0f%%" $annotated_pct $annotated_limit_pct]
 
 set ratio [expr {100.0 * $idle_power / $workload_power}]
-puts [format "      workload: %.3f mW of standard-cell power (%s)" [expr {1e3 * $workload_power}] \
-  $::env(WORKLOAD_ACTIVITY)]
+puts [format "      workload: %.3f mW of standard-cell power (%s), core_clk at %.2f ns in the SDC" \
+  [expr {1e3 * $workload_power}] $::env(WORKLOAD_ACTIVITY) $core_period]
 puts [format "      idle: %.3f mW (%s)" [expr {1e3 * $idle_power}] $idle_source]
 verdict [expr {$ratio <= $ratio_limit_pct}] \
   [format "idle power %.1f%% of the workload's, limit %.0f%%" $ratio $ratio_limit_pct]

@@ -1,11 +1,19 @@
 #!/usr/bin/env bash
 # Workload activity of a netlist as SAIF: the bench's workload run on that netlist
+# The core clock runs at WORKLOAD_PERIOD (ns), the period of the grade whose power is wanted; the
+# power check must read the SDC at the same period (CORE_PERIOD), since the activity is counted per
+# second.
 set -euo pipefail
 
-netlist=${1:?usage: workload_saif.sh NETLIST WORK_DIR}
-work=${2:?usage: workload_saif.sh NETLIST WORK_DIR}
+netlist=${1:?usage: workload_saif.sh NETLIST WORK_DIR   (simulator in VERILATE, core period in WORKLOAD_PERIOD)}
+work=${2:?usage: workload_saif.sh NETLIST WORK_DIR   (simulator in VERILATE, core period in WORKLOAD_PERIOD)}
 if [[ -z ${VERILATE:-} ]]; then
   echo "workload_saif: VERILATE is not set" >&2
+  exit 1
+fi
+period=${WORKLOAD_PERIOD:-}
+if [[ ! $period =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
+  echo "workload_saif: set WORKLOAD_PERIOD to the core period in ns, not '$period'" >&2
   exit 1
 fi
 mkdir -p "$work"
@@ -32,10 +40,10 @@ $VERILATE --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps 
   rtl/rmd_pkg.sv "$netlist" tb/rmd_tb.sv "$work/power_top.sv" > "$work/build.log" 2>&1 \
   || { tail -20 "$work/build.log"; echo "workload_saif: build failed" >&2; exit 1; }
 
-"$work/obj/bench" +test=workload +period_ns=12.82 > "$work/run.log" 2>&1 || true
+"$work/obj/bench" +test=workload "+period_ns=$period" > "$work/run.log" 2>&1 || true
 tail -3 "$work/run.log"
 if ! grep -q '^BENCH PASS' "$work/run.log" || [[ ! -s $work/workload.saif ]]; then
   echo "workload_saif: the workload run did not pass on $netlist" >&2
   exit 1
 fi
-echo "workload_saif: $work/workload.saif"
+echo "workload_saif: $work/workload.saif, core period $period ns"
