@@ -459,14 +459,10 @@ own-idle:
 
 # Idle against full-load power, with the workload's activity on the final netlist
 # The workload runs at OWN_POWER_PERIOD, and the power check reads the functional SDC with the
-# same CORE_PERIOD, so that the clock pins (whose rate comes from the SDC) and the simulated
-# activity (counted per second) run at one rate. The figures are the standard grade's, at
-# 78 MHz. The idle share is judged for that grade alone, since it bounds the fast grade's: both
-# powers are the same leakage plus switching that grows with the clock rate, and the idle
-# switching is the smaller, so the share falls as the clock speeds up (by this reasoning, not
-# measured at both periods). The workload's figure in mW is the standard grade's only;
-# OWN_POWER_PERIOD=11.11 gives the fast grade's.
-OWN_POWER_PERIOD = $(GRADE_PERIOD_rmd78)
+# same CORE_PERIOD, so that the clock pins and the simulated activity run at one rate. The check
+# is made at the fast grade's 90 MHz, where the switching power is the larger. OWN_POWER_PERIOD
+# = 12.82 gives the standard grade's figures.
+OWN_POWER_PERIOD = $(GRADE_PERIOD_rmd90)
 
 own-power: views
 	mkdir -p $(OWN)
