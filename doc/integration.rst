@@ -24,10 +24,28 @@ Liberty         ``rmd_ss_100C_1v60.lib``, ``rmd_tt_025C_1v80.lib`` and
 netlist         ``rmd.v``, the final netlist with scan
 SPEF            ``rmd_ss_100C_1v60.spef``, ``rmd_tt_025C_1v80.spef`` and
                 ``rmd_ff_n40C_1v95.spef``
-SDC             ``rmd_func.sdc``, ``rmd_shift.sdc`` and one
-                ``rmd_func_CORNER.sdc`` for each model, written from the
+SDC             for each grade (``rmd78`` at 78 MHz, ``rmd90`` at 90 MHz)
+                ``GRADE_func.sdc``, ``GRADE_shift.sdc`` and one
+                ``GRADE_func_CORNER.sdc`` for each model, written from the
                 final database (see Hand-off constraints)
 ==============  ==============================================================
+
+Speed grades
+------------
+
+The block comes in two speed grades from one layout (:doc:`plan`, Speed
+grades): ``rmd78``, the standard grade at 78 MHz (12.82 ns), and ``rmd90``,
+the fast grade at 90 MHz (11.11 ns). The GDS, LEF, netlist, SPEF and Liberty
+models are the same for both. A chip picks the SDCs of its grade, whose names
+begin with the grade. The two sets differ only where the core period enters:
+the period of ``core_clk``, the one-period bounds of the crossings and of
+``core_rst_n``, the scan ports' budget of 40% of the period, and the slew
+limit of a tenth of the period. Port delays, uncertainties and derates are the
+same in both.
+
+The Liberty models are written under the fast grade's constraints, so their
+input pins carry its slew limit of 1.11 ns, which also bounds a chip of the
+standard grade. The timing arcs do not depend on the grade.
 
 Hand-off constraints
 --------------------
@@ -44,11 +62,11 @@ and nothing in them needs more than the hand-off views and the kit.
 =======================  ====================  ================================================
 file                     read with             differs from ``constraints/``
 =======================  ====================  ================================================
-``rmd_func.sdc``,        ``rmd.v`` and the     each clock's budgets name its reference register
-``rmd_shift.sdc``        corner's SPEF, at     with ``-reference_pin``, the clocks are
+``GRADE_func.sdc``,      ``rmd.v`` and the     each clock's budgets name its reference register
+``GRADE_shift.sdc``      corner's SPEF, at     with ``-reference_pin``, the clocks are
                          any corner            propagated, and ``scan_en`` is held low in the
                                                functional mode
-``rmd_func_CORNER.sdc``  ``rmd_CORNER.lib``    ports only: the reference register's clock
+``GRADE_func_CORNER``    ``rmd_CORNER.lib``    ports only: the reference register's clock
                          and ``rmd.lef``       arrival at that corner is added into every port
                                                delay, each latency-free bound is set port by
                                                port for the model's clock tree, and the
