@@ -28,3 +28,18 @@ utl::info FLW 915 "$parked SRAM clock pins taken off their clock nets for the tr
 # 1.28 ns, which kept the root nets of run 009 within 0.5 ns. cts.tcl sources the constraints
 # again once the trees stand.
 set_max_transition 0.5 [current_design]
+
+# Capture-flop boxes off
+# The boxes of floorplan.tcl hold the SRAM capture flops over their read pins through placement.
+# Buffers that later repair adds join no group and were legalized into them, which breaks the
+# boxes' placement rule, so the boxes go before the tree with the flops placed where they are.
+set capture_regions 0
+foreach region [$block getRegions] {
+  if {![string match capture_* [$region getName]]} continue
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+  incr capture_regions
+}
+utl::info FLW 919 "$capture_regions capture-flop boxes removed before the tree."
