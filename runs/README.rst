@@ -14,7 +14,12 @@ Runs 012a, 012 and 013 are of the release 1.1 ECO on the 1.0 database, with
 the ECO configuration's figures; their overflow is that of the released
 global route, to which the ECO added no congestion marker. Run 013 is release
 1.1, in which release 1.0 was signed off again as well (SIGNOFF PASS, the
-figures of run 011).
+figures of run 011). From run 014 on the layout is
+closed at 90 MHz, and WNS is the setup slack of the fast grade (``rmd90``,
+11.11 ns) at ss: run 014 from a partial sign-off, 015a from the flow's own
+report, 015 from the sign-off of both grades (the standard grade read
++1.745 ns at 12.82 ns). Overflow from run 014 on counts gcell edges over their
+derated capacity after global routing.
 
 =====  =======  ==================  =========  ========  =========  ========  =====  ==========  ==================================
 run    commit   stage reached       WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC    area (um2)  record
@@ -36,4 +41,7 @@ run    commit   stage reached       WNS (ns)   TNS (ns)  hold (ns)  overflow  DR
 012a   8e03265  ECO, sign-off       +0.39      0         +0.09      4         0      529,913     `012-eco-rate-round.rst`
 012    2a6c99c  ECO, SIGNOFF PASS   +0.39      0         +0.09      4         0      529,913     `012-eco-rate-round.rst`
 013    ccab77e  ECO, SIGNOFF PASS   +0.39      0         +0.09      4         0      529,913     `013-release-1.1.rst`
+014    65f8b09  GDS, partial        +0.355     0         +0.114     2         0      n/a         `014-trial-90mhz.rst`
+015a   695fc0c  GDS (scratch)       +0.290     0         +0.131     2         0      n/a         `015-capture-and-trunks.rst`
+015    3e47891  GDS, sign-off       +0.437     0         +0.120     2         0      544,649     `015-capture-and-trunks.rst`
 =====  =======  ==================  =========  ========  =========  ========  =====  ==========  ==================================
