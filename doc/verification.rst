@@ -301,6 +301,46 @@ the line buffer and 370 um from the result buffer. Since the floorplan holds
 the capture flops in boxes over their pins (commit eeba435), both pass, with
 the worst flop 49.8 um from its pin.
 
+Release 2.0
+-----------
+
+Release 2.0 has the function of release 1.1, and its RTL is 1.1's with the
+rate-term patch folded in. The testbench and the cases are those of 1.1,
+byte for byte, and are locked, so every 2.0 change is judged by an unchanged
+bench. The sign-off runs the same bench for both grades. The bench clocks the
+core at the design file's 12.82 ns, except the fast grade's power run, which
+takes ``+period_ns=11.11``.
+
+The placed-design check gained the SRAM read-capture items (above, Other
+checks of the project). The own power check runs its workload at the fast
+grade's 11.11 ns, where the idle share is the one with the most switching
+power.
+
+Results
+~~~~~~~
+
+From the sign-off of run 015 (configurations of 3e47891), the same in both
+grades:
+
+================================  ===========================================
+check                             result
+================================  ===========================================
+model unit tests                  59 passed
+design and bench                  both pass, 12 runs, ``bench_ctu_cycles``
+                                  964
+mutants                           27 of 30 caught over all modules (1
+                                  proved equivalent, 1 set aside), 18 of
+                                  20 in control logic (1 proved equivalent)
+coverage                          lines 1,386 of 1,386 (100%), branches 621
+                                  of 624 (99.5%)
+gate simulation                   every run on the synthesized and final
+                                  netlists, from three random starts and
+                                  from all ones
+================================  ===========================================
+
+The mutant draw is that of release 1.1, since the RTL did not change, and
+leaves the same five survivors (see `Coverage and mutants`_).
+
 Release 1.1
 -----------
 
@@ -349,8 +389,9 @@ Results
 ~~~~~~~
 
 All runs below are on the patched sources that ``eco/rate_round.patch`` of
-commit f60f5c7 gives (``make eco-src``), each with the sign-off's ``--only``
-for the check named.
+commit f60f5c7 gave (``make eco-src`` up to commit ccab77e; the patch is
+folded into the sources from release 2.0 on), each with the sign-off's
+``--only`` for the check named.
 
 ================================  ===========================================
 check                             result
