@@ -164,6 +164,7 @@ cts: $(RESULTS)/4_cts.odb
 
 # Routing: global routes with antenna repair, stubs into the SRAM pins, detailed routes
 ROUTE_INPUTS = flow/global_route.tcl flow/rules.tcl flow/after_global_route.tcl flow/macro_access.tcl flow/timing_report.tcl \
+  flow/sram_met4.tcl \
   flow/reserved_tracks.py flow/antennas.tcl flow/eco_rules.tcl flow/port_buffers.tcl
 
 # The rule ECO runs twice. The first pass reroutes with keepouts beside the supply shapes along
@@ -177,6 +178,7 @@ $(HASH_DIR)/route.sha: FORCE $(HASH_DIR)/cts.sha
 $(RESULTS)/5_route.odb: $(HASH_DIR)/route.sha | $(RESULTS)/4_cts.odb
 	rm -f $@
 	$(FLOW) do-route
+	$(FLOW) RUN_SCRIPT=$(abspath flow/sram_met4.tcl) RUN_LOG_NAME_STEM=5_3_sram_met4 run
 	for pass in $(ECO_PASSES); do \
 	  $(FLOW) RUN_SCRIPT=$(abspath flow/eco_rules.tcl) RUN_LOG_NAME_STEM=$$pass run || exit 1; \
 	done

@@ -405,6 +405,9 @@ proc met3_tracks_between {from to} {
 # via can land, and the router has no reason to go for the corner inside the edge.
 foreach stub $stubs {
   lassign $stub net edge edge_y centre bottom kind boxes x top y reach
+  if {$kind ne "via" && [odb::dbBoolProperty_find $net sram_stub] eq "NULL"} {
+    odb::dbBoolProperty_create $net sram_stub 1
+  }
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     set wire [odb::dbWire_create $net]
