@@ -414,7 +414,8 @@ The reading of release 1.1 found four more points.
      - minor
      - ``make cell-accounting`` is run on the 2.0 layout and compared with
        1.1's 43,584 placed cells.
-     - the release record of 2.0
+     - run 016 (release 2.0): 45,318 cells against 34,662 synthesized,
+       each added cell by stage and origin
    * - R9
      - A checkout of the repository shows no tags, so a release named only by
        its tag cannot be found.

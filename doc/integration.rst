@@ -94,6 +94,11 @@ arrivals are 2.974 and 3.288 ns at ss, 1.625 and 1.797 ns at tt, and 1.095 and
 1.210 ns at ff. The reference register of ``ring_clk`` and its arrivals are
 unchanged.
 
+The release 2.0 views (9b83ee4, run 016) take
+``u_front.u_ref_fetch.line_modes[11]$_DFFE_PP_/CLK`` for ``core_clk`` and
+``u_config.staging[138]$_DFF_P_/CLK`` for ``ring_clk``, with the arrivals of
+each corner written into that corner's model SDCs of both grades.
+
 The Liberty model needs SDCs of its own because it has no pin for the
 reference register. It times its registers from the clock pin through clock
 tree arcs, so with propagated clocks it sees the same capture edge as the
@@ -317,20 +322,21 @@ rings are joined to the met5 straps above them. The SRAMs' ``vccd1`` and
 
 .. include:: generated/supply.rst
 
-The static drop figures come from the sign-off of run 011 (release 1.0,
-commit 756bff4). The ECO layout of release 1.1 (run 013) drops 6.29 mV on
-VDD as well (0.35%). Both runs have a source at each of these feed points,
-0.8 um inside both ends of every strap in the table above, and no others (``signoff/power_sources.toml``,
+The static drop figures come from the sign-off of release 2.0 (run 016,
+commit 9b83ee4), for each grade with its own SRAM power estimates. The run
+has a source at each of these feed points, 0.8 um inside both ends of every
+strap in the table above, and no others (``signoff/power_sources.toml``,
 written by ``make power-sources``). A chip that feeds fewer strap ends, or
 feeds them through a resistive met5 stub, must add its own drop to it.
 
-========================  ====================================================
-item                      figure
-========================  ====================================================
-worst static drop, VDD    0.35% (6.29 mV), at bank 5's ``vccd1`` pins (983, 776 um)
-worst static drop, VSS    0.35% (6.27 mV), at bank 5's ``vssd1`` pins (983, 776 um)
+========================  ===============================  ===============================
+item                      standard grade, 78 MHz           fast grade, 90 MHz
+========================  ===============================  ===============================
+worst static drop, VDD    0.34% (6.13 mV)                  0.39% (7.05 mV)
+worst static drop, VSS    0.34% (6.10 mV)                  0.39% (7.03 mV)
+place                     bank 5 pins (983, 776 um)        bank 5 pins (983, 776 um)
 limit                     3% per rail
-========================  ====================================================
+========================  ===============================  ===============================
 
 Reserved met4 tracks
 --------------------

@@ -69,9 +69,10 @@ and uncertainty in place. No endpoint was negative at ss, in any register
 group or port group. The worst group was the DC sum (``active_left`` to
 ``dc_part``, ten full adders behind enable flops) at +0.27 ns with ideal
 clocks, and the source inputs had +1.00 ns, because repair at the new period
-sizes and buffers the paths that 1.1 never had to shorten. The routed layout
-has +0.35 ns of setup slack at ss in the sign-off. The RTL therefore stays as
-in release 1.1. The cuts that were considered (registered DC partial sums, the
+sizes and buffers the paths that 1.1 never had to shorten. The routed trial
+had +0.35 ns of setup slack at ss in the sign-off, and the released layout has
++0.22 ns (run 016), with the DC sum again the worst path. The RTL therefore
+stays as in release 1.1. The cuts that were considered (registered DC partial sums, the
 cost add a stage ahead of the rank update, source inputs captured beside the
 pins, enable flops off the critical endpoints) have no failing path to answer,
 and each would add flops to the scan chains and latency to the clock tree.

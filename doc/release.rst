@@ -1,3 +1,72 @@
+Release 2.0
+===========
+
+Release 2.0 is a faster speed grade of the same block. One layout, closed
+at 90 MHz, is signed off twice: as ``rmd`` against the standard grade's limits
+(78 MHz, as in every earlier release) and as ``rmd90`` against the fast
+grade's (core period 11.11 ns, SRAM power estimates of 5.8 and 3.5 mW). Its
+function is exactly that of release 1.1 (:doc:`plan`, Speed grades).
+
+Release 2.0 is commit 9b83ee4. It was signed off on a clone of the
+repository by ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` (run 016,
+record ``runs/016-release-2.0.rst``), which gave SIGNOFF PASS (30 checks passed) for ``rmd`` and
+SIGNOFF PASS (30 checks passed) for ``rmd90``, with the release bars and the record check against
+the figures recorded from the same layout. The project's own checks passed
+on the same build, and ``make compliance handoff-read`` then wrote and read
+the hand-off set of both grades. A second clone of 9b83ee4, built by one
+``make gds NUM_CORES=8`` from an empty build folder, gave the same final DEF.
+
+Contents
+--------
+
+The hand-off set is that of release 1.0 (below), with one netlist, LEF, GDS,
+SPEF and Liberty model per corner for both grades, and the SDCs named after
+the grade: ``rmd78_func.sdc``, ``rmd78_shift.sdc`` and
+``rmd78_func_CORNER.sdc`` for the standard grade, and the same with
+``rmd90_`` for the fast grade (:doc:`integration`, Speed grades).
+
+Changes since release 1.1
+-------------------------
+
+* The rate-term patch of 1.1 is folded into the RTL, model, cases and
+  testbench, so ``make`` builds 1.1's function from the sources. The
+  functional ECO (``eco/``, ``signoff/rmd_eco.toml``, ``flow/eco_cones.py``,
+  ``flow/eco_function.tcl`` and their targets) leaves the head. Commit
+  ccab77e keeps them.
+* The RTL did not change. The first placement at 11.11 ns had no negative
+  endpoint in any port or register group (run 014), so the planned cuts of
+  the DC sum, the rank update and the source inputs were not made.
+* The constraints take the core period from one variable, ``CORE_PERIOD``,
+  and the crossings' bounds, the scan budget and the slew limit follow it.
+  The layout is built at 11.11 ns. The hand-off carries each grade's SDCs
+  (``rmd78_*.sdc`` and ``rmd90_*.sdc``) beside one netlist, LEF, SPEF and
+  Liberty model (:doc:`integration`, Speed grades).
+* The SRAM capture flops are held over their read pins through placement,
+  and their nets are kept from repair. The placed-design check now bounds
+  their distance to 100 um (review findings B2 and R6).
+* The rule ECO reroutes the signal nets beside a trunk's jog off met3 and
+  met4 together with the trunk (run 015).
+
+Weaknesses of 1.1 that stand are listed in the README. The ones that 1.1
+listed and 2.0 removes are the unchecked capture-flop distance and the
+functional-ECO machinery. A 1.x commit is rebuilt and signed off against the
+lock of its own release, not the present one, which holds the 2.0 bench and
+the fast grade's limits (review finding G4).
+
+Rebuilding
+----------
+
+From a clone of 9b83ee4 with ``build/`` empty::
+
+  make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release
+  make compliance handoff-read NUM_CORES=8
+
+At eight threads the layout repeats exactly. The 1.x releases are rebuilt
+from their own commits as their notes below say, but their sign-off there
+compares the present lock, which holds the 2.0 bench and the fast grade's
+limits, and so fails its lock check (review finding G4). They were signed off
+against the lock of their own release.
+
 Release 1.1
 ===========
 

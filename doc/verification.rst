@@ -319,8 +319,8 @@ power.
 Results
 ~~~~~~~
 
-From the sign-off of run 015 (configurations of 3e47891), the same in both
-grades:
+From the sign-off of release 2.0 (run 016, commit 9b83ee4), the same in both
+grades and in run 015:
 
 ================================  ===========================================
 check                             result

@@ -1,5 +1,5 @@
 Run 015: capture flops over their pins, trunks off met2, first sign-off of both grades
-=====================================================================================
+======================================================================================
 
 Run 014 left two things to mend before the 2.0 layout could be signed off:
 two clock trunks that jogged onto met2, and the SRAM capture flops, which the

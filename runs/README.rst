@@ -17,8 +17,10 @@ global route, to which the ECO added no congestion marker. Run 013 is release
 figures of run 011). From run 014 on the layout is
 closed at 90 MHz, and WNS is the setup slack of the fast grade (``rmd90``,
 11.11 ns) at ss: run 014 from a partial sign-off, 015a from the flow's own
-report, 015 from the sign-off of both grades (the standard grade read
-+1.745 ns at 12.82 ns). Overflow from run 014 on counts gcell edges over their
+report, 015 to 016 from the sign-off of both grades (the standard grade read
++1.745 ns at 12.82 ns in run 015 and +1.929 ns in run 016). Run 016a was
+stopped after its antenna failure, 016r signed off the figures' checks only
+(``--record --only``), and 016 is release 2.0, SIGNOFF PASS for both grades. Overflow from run 014 on counts gcell edges over their
 derated capacity after global routing.
 
 =====  =======  ==================  =========  ========  =========  ========  =====  ==========  ==================================
@@ -44,4 +46,7 @@ run    commit   stage reached       WNS (ns)   TNS (ns)  hold (ns)  overflow  DR
 014    65f8b09  GDS, partial        +0.355     0         +0.114     2         0      n/a         `014-trial-90mhz.rst`
 015a   695fc0c  GDS (scratch)       +0.290     0         +0.131     2         0      n/a         `015-capture-and-trunks.rst`
 015    3e47891  GDS, sign-off       +0.437     0         +0.120     2         0      544,649     `015-capture-and-trunks.rst`
+016a   597d195  GDS, sign-off       +0.220     0         +0.109     2         n/a    n/a         `016-release-2.0.rst`
+016r   f8d239e  GDS, record         +0.220     0         +0.109     2         n/a    538,008     `016-release-2.0.rst`
+016    9b83ee4  GDS, SIGNOFF PASS   +0.220     0         +0.109     2         0      538,008     `016-release-2.0.rst`
 =====  =======  ==================  =========  ========  =========  ========  =====  ==========  ==================================

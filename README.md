@@ -9,39 +9,85 @@ built in sky130hd at ss 1.60 V 100 C, on a die of 3040.6 x 2031.8 um fixed at
 RTL freeze. From release 2.0 one layout serves two speed grades: the standard
 grade at 78 MHz (`rmd`) and the fast grade at 90 MHz (`rmd90`).
 
-![Routed layout of the 2.0 candidate](doc/images/layout.png)
+![Routed layout of release 2.0](doc/images/layout.png)
 
 ## Status
 
-Release 1.1 (commit ccab77e, run 013) is the signed-off release, at 78 MHz.
-The head holds release 2.0 in progress: 1.1's function with its rate-term
-patch folded into the sources (RTL freeze of 2.0 at 1b400ad, since the
-90 MHz trial called for no RTL change), one layout closed at 90 MHz and
-signed off as both grades. It is not signed off yet.
+Release 2.0 (commit 9b83ee4, run 016) is **signed off** for both speed
+grades: SIGNOFF PASS for `rmd` (78 MHz) and for `rmd90` (90 MHz), each with
+the sign-off's release bars, from one layout, and the project's own checks
+passed on the same build. No item is pending (there is no `signoff/pending`).
 
-The last whole sign-off of both grades (run 015, layout of eeba435,
-configurations of 3e47891) passed every check but one for each grade: the
-placement rule found three repair buffers legalized into the boxes that hold
-the SRAM capture flops. Commit 8f8b469 removes the boxes before the clock
-tree; its layout has not had a whole sign-off yet.
+Release 2.0 has the function of release 1.1, whose rate-term patch is folded
+into the sources. The RTL is frozen at 1b400ad, the fold itself: the first
+placement at 90 MHz had no negative endpoint in any port or register group
+(run 014), so no RTL change was made. The layout is closed at 90 MHz with the
+outline, macros, pins and grid of 1.x, and signed off as both grades.
+Release 1.1 is commit ccab77e and release 1.0 commit 756bff4. Both are
+rebuilt at their commits, and signed off there only without the present
+lock, which holds the 2.0 bench and the fast grade's limits.
 
-| target | limit | measured | run, commit | from |
+The figures below are those of the 2.0 layout, from run 016 at 9b83ee4.
+
+| target | limit | standard grade, 78 MHz | fast grade, 90 MHz | from |
 |---|---|---|---|---|
-| setup slack, ss 1.60 V 100 C, 5% OCV, at 90 MHz | 0 | +0.437 ns | 015, 3e47891 | sign-off `rmd90` |
-| setup slack at 78 MHz | 0 | +1.745 ns | 015, 3e47891 | sign-off `rmd` |
-| hold slack, ff -40 C 1.95 V | 0 | +0.120 ns | 015, 3e47891 | sign-off `rmd` |
-| cycles per CTU, sustained | 1,200 | 964 | 015, 3e47891 | bench `workload` |
-| core_clk skew at ss | 0.6 ns | 0.313 ns | 015, eeba435 | own clock check |
-| core_clk insertion delay at ss | 3.5 ns | 3.101 ns | 015, eeba435 | own clock check |
-| manufacturability rules, routed | 0 | 0, 0, 0 | 015, eeba435 | own rules check |
-| SRAM read pin to capture flop | 100 um | 49.8 um | 015, eeba435 | placed-design check |
-| scan chains within 10% | 10% | 916 to 952 flops, 9 of 9 shift | 015, eeba435 | own scan test |
+| setup slack, ss 1.60 V 100 C, 5% OCV | 0 | +1.929 ns | +0.220 ns | sign-off |
+| hold slack, ff -40 C 1.95 V | 0 | +0.109 ns | +0.109 ns | sign-off |
+| cycles per CTU, sustained | 1,200 | 964 | 964 | bench `workload`, in the sign-off |
+| power, workload at tt | | 124.1 mW | 142.7 mW | sign-off |
+| static IR drop per rail, fed at both ends of every met5 strap | 3% | 0.34% (6.13 mV) | 0.39% (7.05 mV) | sign-off |
+| clock skew, core_clk at ss | 0.6 ns | 0.310 ns | same layout | own clock check, views' SPEF of each corner |
+| insertion delay, core_clk at ss | 3.5 ns | 3.109 ns | same layout | own clock check |
+| die area (outline fixed at RTL freeze) | 6,170,000 to 6,185,000 um2 | 6,178,013 um2 | same | sign-off goal |
+| utilization (cells, taps and macros over the core) | 45% at the freeze | 43.0% | same | own clock check's utilization item |
+| flops behind clock gates | 90% | 99.8% (8,301 of 8,319) | same | own power check |
+| idle standard-cell power against full load | 15% | not measured at 78 MHz | 4.7% (2.42 mW against 51.3 mW) | own power check, workload at 11.11 ns |
+| scan chains within 10%, shift through every chain | 10% | 916 to 952 flops, 9 of 9 chains shift | same | own scan test |
+| no unknown control output after reset | none | none in 1,878 cycles | same | own four-state run |
+| SRAM read pin to capture flop | 100 um | 49.8 um | same | placed-design check |
+| manufacturability rules, routed | 0 | 0, 0, 0 | same | own rules check; compliance report of the hand-off |
+| DRC, LVS, antennas, router violations | 0 | 0 | 0 | sign-off |
+| placed cells (no fill or taps) | about 37,000 | 45,308 | same | sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | sign-off, `--release` |
 
-Open points:
+Open and weak points, as far as they are known:
 
-- The sign-off's placement item of run 015 (three buffers in the capture
-  boxes), fixed at 8f8b469 and not yet signed off.
-- The own power check of the 2.0 layout has not finished.
+- Timing through the SRAMs rests on their typical-only views and is an
+  estimate, as are power and IR drop, which take the SRAMs' power from the
+  specification's estimates (5 and 3 mW per macro at 78 MHz, 5.8 and 3.5 mW
+  at 90 MHz).
+- Setup slack at 90 MHz is +0.220 ns, with the DC sum, an interpolation
+  lane and the SATD accumulation within 25 ps of each other. The RTL cuts that
+  the plan kept in reserve (registered DC partial sums, the cost add ahead of
+  the rank update) were not needed and were not made.
+- The placed cell count, 45,308, is above the requirements' estimate of
+  about 37,000 for the whole block. Synthesis gives 34,652 cells, and the
+  clock trees, hold repair and slew and timing repair add the rest (record
+  016 accounts for them by stage).
+- The sign-off's antenna check gave one SRAM input's diode no credit on met4
+  where the router's check found no fault. The route stage now keeps nets
+  into SRAM inputs under 10 um of met4 (three with a fixed stub into their pin
+  keep their wiring), and the sign-off passes, but the difference between the
+  two checks was not traced further (record 016).
+- The rule-1 manufacturability rule is met by a scripted ECO after routing in
+  two passes; the router alone leaves faults.
+- The idle ratio is measured at 90 MHz only. The standard grade has the same
+  leakage and less switching under load, so its ratio is not measured.
+- Five mutants survive the sign-off's mutant check, the same five as in 1.0
+  and 1.1. None changes the ports, and each fails the project's idle check,
+  which runs on the RTL only (`make own-idle`).
+- Global routing ends with 2 gcell edges over their derated capacity by 2
+  tracks in the datapath, each with free tracks; detailed routing clears
+  them (0 violations).
+- The Liberty models' SDCs hold the block's own tree delay at each corner in
+  the latency-free bounds of `core_rst_n` and the ring-domain scan ports, so a
+  top that changes those bounds must resolve them again (doc/integration.rst,
+  Hand-off constraints).
+- The limits of the directed bench runs are listed in
+  `doc/verification.rst`. The cases `rounding` and `lambda_max` run after
+  `narrow` and `borders` in the same runs, since the sign-off allows twelve
+  runs, so a fault that breaks those cases hides them.
+- The idle-power run's netlist simulation takes about 50 minutes.
 
 ## Using it
 
