@@ -23,9 +23,10 @@ into the sources. The RTL is frozen at 1b400ad, the fold itself: the first
 placement at 90 MHz had no negative endpoint in any port or register group
 (run 014), so no RTL change was made. The layout is closed at 90 MHz with the
 outline, macros, pins and grid of 1.x, and signed off as both grades.
-Release 1.1 is commit ccab77e and release 1.0 commit 756bff4. Both are
-rebuilt at their commits, and signed off there only without the present
-lock, which holds the 2.0 bench and the fast grade's limits.
+Release 1.1 is commit ccab77e and release 1.0 commit 756bff4. They were
+signed off against the lock of their own release. The present lock holds the
+2.0 bench and the fast grade's limits, so a sign-off at those commits now
+fails its lock check; they were not signed off again in 2.0.
 
 The figures below are those of the 2.0 layout, from run 016 at 9b83ee4.
 
