@@ -159,6 +159,12 @@ global-route overflow           4                   2
 cycles per CTU                  964                 964
 ==============================  ==================  ==================
 
+CI (``.ci/run``, which calls ``make ci NUM_CORES=8``) passed from a fresh
+clone of 9b83ee4 with an empty HOME in about 7 minutes: model tests, the
+function checks of ``rmd`` with mutants, the lock of ``rmd90``, the flow
+through placement with its checks, equivalence of the placed netlist and the
+early sign-off of both grades.
+
 Nothing was skipped. The own power check judges the idle share at 90 MHz
 only, and the standard grade's share is not measured.
 
