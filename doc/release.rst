@@ -70,6 +70,9 @@ against the lock of their own release.
 Release 1.1
 ===========
 
+The files and make targets that this section names are those of commit
+ccab77e. From release 2.0 on the patch is folded into the sources.
+
 Release 1.1 is release 1.0 with one functional change, made as an ECO on the
 1.0 routed database: the rate term of the rough cost is rounded to nearest,
 ``cost = SATD + ((lambda[q] * bits + 8) >> 4)``, where 1.0 truncated it
