@@ -28,28 +28,29 @@ signed off against the lock of their own release. The present lock holds the
 2.0 bench and the fast grade's limits, so a sign-off at those commits now
 fails its lock check; they were not signed off again in 2.0.
 
-The figures below are those of the 2.0 layout, from run 016 at 9b83ee4.
+The figures below are those of the 2.0 layout, all from run 016 at 9b83ee4
+(the release build; the capture distance also on its final routed database).
 
-| target | limit | standard grade, 78 MHz | fast grade, 90 MHz | from |
-|---|---|---|---|---|
-| setup slack, ss 1.60 V 100 C, 5% OCV | 0 | +1.929 ns | +0.220 ns | sign-off |
-| hold slack, ff -40 C 1.95 V | 0 | +0.109 ns | +0.109 ns | sign-off |
-| cycles per CTU, sustained | 1,200 | 964 | 964 | bench `workload`, in the sign-off |
-| power, workload at tt | | 124.1 mW | 142.7 mW | sign-off |
-| static IR drop per rail, fed at both ends of every met5 strap | 3% | 0.34% (6.13 mV) | 0.39% (7.05 mV) | sign-off |
-| clock skew, core_clk at ss | 0.6 ns | 0.310 ns | same layout | own clock check, views' SPEF of each corner |
-| insertion delay, core_clk at ss | 3.5 ns | 3.109 ns | same layout | own clock check |
-| die area (outline fixed at RTL freeze) | 6,170,000 to 6,185,000 um2 | 6,178,013 um2 | same | sign-off goal |
-| utilization (cells, taps and macros over the core) | 45% at the freeze | 43.0% | same | own clock check's utilization item |
-| flops behind clock gates | 90% | 99.8% (8,301 of 8,319) | same | own power check |
-| idle standard-cell power against full load | 15% | not measured at 78 MHz | 4.7% (2.42 mW against 51.3 mW) | own power check, workload at 11.11 ns |
-| scan chains within 10%, shift through every chain | 10% | 916 to 952 flops, 9 of 9 chains shift | same | own scan test |
-| no unknown control output after reset | none | none in 1,878 cycles | same | own four-state run |
-| SRAM read pin to capture flop | 100 um | 49.8 um | same | placed-design check |
-| manufacturability rules, routed | 0 | 0, 0, 0 | same | own rules check; compliance report of the hand-off |
-| DRC, LVS, antennas, router violations | 0 | 0 | 0 | sign-off |
-| placed cells (no fill or taps) | about 37,000 | 45,308 | same | sign-off |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | sign-off, `--release` |
+| target | limit | standard grade, 78 MHz | fast grade, 90 MHz | run, commit | from |
+|---|---|---|---|---|---|
+| setup slack, ss 1.60 V 100 C, 5% OCV | 0 | +1.929 ns | +0.220 ns | 016, 9b83ee4 | sign-off |
+| hold slack, ff -40 C 1.95 V | 0 | +0.109 ns | +0.109 ns | 016, 9b83ee4 | sign-off |
+| cycles per CTU, sustained | 1,200 | 964 | 964 | 016, 9b83ee4 | bench `workload`, in the sign-off |
+| power, workload at tt | | 124.1 mW | 142.7 mW | 016, 9b83ee4 | sign-off |
+| static IR drop per rail, fed at both ends of every met5 strap | 3% | 0.34% (6.13 mV) | 0.39% (7.05 mV) | 016, 9b83ee4 | sign-off |
+| clock skew, core_clk at ss | 0.6 ns | 0.310 ns | same layout | 016, 9b83ee4 | own clock check, views' SPEF of each corner |
+| insertion delay, core_clk at ss | 3.5 ns | 3.109 ns | same layout | 016, 9b83ee4 | own clock check |
+| die area (outline fixed at RTL freeze) | 6,170,000 to 6,185,000 um2 | 6,178,013 um2 | same | 016, 9b83ee4 | sign-off goal |
+| utilization (cells, taps and macros over the core) | 45% at the freeze | 43.0% | same | 016, 9b83ee4 | own clock check's utilization item |
+| flops behind clock gates | 90% | 99.8% (8,301 of 8,319) | same | 016, 9b83ee4 | own power check |
+| idle standard-cell power against full load | 15% | not measured at 78 MHz | 4.7% (2.42 mW against 51.3 mW) | 016, 9b83ee4 | own power check, workload at 11.11 ns |
+| scan chains within 10%, shift through every chain | 10% | 916 to 952 flops, 9 of 9 chains shift | same | 016, 9b83ee4 | own scan test |
+| no unknown control output after reset | none | none in 1,878 cycles | same | 016, 9b83ee4 | own four-state run |
+| SRAM read pin to capture flop | 100 um | 49.8 um | same | 016, 9b83ee4 | placed-design check |
+| manufacturability rules, routed | 0 | 0, 0, 0 | same | 016, 9b83ee4 | own rules check; compliance report of the hand-off |
+| DRC, LVS, antennas, router violations | 0 | 0 | 0 | 016, 9b83ee4 | sign-off |
+| placed cells (no fill or taps) | about 37,000 | 45,308 | same | 016, 9b83ee4 | sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | 016, 9b83ee4 | sign-off, `--release` |
 
 Open and weak points, as far as they are known:
 
