@@ -24,6 +24,7 @@
     "rtl/rmd.sv"
   ],
   "inc": [],
+  "defines": {"SATD_LANES": "2"},
   "clocks": [
     {"port": "core_clk", "period_ns": 12.82, "target_ns": 12.82},
     {"port": "ring_clk", "period_ns": 50.0, "target_ns": 50.0}
@@ -34,6 +35,7 @@
     "top": "rmd_tb",
     "files": ["tb/rmd_tb.sv"],
     "inc": [],
+    "defines": {"SATD_LANES": "2"},
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",

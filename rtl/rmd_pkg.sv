@@ -1,12 +1,21 @@
 // Shared parameters and the operation tag of the rough-mode-decision block
 package rmd_pkg;
 
-  // Datapath width
-  localparam int SATD_LANES = 2;
+  // Datapath width, from the design file's define (2 for the 720p60 part, 1 for the 720p30 part)
+  localparam int SATD_LANES = `SATD_LANES;
   localparam int PRED_LANES = 16 * SATD_LANES;
 
-  // Scan chains declared at the top: seven for core_clk, two for ring_clk
-  localparam int SCAN_CHAINS = 9;
+  // Source window: four banks and 16 CTU slots per SATD lane
+  localparam int SOURCE_BANKS = 4 * SATD_LANES;
+  localparam int WINDOW_SLOTS = 16 * SATD_LANES;
+  localparam int SLOT_BITS = $clog2(WINDOW_SLOTS);
+
+  // Tile index within a PU (eight tiles of 32 samples, or sixteen of 16)
+  localparam int TILE_BITS = (SATD_LANES == 1) ? 4 : 3;
+
+  // Scan chains declared at the top. The 720p60 part has seven for core_clk and two for
+  // ring_clk; the 720p30 part has seven for core_clk and three for ring_clk.
+  localparam int SCAN_CHAINS = (SATD_LANES == 1) ? 10 : 9;
 
   // Cycles from an operation's issue to its predicted samples
   localparam int PRED_LATENCY = 4;
@@ -43,7 +52,7 @@ package rmd_pkg;
     logic       split;
     logic [1:0] size;
     logic [5:0] mode;
-    logic [2:0] tile;       // tile within the PU (N = 16: 0 to 7, N = 8: 0 to 1)
+    logic [TILE_BITS-1:0] tile;  // tile within the PU
     logic       pass;       // planar pass (0 or 1); 0 for other modes
   } op_t;
 

@@ -1,16 +1,5 @@
-# Sign-off settings that both grades share: the design, its layout files, the SRAM views,
-# inserted scan ports and clock-domain crossings. Paths follow the implementation.
-design = "design.json"
-patience = 3
-
-# The build folder; -D build=FOLDER judges another build of the same flow
-[vars]
-build = "build"
-
-[files]
-synth = "$build/synth/rmd.v"
-def = "$build/layout/6_final.def"
-gds = "$build/layout/6_final.gds"
+# Sign-off settings that both parts share: the SRAM views, inserted scan ports and clock-domain
+# crossings. Each part's file names its design, build folder and layout files.
 
 # The kit's macro models print every access; these equal them without messages.
 # The views are the flow's run-time copies. The Liberty holds every input pin to 0.5 ns of

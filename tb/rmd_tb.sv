@@ -10,7 +10,8 @@ module rmd_tb;
   localparam int PU_WORDS = 12;
   localparam int CHAIN_BITS = 630;
   localparam int STATUS_BITS = 16;
-  localparam int WINDOW_CTUS = 32;
+  // 32 CTU slots in the 720p60 part and 16 in the 720p30 part, from the design file's define
+  localparam int WINDOW_CTUS = 16 * `SATD_LANES;
   localparam int MAX_WIDTH = 51;
 
   // Case sizes
