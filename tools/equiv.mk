@@ -1,16 +1,16 @@
 # Equivalence of the synthesized and placed netlists with the RTL
 
 ifndef RESULTS
-$(error tools/equiv.mk needs RESULTS, SYNTH_DIR and RTL_FILES, so include it after the layout stages)
+$(error tools/equiv.mk needs RESULTS, SYNTH_DIR, RTL_FILES and DESIGN_DEFINES, so include it after the layout stages)
 endif
 
-.PHONY: equiv equiv-synth
+.PHONY: equiv equiv-synth equiv-freeze
 
 # eqcheck refuses any path through a symbolic link, and build/ is one
-BUILD_REAL = $(shell readlink -f $(BUILD))
+BUILD_REAL = $(shell readlink -m $(BUILD))
 EQUIV_DIR = $(BUILD_REAL)/equiv
 EQUIV_TOP = rmd
-EQUIV_LIBS = $(shell readlink -f $(SLOW_LIB_FILE) $(SRAM_LIBS))
+EQUIV_LIBS = $(shell readlink -m $(SLOW_LIB_FILE) $(SRAM_LIBS))
 EQUIV_WALL_S = 540
 
 # Both clocks are listed, which needs control_rule off. Glitches on clocks and resets, and the
@@ -28,14 +28,14 @@ space := $(empty) $(empty)
 comma := ,
 quoted = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
 
-# Job folder $(1), netlist $(2), ports left out $(3)
+# Job folder $(1), netlist $(2), ports left out $(3), RTL $(4) and its defines $(5)
 # eqcheck also refuses inputs in its working folder, so they go one folder below it.
 define run_equiv
 	rm -rf $(1)
 	mkdir -p $(1)/in
 
 	$(SYNTH_EXE) ref --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --remove-port ,$(3)) \
-	  --threads $(NUM_CORES) --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(RTL_FILES)
+	  $(addprefix -D ,$(5)) --threads $(NUM_CORES) --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(4)
 
 	cp $(2) $(1)/in/netlist.v
 	for port in $(3); do \
@@ -70,7 +70,7 @@ endef
 # Synthesized netlist
 # Synthesis ties scan_out low, as the RTL does, so here it is compared.
 equiv-synth: $(SYNTH_DIR)/rmd.v
-	$(call run_equiv,$(EQUIV_DIR)/synth,$(shell readlink -f $<),)
+	$(call run_equiv,$(EQUIV_DIR)/synth,$(shell readlink -f $<),,$(RTL_FILES),$(DESIGN_DEFINES))
 
 # Placed netlist
 PLACED_NETLIST_SCRIPT = $(EQUIV_DIR)/write_placed_netlist.tcl
@@ -79,4 +79,20 @@ equiv: $(RESULTS)/3_place.odb
 	mkdir -p $(EQUIV_DIR)
 	printf 'read_db %s\nwrite_verilog %s\n' $(shell readlink -f $<) $(EQUIV_DIR)/placed.v > $(PLACED_NETLIST_SCRIPT)
 	$(ROUTER_CMD) $(PLACED_NETLIST_SCRIPT)
-	$(call run_equiv,$(EQUIV_DIR)/place,$(EQUIV_DIR)/placed.v,$(SCAN_OUTPUTS))
+	$(call run_equiv,$(EQUIV_DIR)/place,$(EQUIV_DIR)/placed.v,$(SCAN_OUTPUTS),$(RTL_FILES),$(DESIGN_DEFINES))
+
+# 2-lane netlist against the RTL frozen for release 2.0
+# The frozen sources are taken from git into the build folder, in the order of their own design
+# file, which predates the defines. The hints of the head's synthesis name the head's RTL, but
+# they only guide the search.
+FREEZE_COMMIT = 1b400ad
+FREEZE_RTL = $(EQUIV_DIR)/freeze_rtl
+FREEZE_FILES = $$(python3 -c 'import json, sys; print(*[sys.argv[2] + "/" + path for path in json.load(open(sys.argv[1]))["files"]])' \
+  $(FREEZE_RTL)/design.json $(FREEZE_RTL))
+
+equiv-freeze: $(SYNTH_DIR)/rmd.v
+	test $(PART) = p60 || { echo "equiv-freeze: the RTL frozen for release 2.0 is that of the 2-lane part"; exit 1; }
+	rm -rf $(FREEZE_RTL)
+	mkdir -p $(FREEZE_RTL)
+	git archive $(FREEZE_COMMIT) design.json rtl | tar -x -C $(FREEZE_RTL)
+	$(call run_equiv,$(EQUIV_DIR)/freeze,$(shell readlink -f $<),,$(FREEZE_FILES),)

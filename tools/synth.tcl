@@ -4,15 +4,59 @@
 lassign $argv design_json out_dir
 file mkdir $out_dir
 
-# Sources and top of the design description
+# Top, sources and defines of the design description
+# Only the top level of the file counts: the bench has files and defines of its own. gatesyn's Tcl
+# has no JSON package and runs no other program, so the file is read token by token.
+proc design_entry {tokens key} {
+  set depth 0
+  set count [llength $tokens]
+  for {set index 0} {$index < $count} {incr index} {
+    set token [lindex $tokens $index]
+    if {$depth == 1 && $token eq "\"$key\"" && [lindex $tokens [expr {$index + 1}]] eq ":"} {
+      set first [expr {$index + 2}]
+      switch -- [lindex $tokens $first] {
+        null { return {} }
+        \{ - \[ {}
+        default { return [list [lindex $tokens $first]] }
+      }
+      set level 0
+      for {set last $first} {$last < $count} {incr last} {
+        switch -- [lindex $tokens $last] {
+          \{ - \[ { incr level }
+          \} - \] { if {[incr level -1] == 0} break }
+        }
+      }
+      return [lrange $tokens [expr {$first + 1}] [expr {$last - 1}]]
+    }
+    switch -- $token {
+      \{ - \[ { incr depth }
+      \} - \] { incr depth -1 }
+    }
+  }
+  return {}
+}
+
+proc design_words {tokens} {
+  set words {}
+  foreach token $tokens {
+    if {$token ni {: ,}} {
+      lappend words [string trim $token \"]
+    }
+  }
+  return $words
+}
+
 set channel [open $design_json]
-set description [read $channel]
+set tokens [regexp -all -inline {"[^"]*"|[][{}:,]|[^][{}:,"\s]+} [read $channel]]
 close $channel
-regexp {"top"\s*:\s*"([^"]+)"} $description -> top
-regexp {"files"\s*:\s*\[([^\]]*)\]} $description -> file_list
-set sources {}
-foreach {match path} [regexp -all -inline {"([^"]+)"} $file_list] {
-  lappend sources $path
+set top [design_words [design_entry $tokens top]]
+set sources [design_words [design_entry $tokens files]]
+set define_options {}
+foreach {name value} [design_words [design_entry $tokens defines]] {
+  lappend define_options -define $name=$value
+}
+if {$top eq "" || [llength $sources] == 0} {
+  error "$design_json gives no top or no files"
 }
 
 set_thread_count $env(NUM_CORES)
@@ -41,7 +85,7 @@ set_design_rules -same_polarity
 set_clock_gating -cells $env(CLOCK_GATE_CELL)
 
 # Sources and constraints
-read_rtl -top $top {*}$sources
+read_rtl -top $top {*}$define_options {*}$sources
 read_sdc -read_dir [file dirname $env(SIGNOFF_SDC_HELPER)] $env(SDC_FILE)
 
 # Stages and hints for eqcheck share one folder. They guide its search and leave the netlist as
