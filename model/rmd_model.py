@@ -58,6 +58,134 @@ def z_index(u, v):
     return (u & 1) + 2 * (v & 1) + 4 * ((u >> 1) & 1) + 8 * ((v >> 1) & 1)
 
 
+def map_pu(column, row):
+    """PU number of the 8x8 PU at best-mode map entry (column, row)."""
+    return 5 + z_index(column, row)
+
+
+def map_dependencies(pu):
+    """PUs of the same CTU whose map entries the MPMs of pu read."""
+    shape = PU_SHAPES[pu]
+    needed = []
+    if shape.x0 > 0:
+        needed.append(map_pu((shape.x0 - 1) >> 2, shape.y0 >> 2))
+    if shape.y0 > 0:
+        needed.append(map_pu(shape.x0 >> 2, (shape.y0 - 1) >> 2))
+    return tuple(needed)
+
+
+# Processing schedule of each part
+
+# Idle issue cycles that the sequencer puts between a PU and one that reads
+# its map entry, and the cycles by which the entry must be final before that
+# PU ranks its first cost
+DEP_GAP = 4
+
+Step = namedtuple("Step", "pus gap")
+PuTiming = namedtuple("PuTiming", "start first_rank last")
+
+# Two lanes: two 8x8 PUs of one anti-diagonal in a step where the diagonal
+# allows, and a gap before the first step of every diagonal after the first
+TWO_LANE_STEPS = ((0,), (1,), (5,), (7, 6), (13, 8), (9,), (15, 14), (11, 10),
+                  (16, 17), (12,), (19, 18), (20,), (2,), (3,), (4,))
+TWO_LANE_GAP_STEPS = (3, 4, 6, 8, 10, 11)
+
+
+def two_lane_schedule():
+    return [Step(pus, DEP_GAP if number in TWO_LANE_GAP_STEPS else 0)
+            for number, pus in enumerate(TWO_LANE_STEPS)]
+
+
+def one_lane_schedule(gap=DEP_GAP, gap_diagonals=(1, 6),
+                      ascending_diagonals=()):
+    """Steps of the one-lane part: one PU each, diagonals swept x descending.
+
+    The arguments give the faulty orders that the unit tests must reject.
+    """
+    steps = [Step((0,), 0), Step((1,), 0)]
+    for diagonal in range(7):
+        columns = range(max(0, diagonal - 3), min(diagonal, 3) + 1)
+        if diagonal not in ascending_diagonals:
+            columns = reversed(columns)
+        before = gap if diagonal in gap_diagonals else 0
+        for column in columns:
+            steps.append(Step((map_pu(column, diagonal - column),), before))
+            before = 0
+    steps += [Step((pu,), 0) for pu in (2, 3, 4)]
+    return steps
+
+
+def schedule(lanes):
+    return two_lane_schedule() if lanes == 2 else one_lane_schedule()
+
+
+def cycles_per_mode(n, lanes):
+    """Issue cycles of one mode of a PU with block side n."""
+    return max(1, n * n // (16 * lanes))
+
+
+def issue_times(steps, lanes):
+    """Issue cycle of the first operation, the first ranked cost and the last
+    operation of every PU, counted from the CTU's first issue.
+
+    Planar takes two passes per tile, so its cost is ranked with the second
+    pass of its last tile. Ranking follows issue by the same latency for every
+    operation, so issue cycles compare as rank cycles do.
+    """
+    cycle = 0
+    times = {}
+    for step in steps:
+        cycle += step.gap
+        length = 0
+        for pu in step.pus:
+            per_mode = cycles_per_mode(PU_SHAPES[pu].n, lanes)
+            length = max(length, (MODE_COUNT + 1) * per_mode)
+            times[pu] = PuTiming(cycle, cycle + 2 * per_mode - 1,
+                                 cycle + (MODE_COUNT + 1) * per_mode - 1)
+        cycle += length
+    return times
+
+
+def schedule_cycles(steps, lanes):
+    """Issue cycles of one CTU, gaps included."""
+    times = issue_times(steps, lanes)
+    return max(timing.last for timing in times.values()) + 1
+
+
+def mpm_margins(steps, lanes):
+    """Cycles from each map entry becoming final to the first ranked cost of
+    each PU that reads it, keyed (writer, reader).
+
+    An entry is final in the cycle after its PU's last cost is ranked. A PU
+    read before its writer has run gives a negative margin.
+    """
+    times = issue_times(steps, lanes)
+    margins = {}
+    for pu, timing in times.items():
+        for writer in map_dependencies(pu):
+            margins[(writer, pu)] = timing.first_rank - (times[writer].last
+                                                         + 1)
+    return margins
+
+
+# Source banks of each part
+
+def source_location(lanes, slot, row, column):
+    """(bank, address) of word column (0 to 3) of CTU row (0 to 15)."""
+    if lanes == 2:
+        bank = (row + 4 * (column & 1) + 2 * (column >> 1)) % 8
+        return bank, slot * 8 + (row >> 3) * 4 + column
+    return (row + column) % 4, slot * 16 + row
+
+
+def window_slots(lanes):
+    return 16 * lanes
+
+
+def source_banks(lanes):
+    return 4 * lanes
+
+
 # References
 
 def available(width, cx, cy, pu, x, y, height=None):
@@ -305,6 +433,9 @@ def mpm_candidates(x0, y0, best, left_column, above_row):
         b = DC
     else:
         b = above_row[x0 >> 2]
+    if a is None or b is None:
+        raise ValueError("PU at (%d, %d) reads a map entry that is not final"
+                         % (x0, y0))
     return a, b
 
 
@@ -350,14 +481,18 @@ def source_block(frame, cx, cy, shape):
 
 
 def process_ctu(frame, width, cx, cy, qp, lambdas, left_column, above_row,
-                keep_details=False):
-    """Result words (252) and the best-mode map best[row][column] of a CTU."""
+                keep_details=False, order=PROCESS_ORDER):
+    """Result words (252) and the best-mode map best[row][column] of a CTU.
+
+    order is the order in which the PUs are ranked. The words do not depend
+    on it as long as every PU follows the PUs whose map entries it reads.
+    """
     lam = lambdas[min(qp, MAX_QP)]
     best = [[None] * 4 for _ in range(4)]
     records = [None] * PU_COUNT
     details = {} if keep_details else None
 
-    for pu in PROCESS_ORDER:
+    for pu in order:
         shape = PU_SHAPES[pu]
         corner, above, left = references(frame, width, cx, cy, pu)
         source = source_block(frame, cx, cy, shape)
@@ -426,7 +561,7 @@ def _as_config(config):
     return Config(list(lambdas), width)
 
 
-def run_stream(beats, configs, keep_details_for=None):
+def run_stream(beats, configs, keep_details_for=None, order=PROCESS_ORDER):
     """CtuResult of every complete CTU, in arrival order."""
     configs = [_as_config(config) for config in configs]
     live = None
@@ -475,7 +610,7 @@ def run_stream(beats, configs, keep_details_for=None):
         keep = keep_details_for is not None and number == keep_details_for
         words, best, details = process_ctu(frame, width, cx, cy, ctu["qp"],
                                            live.lambdas, left_column,
-                                           above_row, keep)
+                                           above_row, keep, order)
         maps[(cx, cy)] = best
         lam = live.lambdas[min(ctu["qp"], MAX_QP)]
         results.append(CtuResult(frame_number, cx, cy, ctu["qp"], lam, width,

@@ -478,6 +478,262 @@ def test_design_review_o1():
     assert len({specified, clause, rejected}) == 3
 
 
+
+# Schedules of both parts
+
+def one_lane_map_order():
+    return [(model.PU_SHAPES[step.pus[0]].x0 >> 2,
+             model.PU_SHAPES[step.pus[0]].y0 >> 2)
+            for step in model.one_lane_schedule()[2:18]]
+
+
+def schedule_faults(steps, lanes):
+    """Every way in which a schedule breaks the MPM order, as text."""
+    faults = []
+    position = {pu: number for number, step in enumerate(steps)
+                for pu in step.pus}
+    if sorted(position) != list(range(model.PU_COUNT)):
+        faults.append("PUs %s" % sorted(position))
+    for pu, number in sorted(position.items()):
+        for writer in model.map_dependencies(pu):
+            if position[writer] >= number:
+                faults.append("PU %d runs before or with PU %d, whose map "
+                              "entry it reads" % (pu, writer))
+            elif position[writer] == number - 1 and \
+                    steps[number].gap < model.DEP_GAP:
+                faults.append("PU %d follows PU %d, whose map entry it "
+                              "reads, with a gap of %d"
+                              % (pu, writer, steps[number].gap))
+    for (writer, reader), margin in sorted(
+            model.mpm_margins(steps, lanes).items()):
+        if margin < model.DEP_GAP:
+            faults.append("PU %d ranks its first cost %d cycles after PU "
+                          "%d's map entry is final" % (reader, margin, writer))
+    return faults
+
+
+def test_one_lane_order():
+    assert one_lane_map_order() == [
+        (0, 0), (1, 0), (0, 1), (2, 0), (1, 1), (0, 2), (3, 0), (2, 1),
+        (1, 2), (0, 3), (3, 1), (2, 2), (1, 3), (3, 2), (2, 3), (3, 3)]
+    steps = model.one_lane_schedule()
+    assert [step.pus[0] for step in steps[:2]] == [0, 1]
+    assert [step.pus[0] for step in steps[18:]] == [2, 3, 4]
+    assert [number for number, step in enumerate(steps) if step.gap] == \
+        [3, 17]
+    assert all(step.gap in (0, model.DEP_GAP) for step in steps)
+
+
+def test_map_dependencies():
+    assert model.map_dependencies(0) == model.map_dependencies(1) == ()
+    assert model.map_dependencies(2) == (model.map_pu(1, 0),)
+    assert model.map_dependencies(3) == (model.map_pu(0, 1),)
+    assert model.map_dependencies(4) == (model.map_pu(1, 2),
+                                         model.map_pu(2, 1))
+    assert model.map_dependencies(model.map_pu(3, 3)) == (
+        model.map_pu(2, 3), model.map_pu(3, 2))
+    assert model.map_dependencies(model.map_pu(0, 2)) == (
+        model.map_pu(0, 1),)
+
+
+def test_mirrored_sweep_also_keeps_the_order():
+    # Every diagonal x ascending is the mirror image and holds as well; only
+    # a mix of directions puts a PU right after its neighbour
+    mirrored = model.one_lane_schedule(ascending_diagonals=range(7))
+    assert schedule_faults(mirrored, 1) == []
+
+
+@pytest.mark.parametrize("lanes", (1, 2))
+def test_schedule_keeps_the_mpm_order(lanes):
+    assert schedule_faults(model.schedule(lanes), lanes) == []
+    assert min(model.mpm_margins(model.schedule(lanes), lanes).values()) \
+        == model.DEP_GAP + 1
+
+
+def test_worked_case_of_the_last_diagonal():
+    # (3,3) reads (2,3) and (3,2), both on diagonal 5, and follows (2,3)
+    steps = model.one_lane_schedule()
+    times = model.issue_times(steps, 1)
+    last, previous, other = (model.map_pu(3, 3), model.map_pu(2, 3),
+                             model.map_pu(3, 2))
+    assert times[last].start == times[previous].last + 1 + model.DEP_GAP
+    margins = model.mpm_margins(steps, 1)
+    assert margins[(previous, last)] == model.DEP_GAP + 1
+    assert margins[(other, last)] == model.DEP_GAP + 1 + 36
+
+    # Without the gap the entry is final one cycle before it is needed
+    bare = model.one_lane_schedule(gap_diagonals=(1,))
+    assert model.mpm_margins(bare, 1)[(previous, last)] == 1
+
+
+BAD_SCHEDULES = [
+    ("diagonal %d swept x ascending" % diagonal,
+     dict(ascending_diagonals=(diagonal,))) for diagonal in range(1, 6)
+] + [
+    ("no gap before diagonal 1", dict(gap_diagonals=(6,))),
+    ("no gap before diagonal 6", dict(gap_diagonals=(1,))),
+    ("gaps of one cycle", dict(gap=1)),
+]
+
+
+@pytest.mark.parametrize("label,arguments", BAD_SCHEDULES)
+def test_bad_schedules_are_caught(label, arguments):
+    assert schedule_faults(model.one_lane_schedule(**arguments), 1), label
+
+
+def test_swapped_step_is_caught():
+    steps = model.one_lane_schedule()
+    steps[3], steps[4] = steps[4], steps[3]
+    steps[2], steps[3] = steps[3], steps[2]
+    assert any("before or with" in fault
+               for fault in schedule_faults(steps, 1))
+
+
+def test_schedule_cycles():
+    # 36 mode slots of 16, 4 and 1 cycles, and two gaps
+    assert model.schedule_cycles(model.one_lane_schedule(), 1) == \
+        36 * (16 + 4 + 16 + 3 * 4) + 2 * model.DEP_GAP == 1736
+    # 36 mode slots of 8, 2 and 1 cycles, ten wavefront slots, six gaps
+    assert model.schedule_cycles(model.two_lane_schedule(), 2) == \
+        36 * (8 + 2 + 10 + 3 * 2) + 6 * model.DEP_GAP == 960
+    # 720p30 at 78 MHz
+    assert 78000000 // (40 * 45 // 2 * 30) == 2888
+
+
+@pytest.mark.parametrize("lanes", (1, 2))
+def test_schedule_order_gives_the_same_words(lanes):
+    beats, configs, expected = model.read_case(os.path.join(CASES_DIR,
+                                                            "borders"))
+    order = [pu for step in model.schedule(lanes) for pu in step.pus]
+    assert model.process_stream(beats, configs) == expected
+    words = [word for result in model.run_stream(beats, configs,
+                                                 order=order)
+             for word in result.words]
+    assert words == expected
+
+
+def test_order_that_reads_early_is_refused():
+    beats, configs, expected = model.read_case(os.path.join(CASES_DIR,
+                                                            "narrow"))
+    order = [pu for step in model.one_lane_schedule() for pu in step.pus]
+    order.remove(model.map_pu(3, 3))
+    order.insert(order.index(model.map_pu(2, 3)), model.map_pu(3, 3))
+    with pytest.raises(ValueError, match="not final"):
+        model.run_stream(beats, configs, order=order)
+
+
+def test_workload_shows_every_early_map_read():
+    # A map entry read before it is final still holds the previous CTU's
+    # mode at that position. For every pair of PUs in which one reads the
+    # other's entry, the workload has CTUs where that old mode changes the
+    # reader's MPMs, and with them its header word.
+    beats, configs, expected = model.read_case(os.path.join(CASES_DIR,
+                                                            "workload"))
+    results = model.run_stream(beats, configs)
+    pairs = [(writer, reader) for reader in range(model.PU_COUNT)
+             for writer in model.map_dependencies(reader)]
+    assert len(pairs) == 28
+    shown = dict.fromkeys(pairs, 0)
+    for previous, current in zip(results, results[1:]):
+        for writer, reader in pairs:
+            place = model.PU_SHAPES[writer]
+            shape = model.PU_SHAPES[reader]
+            early = [row[:] for row in current.best]
+            early[place.y0 >> 2][place.x0 >> 2] = \
+                previous.best[place.y0 >> 2][place.x0 >> 2]
+            arguments = (shape.x0, shape.y0)
+            final = model.mpm_from_candidates(*model.mpm_candidates(
+                *arguments, current.best, current.left_column,
+                current.above_row))
+            stale = model.mpm_from_candidates(*model.mpm_candidates(
+                *arguments, early, current.left_column, current.above_row))
+            shown[(writer, reader)] += final != stale
+    assert min(shown.values()) >= 10, shown
+
+
+# Source banks of both parts
+
+def words_of_ctu():
+    return [(row, column) for row in range(16) for column in range(4)]
+
+
+def bank_faults(lanes, location):
+    faults = []
+    slots = model.window_slots(lanes)
+    banks = model.source_banks(lanes)
+    places = set()
+    for slot in range(slots):
+        for row, column in words_of_ctu():
+            bank, address = location(lanes, slot, row, column)
+            if not (0 <= bank < banks and 0 <= address < 256):
+                faults.append("slot %d word (%d, %d) at bank %d address %d"
+                              % (slot, row, column, bank, address))
+            places.add((bank, address))
+    if len(places) != slots * 64:
+        faults.append("%d words share a place" % (slots * 64 - len(places)))
+
+    def spread(words, label):
+        used = [location(lanes, 0, row, column)[0] for row, column in words]
+        if len(set(used)) != len(used):
+            faults.append("%s reads banks %s" % (label, used))
+
+    for row in range(16):
+        spread([(row, column) for column in range(4)], "beat %d" % row)
+    if lanes == 1:
+        for block_row in range(4):
+            for column in range(4):
+                block = [(4 * block_row + row, column) for row in range(4)]
+                spread(block, "block (%d, %d)" % (block_row, column))
+                # The transposed block at (column, block_row) holds these
+                # same four words
+                spread(list(reversed(block)),
+                       "transposed block (%d, %d)" % (column, block_row))
+    else:
+        for tile_row in range(4):
+            for pair in range(2):
+                spread([(4 * tile_row + row, 2 * pair + half)
+                        for row in range(4) for half in range(2)],
+                       "4x8 tile (%d, %d)" % (tile_row, pair))
+        for tile_row in range(2):
+            for column in range(4):
+                spread([(8 * tile_row + row, column) for row in range(8)],
+                       "8x4 tile (%d, %d)" % (tile_row, column))
+    return faults
+
+
+@pytest.mark.parametrize("lanes", (1, 2))
+def test_source_banks(lanes):
+    assert bank_faults(lanes, model.source_location) == []
+
+
+def test_one_lane_bank_mapping():
+    assert model.window_slots(1) == 16 and model.source_banks(1) == 4
+    assert model.source_location(1, 15, 15, 3) == (2, 255)
+    assert model.source_location(1, 3, 6, 1) == (3, 54)
+    # A column of four rows, as a left reference read, spans all banks
+    assert {model.source_location(1, 0, 9 + row, 2)[0]
+            for row in range(4)} == {0, 1, 2, 3}
+
+
+BAD_MAPPINGS = [
+    ("bank from the row only",
+     lambda lanes, slot, row, column: (row % 4, slot * 16 + 4 * column
+                                       + row // 4)),
+    ("bank from the column only",
+     lambda lanes, slot, row, column: (column, slot * 16 + row)),
+    ("17 words a slot",
+     lambda lanes, slot, row, column: ((row + column) % 4, slot * 17 + row)),
+    ("rows 8 apart share an address",
+     lambda lanes, slot, row, column: ((row + column) % 4,
+                                       slot * 16 + (row & 7))),
+]
+
+
+@pytest.mark.parametrize("label,location", BAD_MAPPINGS)
+def test_bad_mappings_are_caught(label, location):
+    assert bank_faults(1, location), label
+
+
 # Stream
 
 def gradient_data(level, slope):
