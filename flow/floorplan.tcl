@@ -30,9 +30,10 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     $line_master { lappend line_buffer $inst } \
     $result_master { lappend result_buffer $inst }
 }
-if {[llength $banks] != 8 || [llength $line_buffer] != 1 || [llength $result_buffer] != 1} {
-  utl::error FLW 901 "Expected 8 banks, 1 line buffer and 1 result buffer, found [llength $banks], [llength $line_buffer] and [llength $result_buffer]."
+if {[llength $banks] ni {4 8} || [llength $line_buffer] != 1 || [llength $result_buffer] != 1} {
+  utl::error FLW 901 "Expected 4 or 8 banks, 1 line buffer and 1 result buffer, found [llength $banks], [llength $line_buffer] and [llength $result_buffer]."
 }
+set rows [expr {[llength $banks] / 2}]
 set bank_width [microns [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height [microns [[[lindex $banks 0] getMaster] getHeight]]
 
@@ -77,35 +78,56 @@ proc edge_nets {inst} {
   return $count
 }
 
-# Bank stack, rows 0 to 3 from the south, columns 0 and 1 from the west. Rows alternate R0 and MX,
-# so the read ports (north edge as drawn) of rows 0 and 1, and of rows 2 and 3, face each other.
-set bank_orient {R0 MX R0 MX}
+# Bank stack, two columns from the west and two rows (720p30 part) or four (2-lane part) from the
+# south. Rows alternate R0 and MX, so the read ports (north edge as drawn) of rows 0 and 1, and of
+# rows 2 and 3, face each other.
+set bank_orient [lrange {R0 MX R0 MX} 0 [expr {$rows - 1}]]
 set bank_edges [dict create]
 foreach inst $banks {
   dict set bank_edges [$inst getName] [edge_nets $inst]
 }
-proc stack_nets {facing rows} {
-  upvar banks banks bank_edges bank_edges bank_orient bank_orient
+proc bank_at {column row} {
+  upvar banks banks rows rows
+  lindex $banks [expr {$rows * $column + $row}]
+}
+proc stack_nets {facing facing_rows} {
+  upvar banks banks bank_edges bank_edges bank_orient bank_orient rows rows
   set total 0
-  foreach row $rows {
+  foreach row $facing_rows {
     set edge [expr {[lindex $bank_orient $row] eq "R0" ? $facing : [string map {N S S N} $facing]}]
     foreach column {0 1} {
-      set inst [lindex $banks [expr {4 * $column + $row}]]
+      set inst [bank_at $column $row]
       incr total [dict get $bank_edges [$inst getName] $edge]
     }
   }
   return $total
 }
 
-# Horizontal channels of the stack, from the south: below row 0, then between the rows. The
-# read channels lie between rows 0 and 1 and between rows 2 and 3.
+# Horizontal channels of the stack, from the south: below row 0, then between the rows, then above
+# the top row. The read channels lie between rows 0 and 1 and between rows 2 and 3.
 set stack_channels {}
-foreach {facing_north facing_south pitch} [list {} 0 $horizontal_pitch  0 1 $read_pitch  1 2 $horizontal_pitch \
-    2 3 $read_pitch  3 {} $horizontal_pitch] {
-  set nets [expr {[stack_nets N $facing_north] + [stack_nets S $facing_south]}]
+for {set channel 0} {$channel <= $rows} {incr channel} {
+  set below [expr {$channel > 0 ? $channel - 1 : {}}]
+  set above [expr {$channel < $rows ? $channel : {}}]
+  set pitch [expr {$channel % 2 ? $read_pitch : $horizontal_pitch}]
+  set nets [expr {[stack_nets N $below] + [stack_nets S $above]}]
   lappend stack_channels [expr {max($min_channel, $nets * $pitch)}]
 }
-set stack_height [expr {4 * $bank_height + [tcl::mathop::+ {*}$stack_channels]}]
+set stack_height [expr {$rows * $bank_height + [tcl::mathop::+ {*}$stack_channels]}]
+
+# Line buffer under the 720p30 part's stack
+# Beside the two bank rows it would leave the result buffer no room at the east edge, so it stands
+# south of column 1, read port (north edge) up. The channel above it carries its read port's nets
+# as well as the write nets of row 0, and its capture flops.
+set line_inst [lindex $line_buffer 0]
+set line_edges [edge_nets $line_inst]
+if {$rows == 2} {
+  set line_height [microns [[$line_inst getMaster] getHeight]]
+  set line_channel [expr {max($min_channel, [dict get $line_edges S] * $horizontal_pitch)}]
+  set under_nets [expr {[stack_nets S 0] + [dict get $line_edges N]}]
+  lset stack_channels 0 [expr {max($min_channel, $under_nets * $horizontal_pitch + 25.0 + 2 * $macro_halo)}]
+  set stack_height [expr {$line_channel + $line_height + $rows * $bank_height + [tcl::mathop::+ {*}$stack_channels]}]
+}
 
 if {[llength [$block getRows]] == 0} {
 
@@ -126,7 +148,7 @@ if {[llength [$block getRows]] == 0} {
   }
   utl::info FLW 902 "Test enable of $joined clock gates joined to scan_mode."
 
-  # Outline, fixed at RTL freeze
+  # Outline of the 2-lane part, fixed at RTL freeze
   # Sized from the routed layout at the freeze: 657,362 um2 of cells, 61,185 um2 of taps (1.696%
   # of the row area) and 2,013,512 um2 of macros. Rows cover the core but for the macros and
   # 50,579 um2 of halos and row ends beside them, so at 45% utilization
@@ -135,6 +157,16 @@ if {[llength [$block getRows]] == 0} {
   # ten sites and to whole rows.
   set core_width 3022.20
   set core_height 2015.52
+
+  # Outline of the 720p30 part, until its RTL freeze
+  # The larger estimate of cells and taps, 0.50 mm2, with 1,250,661 um2 of macros (four banks, the
+  # line and result buffers) gives 0.45 core = 500,000 + 1,250,661, so a core of 3.890 mm2 or
+  # 2415.7 x 1610.5 um at 1.5:1, rounded up as above. The freeze replaces it with the measured
+  # area.
+  if {[llength $banks] == 4} {
+    set core_width 2419.60
+    set core_height 1612.96
+  }
   if {$core_height < $stack_height} {
     utl::error FLW 903 [format "The bank stack of %.1f um does not fit the core height of %.1f um." $stack_height $core_height]
   }
@@ -199,57 +231,67 @@ foreach inst [$block getInsts] {
   }
 }
 set west_nets [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] src_*]]
-foreach row {0 1 2 3} {
-  incr west_nets [dict get $bank_edges [[lindex $banks $row] getName] W]
+for {set row 0} {$row < $rows} {incr row} {
+  incr west_nets [dict get $bank_edges [[bank_at 0 $row] getName] W]
 }
 set loader_strip [expr {max($min_channel, $loader_area / (0.25 * $stack_height) + $west_nets * $vertical_pitch)}]
 
 # Channel between the columns: read controls of column 0 and write controls of column 1
 set middle_nets 0
-foreach row {0 1 2 3} {
-  incr middle_nets [dict get $bank_edges [[lindex $banks $row] getName] E]
-  incr middle_nets [dict get $bank_edges [[lindex $banks [expr {4 + $row}]] getName] W]
+for {set row 0} {$row < $rows} {incr row} {
+  incr middle_nets [dict get $bank_edges [[bank_at 0 $row] getName] E]
+  incr middle_nets [dict get $bank_edges [[bank_at 1 $row] getName] W]
 }
 set middle_channel [expr {max($min_channel, $middle_nets * $vertical_pitch)}]
 
 # Read channels
 # The fixed outline leaves the core taller than the stack. The spare height, less 6.9 um for the
-# snap of each row, goes to the two read channels: besides the read data they carry the loader's
+# snap of each macro row, goes to the read channels: besides the read data they carry the loader's
 # and the clock tree's way east, and they overflowed first in trial global routes.
-set spare [expr {$core_top - $core_bottom - $stack_height - 4 * 6.9}]
-set extra [expr {max(0.0, floor($spare / 2 / 6.9) * 6.9)}]
-foreach channel {1 3} {
-  lset stack_channels $channel [expr {[lindex $stack_channels $channel] + $extra}]
+if {$rows == 4} {
+  set spare [expr {$core_top - $core_bottom - $stack_height - 4 * 6.9}]
+  set extra [expr {max(0.0, floor($spare / 2 / 6.9) * 6.9)}]
+  foreach channel {1 3} {
+    lset stack_channels $channel [expr {[lindex $stack_channels $channel] + $extra}]
+  }
+} else {
+  set spare [expr {$core_top - $core_bottom - $stack_height - 3 * 6.9}]
+  lset stack_channels 1 [expr {[lindex $stack_channels 1] + max(0.0, floor($spare / 6.9) * 6.9)}]
 }
 
 # Bank columns
 set column_left [list [expr {$core_left + $loader_strip}] [expr {$core_left + $loader_strip + $bank_width + $middle_channel}]]
 set y [expr {$core_bottom + [lindex $stack_channels 0]}]
-foreach row {0 1 2 3} {
+if {$rows == 2} {
+  set line_bottom [place_at $line_inst [lindex $column_left 1] [expr {$core_bottom + $line_channel}] R0]
+  set y [expr {$line_bottom + $line_height + [lindex $stack_channels 0]}]
+}
+for {set row 0} {$row < $rows} {incr row} {
   foreach column {0 1} {
-    set inst [lindex $banks [expr {4 * $column + $row}]]
+    set inst [bank_at $column $row]
     set placed_y [place_at $inst [lindex $column_left $column] $y [lindex $bank_orient $row]]
   }
   set y [expr {$placed_y + $bank_height + [lindex $stack_channels [expr {$row + 1}]]}]
 }
 set stack_right [expr {[lindex $column_left 1] + $bank_width}]
-set stack_top [expr {$y - [lindex $stack_channels 4]}]
+set stack_top [expr {$y - [lindex $stack_channels $rows]}]
 if {$stack_top > $core_top + 1e-6} {
   utl::error FLW 906 [format "The bank stack ends at %.1f um, above the core top at %.1f um." $stack_top $core_top]
 }
 
-# Line buffer south, east of the banks, read port (north edge) towards the datapath
+# Line buffer of the 2-lane part, south and east of the banks, read port (north edge) towards the
+# datapath
 # Its north-west corner stands beside the mouth of the read channel of rows 0 and 1, whose nets
 # turn north past it, so the channel between it and the banks carries those too.
-set line_inst [lindex $line_buffer 0]
-set line_edges [edge_nets $line_inst]
-set east_nets [expr {[dict get $line_edges W] + [stack_nets N 0] + [stack_nets S 1]}]
-foreach row {0 1 2 3} {
-  incr east_nets [dict get $bank_edges [[lindex $banks [expr {4 + $row}]] getName] E]
+if {$rows == 4} {
+  set east_nets [expr {[dict get $line_edges W] + [stack_nets N 0] + [stack_nets S 1]}]
+  for {set row 0} {$row < $rows} {incr row} {
+    incr east_nets [dict get $bank_edges [[bank_at 1 $row] getName] E]
+  }
+  set line_left [expr {$stack_right + max($min_channel, $east_nets * $vertical_pitch)}]
+  set line_bottom [expr {$core_bottom + max($min_channel, [dict get $line_edges S] * $horizontal_pitch)}]
+  place_at $line_inst $line_left $line_bottom R0
 }
-set line_left [expr {$stack_right + max($min_channel, $east_nets * $vertical_pitch)}]
-set line_bottom [expr {$core_bottom + max($min_channel, [dict get $line_edges S] * $horizontal_pitch)}]
-place_at $line_inst $line_left $line_bottom R0
 
 # Result buffer at the east edge, read port (north edge) towards the output logic
 set result_inst [lindex $result_buffer 0]
@@ -258,10 +300,10 @@ set result_width [microns [[$result_inst getMaster] getWidth]]
 set result_left [expr {$core_right - max($min_channel, [dict get $result_edges E] * $vertical_pitch) - $result_width}]
 set result_left [track_x $result_left $result_width down]
 set result_bottom [expr {$core_bottom + max($min_channel, [dict get $result_edges S] * $horizontal_pitch)}]
-set line_right [expr {$line_left + [microns [[$line_inst getMaster] getWidth]]}]
-set gap [expr {$result_left - $line_right}]
+set line_right [microns [[$line_inst getBBox] xMax]]
+set gap [expr {$result_left - max($line_right, $stack_right)}]
 if {$gap < max($min_channel, ([dict get $line_edges E] + [dict get $result_edges W]) * $vertical_pitch)} {
-  utl::error FLW 907 [format "Line and result buffers are %.1f um apart, too close for their channel." $gap]
+  utl::error FLW 907 [format "The result buffer is %.1f um from the macros west of it, too close for the channel." $gap]
 }
 place_at $result_inst $result_left $result_bottom R0
 
@@ -287,22 +329,25 @@ proc soft_blockage {x1 y1 x2 y2} {
   $blockage setSoft
 }
 set rows_y {}
-foreach row {0 1 2 3} {
-  set box [[lindex $banks $row] getBBox]
+for {set row 0} {$row < $rows} {incr row} {
+  set box [[bank_at 0 $row] getBBox]
   lappend rows_y [list [microns [$box yMin]] [microns [$box yMax]]]
 }
 set stack_left [lindex $column_left 0]
-soft_blockage [expr {[lindex $column_left 0] + $bank_width}] [lindex $rows_y 0 0] [lindex $column_left 1] [lindex $rows_y 3 1]
-soft_blockage $stack_left [lindex $rows_y 1 1] $stack_right [lindex $rows_y 2 0]
-soft_blockage $stack_left $core_bottom $stack_right [lindex $rows_y 0 0]
-soft_blockage $stack_left [lindex $rows_y 3 1] $stack_right $core_top
+set top_row [expr {$rows - 1}]
+soft_blockage [expr {[lindex $column_left 0] + $bank_width}] [lindex $rows_y 0 0] [lindex $column_left 1] [lindex $rows_y $top_row 1]
+if {$rows == 4} {
+  soft_blockage $stack_left [lindex $rows_y 1 1] $stack_right [lindex $rows_y 2 0]
+  soft_blockage $stack_left $core_bottom $stack_right [lindex $rows_y 0 0]
+}
+soft_blockage $stack_left [lindex $rows_y $top_row 1] $stack_right $core_top
 
 # East side of the stack and the mouths of the read channels
 # Nets that leave the channels fan out along the stack's east side, and trial global routes
 # overflowed where cells stood there. A strip of 40 um along the stack and the last 60 um of each
 # read channel stay free of global placement.
-soft_blockage $stack_right [lindex $rows_y 0 0] [expr {$stack_right + 40.0}] [lindex $rows_y 3 1]
-foreach {below above} {0 1 2 3} {
+soft_blockage $stack_right [lindex $rows_y 0 0] [expr {$stack_right + 40.0}] [lindex $rows_y $top_row 1]
+foreach {below above} [lrange {0 1 2 3} 0 $top_row] {
   soft_blockage [expr {$stack_right - 60.0}] [lindex $rows_y $below 1] $stack_right [lindex $rows_y $above 0]
 }
 
