@@ -1,12 +1,28 @@
-# Floorplan and scan checks on a placed design (PLACED_DESIGN: .odb or .def)
+# Floorplan and scan checks on a placed design (PLACED_DESIGN: .odb or .def, PART: p60 or p30)
 
 set utilization_low 0.40
 set utilization_high 0.50
 set keep_out_um 14.0
 set bank_master sky130_sram_1kbyte_1rw1r_32x256_8
-set bank_count 8
-set chain_count 9
+set line_master sky130_sram_1kbyte_1rw1r_8x1024_8
+set result_master sky130_sram_2kbyte_1rw1r_32x512_8
 set chain_spread 0.10
+
+# Banks, scan chains and die of each part
+# The 720p30 part's die follows the plan's estimate until its RTL freeze, and its chain count is
+# that of its first synthesis.
+set parts {
+  p60 {banks 8 chains 9 die {3040.60 2031.84}}
+  p30 {banks 4 chains 10 die {2438.00 1629.28}}
+}
+set part [expr { [info exists ::env(PART)] ? $::env(PART) : "p60" }]
+if { ![dict exists $parts $part] } {
+  puts "check_placed: FAIL  PART is '$part', not one of [dict keys $parts]"
+  exit 1
+}
+set bank_count [dict get $parts $part banks]
+set chain_count [dict get $parts $part chains]
+lassign [dict get $parts $part die] die_width_um die_height_um
 set top_signal_layer met4
 set sram_pattern sky130_sram_*
 set capture_flop_pattern {^sky130_fd_sc_hd__s?e?df}
@@ -67,6 +83,14 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
+
+puts "check_placed:        part $part, [file tail [expr { [info exists design] ? $design : {the open design} }]]"
+
+# Outline
+set die_width [expr { double([$die dx]) / $dbu }]
+set die_height [expr { double([$die dy]) / $dbu }]
+verdict [expr { abs($die_width - $die_width_um) < 0.005 && abs($die_height - $die_height_um) < 0.005 }] \
+  [format "die %.2f x %.2f um, expected %.2f x %.2f um" $die_width $die_height $die_width_um $die_height_um]
 
 # Utilization
 set cell_area 0.0
@@ -130,7 +154,21 @@ foreach macro $macros {
     }
   }
 }
-verdict [expr { [llength $macros] > 0 }] "[llength $macros] macros"
+set kinds [dict create $bank_master 0 $line_master 0 $result_master 0]
+set others {}
+foreach macro $macros {
+  set master [[$macro getMaster] getName]
+  if { [dict exists $kinds $master] } {
+    dict incr kinds $master
+  } else {
+    lappend others "[$macro getName] ($master)"
+  }
+}
+verdict [expr { [dict get $kinds $bank_master] == $bank_count && [dict get $kinds $line_master] == 1
+                && [dict get $kinds $result_master] == 1 && [llength $others] == 0 }] \
+  [format "%d macros: %d banks, %d line buffer, %d result buffer, expected %d, 1 and 1 %s" [llength $macros] \
+    [dict get $kinds $bank_master] [dict get $kinds $line_master] [dict get $kinds $result_master] $bank_count \
+    [join [lrange $others 0 4] {, }]]
 verdict [expr { $worst_edge_um >= $keep_out_um }] \
   [format "macro to core edge at least %.0f um (closest %.2f um, %s)" $keep_out_um $worst_edge_um $worst_edge]
 if { [llength $macros] > 1 } {
@@ -163,6 +201,15 @@ foreach bank [lsort -integer -index 1 $banks] {
 }
 verdict [expr { [llength $misoriented] == 0 && [llength $banks] > 0 }] \
   "bank orientation by row, R0 then MX ([expr { $row + 1 }] rows) [join $misoriented {, }]"
+
+# Line and result buffers with their read ports (north edge as drawn) up
+set misoriented {}
+foreach macro $macros {
+  if { [[$macro getMaster] getName] in [list $line_master $result_master] && [$macro getOrient] != "R0" } {
+    lappend misoriented "[$macro getName] [$macro getOrient]"
+  }
+}
+verdict [expr { [llength $misoriented] == 0 }] "line and result buffers R0 [join $misoriented {, }]"
 
 # Pin sides and layers
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
@@ -355,6 +402,10 @@ verdict [expr { [llength $unswapped] == 0 }] \
   "every flip-flop a scan flop ([llength $unswapped] not) [join [lrange $unswapped 0 4] {, }]"
 
 set chain_faults {}
+set scan_ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in\[*}]]
+if { $scan_ports != $chain_count } {
+  lappend chain_faults "$scan_ports scan_in ports for $chain_count chains"
+}
 set chains {}
 for { set index 0 } { $index < $chain_count } { incr index } {
   set in_term [$block findBTerm "scan_in\[$index\]"]
