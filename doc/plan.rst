@@ -8,11 +8,16 @@ decimated luma from the encoder's downscaler. A 32x32 CTU arrives as a 16x16
 sample block, and its 32x32, 16x16 and 8x8 PUs become one 16x16, four 8x8 and
 sixteen 4x4 sample blocks, 21 PUs in all.
 
-At 720p60 a frame has 40 x 22.5 CTUs, so 78 MHz leaves 1,444 cycles per CTU.
-The block is specified to need at most 1,200 cycles per CTU sustained and is
-scheduled for about 1,000. From release 2.0 one layout serves two speed
-grades, the standard grade at 78 MHz and a fast grade at 90 MHz (see `Speed
-grades`_).
+The same sources build two parts, which differ in one sizing parameter, the
+number of SATD lanes (see `Parts`_). Both give the same result words for
+every input. The 720p60 part has two SATD lanes. At 720p60 a frame has 40 x
+22.5 CTUs, so 78 MHz leaves 1,444 cycles per CTU. The part must need at most
+1,200 cycles per CTU sustained and is scheduled for about 1,000. From release
+2.0 one layout of it serves two speed grades, the standard grade at 78 MHz and
+a fast grade at 90 MHz (see `Speed grades`_). The 720p30 part has one SATD
+lane, four source banks and an outline of its own, and runs at 78 MHz only.
+At 720p30 the same clock leaves 2,888 cycles per CTU. That part must need at
+most 2,100 and is scheduled for about 1,850.
 
 This document is the specification. Ports and registers are tabulated in
 :doc:`interface`, and the findings of the design review in
@@ -22,10 +27,11 @@ Clocks and resets
 -----------------
 
 ``core_clk`` runs at 78 MHz (12.82 ns) in the standard grade and at 90 MHz
-(11.11 ns) in the fast grade, and clocks everything except the configuration
-ring. ``ring_clk`` runs at 20 MHz (50 ns), is asynchronous to
-``core_clk`` and clocks the ring, its staging register and the live
-configuration. In scan shift (mode ``shift``) both clocks run at 20 MHz.
+(11.11 ns) in the fast grade of the 720p60 part, and at 78 MHz in the 720p30
+part. It clocks everything except the configuration ring. ``ring_clk`` runs at
+20 MHz (50 ns), is asynchronous to ``core_clk`` and clocks the ring, its
+staging register and the live configuration. In scan shift (mode ``shift``)
+both clocks run at 20 MHz.
 
 ``core_rst_n`` is active low. It is asserted asynchronously and released
 through a two-flop synchronizer, so the core leaves reset on the second
@@ -40,14 +46,15 @@ configuration untouched (see `Reset of one domain`_).
 Speed grades
 ------------
 
-The standard grade and the fast grade are the same netlist and layout. The
-layout is built and closed with the fast grade's constraints and signed off
-against each grade's limits. Only the functional core period differs, 12.82 ns
-against 11.11 ns, and with it the SRAM power estimates, which scale with the
-clock (5.8 mW for a 256x32 or 512x32 macro and 3.5 mW for the 1024x8 macro at
-90 MHz). Port delays, uncertainties, OCV, corners, the clock tree limits, the
-idle limits, the IR-drop limit and the 1,200 cycles per CTU are the same in
-both, so a neighbour's logic sees the same budget at either speed.
+The standard grade and the fast grade of the 720p60 part are the same netlist
+and layout. The layout is built and closed with the fast grade's constraints
+and signed off against each grade's limits. Only the functional core period
+differs, 12.82 ns against 11.11 ns, and with it the SRAM power estimates, which
+scale with the clock (5.8 mW for a 256x32 or 512x32 macro and 3.5 mW for the
+1024x8 macro at 90 MHz). Port delays, uncertainties, OCV, corners, the clock
+tree limits, the idle limits, the IR-drop limit and the 1,200 cycles per CTU
+are the same in both, so a neighbour's logic sees the same budget at either
+speed.
 
 Both SDCs take the core period from one variable, ``CORE_PERIOD``, which
 defaults to the fast grade's 11.11 ns. The clock-domain crossings are bounded
@@ -78,9 +85,42 @@ pins, enable flops off the critical endpoints) have no failing path to answer,
 and each would add flops to the scan chains and latency to the clock tree.
 Run 014 has the path groups.
 
-The scan chains therefore keep their flops. The two ``ring_clk`` chains hold
-951 and 952 flops and the seven ``core_clk`` chains 916 or 917, which is
-within 10% of each other.
+The scan chains therefore keep their flops (see `Scan chains`_).
+
+Parts
+-----
+
+``SATD_LANES`` is one value for the whole design. Each part's design file
+sets it through a single define that both the RTL and the testbench read, so
+they are always built for the same part. Everything below holds for both
+parts unless a section says otherwise.
+
+==============================  ==================  ==================
+item                            720p60 part         720p30 part
+==============================  ==================  ==================
+``SATD_LANES``                  2                   1
+interpolation lanes             32                  16
+predicted samples per cycle     32                  16
+ranker lists                    2                   1
+source banks                    8                   4
+CTU slots in the window         32                  16
+macros                          10                  6
+scan ports (``scan_in``)        9                   10, provisional
+cycles per CTU required         1,200               2,100
+cycles per CTU scheduled        about 1,000         about 1,850
+core clock                      78 or 90 MHz        78 MHz
+==============================  ==================  ==================
+
+The line buffer, the result buffer, the ports other than scan, the ring, the
+clocks and the port budgets are the same in both parts, and so is every limit
+but the cell ceiling and the cycles per CTU. The 720p60
+part's elaboration is logically equal to the RTL frozen for release 2.0
+(commit 1b400ad), so the 2.0 layout and its sign-off still describe it.
+
+The 720p30 part runs each CTU in about twice the time, so its 16 window
+slots hold as much time as the 32 of the 720p60 part. At the rate each part
+must sustain, 32 x 1,444 and 16 x 2,888 cycles at 78 MHz both come to
+0.59 ms, and the window absorbs the same jitter in the source's fetches.
 
 Source interface and frame format
 ---------------------------------
@@ -117,18 +157,33 @@ detect.
 Source window
 ~~~~~~~~~~~~~
 
-Accepted CTUs wait in a window of 32 CTU slots held in eight source banks of
-256 words of 32 bits. A word holds four horizontally adjacent samples, the
-leftmost in bits 7:0. Word (row ``r``, word column ``c``) of the CTU in slot
-``s`` is stored in
+Accepted CTUs wait in a window of CTU slots held in the source banks, each
+of 256 words of 32 bits. The 720p60 part has 32 slots in eight banks and the
+720p30 part 16 slots in four. A word holds four horizontally adjacent
+samples, the leftmost in bits 7:0. Word (row ``r``, word column ``c``) of the
+CTU in slot ``s`` is stored as follows:
 
-* bank ``(r + 4*(c & 1) + 2*(c >> 1)) mod 8``,
-* address ``s*8 + (r >> 3)*4 + c``.
+===========  ================================  ==========================
+part         bank                              address
+===========  ================================  ==========================
+720p60       ``(r + 4*(c & 1) + 2*(c >> 1))    ``s*8 + (r >> 3)*4 + c``
+             mod 8``
+720p30       ``(r + c) mod 4``                 ``s*16 + r``
+===========  ================================  ==========================
 
-A beat then writes four different banks, and both a 4-row by 8-sample tile
-and an 8-row by 4-sample tile read eight different banks.
+In the 720p60 part a beat then writes four different banks, and both a 4-row
+by 8-sample tile and an 8-row by 4-sample tile read eight different banks.
+In the 720p30 part a beat writes all four banks, and a 4x4 block (four rows
+of one word column) reads all four. Row ``4i + k`` of the block in word
+column ``c`` lies in bank ``(k + c) mod 4``, so a rotation of the four words
+by ``c`` puts them in row order. Horizontal modes read the transposed block,
+which is made of the same four words, so transposition is wiring after that
+rotation. Four consecutive rows of one word column, as a 4x4 PU's left
+references need, also read all four banks. For example, word (6, 1) of the
+CTU in slot 3 lies in bank 3 at address 54, and the last word of slot 15 at
+address 255.
 
-``src_ready`` is low while all 32 slots are in use, during a core reset, and
+``src_ready`` is low while every slot is in use, during a core reset, and
 in the first two ``core_clk`` cycles after the core leaves reset. The first
 beat after a core reset is therefore taken on the third rising edge after the
 core leaves reset at the earliest, once the request synchronizer (see
@@ -137,7 +192,8 @@ A slot is in use from the first beat written into it until it is released.
 The slot of CTU ``k-1`` is released when CTU ``k-1`` has issued its last
 source read and its bottom-row copy to the line buffer is done, and CTU ``k``
 has read its left references or starts a new row. The window therefore holds
-the CTU being processed, its left neighbour, and up to 30 CTUs ahead.
+the CTU being processed, its left neighbour, and up to 30 CTUs ahead in the
+720p60 part or 14 in the 720p30 part.
 
 Line buffer
 ~~~~~~~~~~~
@@ -493,9 +549,18 @@ rises.
 Processing schedule
 -------------------
 
-The datapath produces 32 predicted samples per cycle, and two SATD lanes each
-take one 4x4 block per cycle (parameter ``SATD_LANES`` = 2). Every CTU is
-processed in four phases:
+Each SATD lane takes one 4x4 block per cycle, and the interpolation lanes
+predict 16 samples per cycle for each SATD lane. An operation predicts one
+tile of a PU in one mode. In the 720p60 part a tile is 32 samples (4 rows by
+8), and in the 8x8 phase each lane takes a 4x4 PU of its own. In the 720p30
+part a tile is one 4x4 block. Tile ``t`` of a PU of side ``N`` then covers
+rows ``4*(t div (N/4))`` to ``+3`` and columns ``4*(t mod (N/4))`` to ``+3``
+of the prediction frame (transposed for modes 2 to 17), so a mode takes 16,
+4 or 1 cycles. Modes run in the order planar, DC, 2 to 34. Planar takes two
+passes per tile, the second in the cycle after the first, so a PU takes 36
+mode slots. Every CTU is processed in four phases.
+
+720p60 part:
 
 ==================================  =====  ========  =====  ======
 phase                               PUs    cycles    mode   cycles
@@ -511,22 +576,91 @@ reference loads and pipeline fill                           40
 total                                                       1,000
 ==================================  =====  ========  =====  ======
 
-Modes run in the order planar, DC, 2 to 34. Planar takes two slots because
-the lanes compute it in two passes. The first 16x16 PU (z-index 0) needs no
-map entry of the current CTU, so it runs before the wavefront. The 8x8 PUs run
-by anti-diagonal (``column + row`` = 0 to 6), two per slot. A diagonal's
-neighbours are on the diagonal before it, so the sequencer leaves four idle
-cycles between diagonals, which makes every map entry final at least four
-cycles before a PU that uses it has its first cost ranked. The other three
-16x16 PUs need map entries from diagonals 1 to 3 and run last.
+720p30 part:
+
+==================================  =====  ========  =====  ======
+phase                               PUs    cycles    mode   cycles
+                                           per mode  slots
+==================================  =====  ========  =====  ======
+32x32 PU                            1      16        36     576
+first 16x16 PU                      1      4         36     144
+8x8 PUs by anti-diagonal, one at a  16     1         36     576
+time                                                 x 16
+gaps before diagonals 1 and 6                               8
+other three 16x16 PUs               3      4         36     432
+reference loads and pipeline fill                           110
+total                                                       1,850
+==================================  =====  ========  =====  ======
+
+The 720p60 part issues 960 cycles per CTU and its workload run measures 964,
+so its reference loads and pipeline fill cost 4 cycles, well under the 40
+planned. The 720p30 part issues 1,736 cycles, and the 110 cycles on top are a
+planning margin, not a measurement. Even the planned 1,850 leaves 250 cycles
+to the required 2,100, and 2,888 are available at 720p30.
+
+The first 16x16 PU (z-index 0) needs no map entry of the current CTU, so it
+runs before the 8x8 PUs. The other three 16x16 PUs read map entries (1, 0),
+(0, 1), (1, 2) and (2, 1) and run last, hundreds of cycles after those
+entries are final.
+
+Order of the 8x8 PUs
+~~~~~~~~~~~~~~~~~~~~
+
+An 8x8 PU reads its MPM candidates from the map entries of its left and
+above neighbours, which lie on the anti-diagonal (``column + row``) before
+its own. A map entry is final in the cycle after the last cost of its PU is
+ranked, and a PU that reads it must rank its first cost at least four cycles
+(``DEP_GAP``) after that. The ranker asserts this for every PU. Both parts
+therefore run the 8x8 PUs by anti-diagonal, 0 to 6, and put four idle issue
+cycles before a PU that would otherwise directly follow a PU it reads.
+
+In the 720p60 part two PUs of one diagonal run in one slot, one per lane, and
+a gap goes before every diagonal after the first (six gaps, 24 cycles). No
+PU then runs in the slot directly after one it reads without a gap.
+
+In the 720p30 part the PUs run one at a time, 36 cycles each, and every
+diagonal is swept with ``x`` descending:
+
+========  ===============================  ===================
+diagonal  PUs in issue order (map column,  idle cycles before
+          row)
+========  ===============================  ===================
+0         (0, 0)                           0
+1         (1, 0), (0, 1)                   4
+2         (2, 0), (1, 1), (0, 2)           0
+3         (3, 0), (2, 1), (1, 2), (0, 3)   0
+4         (3, 1), (2, 2), (1, 3)           0
+5         (3, 2), (2, 3)                   0
+6         (3, 3)                           4
+========  ===============================  ===================
+
+PUs of one diagonal never read each other, so only the first PU of a
+diagonal can follow a PU it reads. With every diagonal swept the same way,
+that happens in two places only. Diagonal 1 starts with (1, 0), which reads
+(0, 0), and diagonal 6 is (3, 3) alone, which reads (2, 3) and (3, 2). A gap
+goes before each of them, and every other PU has at least one whole PU (36
+cycles) between it and any PU it reads.
+
+Take (3, 3). Its candidate A is (2, 3) and B is (3, 2), both on diagonal 5,
+so whatever the order of that diagonal, (3, 3) follows a PU it reads. Say
+(2, 3) issues mode 34 in cycle ``T``. Without a gap, the first pass of
+planar for (3, 3) would issue in ``T + 1`` and its second pass, whose cost is
+ranked first, in ``T + 2``, so the entry would be final one cycle ahead of
+the first cost, not four. The RTL assertion would fire in every CTU, and
+without it (3, 3) could take its mode bits from the previous CTU's entry.
+With the gap, (3, 3) issues from ``T + 5`` and the entry is final five cycles
+ahead. The entry of (3, 2), 36 cycles earlier, is final 41 cycles ahead.
+Sweeping directions must not be mixed. Diagonal 2 swept ``x`` ascending after
+diagonal 1 would put (0, 2) directly after (0, 1), which it reads.
 
 The 16 samples of each 4x4 PU are loaded into the idle half of double-buffered
-source registers during the previous slot, because the two PUs of one slot
-always share source banks. In the wavefront the source port of the banks is
-free for the next PUs' references, the next CTU's left column and this CTU's
-bottom row. Horizontal modes run the vertical path with the references
-exchanged, against the transposed source, which the 8-row by 4-sample tile
-reads.
+source registers during the previous slot in the 720p60 part, because the two
+PUs of one slot always share source banks. In that part's 8x8 phase the
+source port of the banks is free for the next PUs' references, the next
+CTU's left column and this CTU's bottom row. Horizontal modes run the
+vertical path with the references exchanged, against the transposed source,
+which the 8-row by 4-sample tile reads in the 720p60 part and the same 4x4
+block in the 720p30 part.
 
 A CTU needs its result-buffer slot free (the CTU two before it fully sent)
 before it starts, so a low ``res_ready`` stalls processing and then input,
@@ -549,12 +683,13 @@ source tile path       bank capture, word rotation, transposition, 4x4 source
                        registers
 projection network     reference extension for negative angles, coarse
                        window per tile, fine window per row, DC sum
-interpolation lanes    32 two-tap predictors ``a + ((f*(b-a) + 16) >> 5)``;
-                       planar in two passes
+interpolation lanes    16 two-tap predictors ``a + ((f*(b-a) + 16) >> 5)``
+                       per SATD lane; planar in two passes
 SATD lanes             residual, two Hadamard stages, absolute sum,
                        per-mode accumulation
-ranker                 cost, two eight-deep sorted lists with output copies,
-                       best-mode map, left-column register, MPMs, result writes
+ranker                 cost, an eight-deep sorted list with its output copy
+                       per SATD lane, best-mode map, left-column register,
+                       MPMs, result writes
 result port            result-buffer reads, valid/ready output
 configuration          ring, staging, live table, request and acknowledge
                        synchronizers, status
@@ -571,18 +706,21 @@ accumulation and rank. The rank update adds the CTU's precomputed rate term
 entries and shifts, in one cycle, because in the wavefront 4x4 costs arrive
 every cycle. When a PU ends, its eight entries move to the lane's output copy
 in the same cycle and are written out with its MPM entries during the next
-slot.
+slot. In the 720p30 part one list ranks every PU. A PU there takes at least
+36 cycles and its record at most 11 writes, so the single output copy is
+always written out before the next PU ends.
 
 Memories
 ~~~~~~~~
 
-All ten macros are ``1rw1r`` and sit behind one wrapper per kind. No cycle
+The macros are ``1rw1r`` and sit behind one wrapper per kind, ten in the
+720p60 part and six in the 720p30 part, which has four source banks. No cycle
 reads and writes one address of a macro.
 
 =======================================  =====  ==============================
 macro                                    count  use
 =======================================  =====  ==============================
-``sky130_sram_1kbyte_1rw1r_32x256_8``    8      source banks: port 0 written
+``sky130_sram_1kbyte_1rw1r_32x256_8``    8, 4   source banks: port 0 written
                                                 by the loader, port 1 read by
                                                 the tile path and reference
                                                 fetch
@@ -593,7 +731,7 @@ macro                                    count  use
                                                 ``p`` at ``256*slot + 12*p``
 =======================================  =====  ==============================
 
-Every data output in use (``dout1`` of all ten macros) drives exactly one
+Every data output in use (``dout1`` of every macro) drives exactly one
 load, the D pin of its capture flop, with no buffer or other cell in front.
 The write ports' ``dout0`` outputs have no load. The macros allow 27.56 fF on
 a data output, and the capture flop (``sdfxtp_1`` or ``sdfxtp_2``) takes at
@@ -633,8 +771,45 @@ third of the block's cells.
 
 Full scan uses ``sdfxtp`` and ``sdfrtp``, swapped in after the floorplan and
 stitched by location after global placement, one clock domain per chain, with
-chains within 10% of each other in length. ``scan_mode`` holds the clock gates
-open, bypasses the core reset synchronizer and deselects the macros.
+chains within 10% of each other in length (the longest at most 1.1 times the
+shortest). ``scan_mode`` holds the clock gates open, bypasses the core reset
+synchronizer and deselects the macros.
+
+Scan chains
+~~~~~~~~~~~
+
+In the 720p60 part the two ``ring_clk`` chains hold 951 and 952 flops and the
+seven ``core_clk`` chains 916 or 917, nine chains in all.
+
+The 720p30 part has the same 1,903 ``ring_clk`` flops, because the ring and
+the live table do not shrink, but only about 4,000 to 4,300 ``core_clk``
+flops by estimate. With the ring in two chains, every core chain would have
+to hold 866 to 1,046 flops (952 / 1.1 rounded up, 951 x 1.1 rounded down).
+Four core chains would then take 3,464 to 4,184 flops and five 4,330 to
+5,230, and a count in between fits neither. The part's ring is therefore
+stitched as three chains of 634, 634 and 635 flops, and each core chain then
+holds 578 to 697 flops (635 / 1.1 = 577.3 and 634 x 1.1 = 697.4). With the
+flops shared evenly, ``k`` core chains take ``578*k`` to ``697*k`` flops.
+From five chains on these ranges overlap, so every count from 2,890 up
+fits:
+
+===========  ==============
+core chains  core flops
+===========  ==============
+6            3,468 to 4,182
+7            4,046 to 4,879
+8            4,624 to 5,576
+===========  ==============
+
+The chain plan is fixed from the ``core_clk`` flop count ``F`` of the part's
+first synthesis, before its first placement. ``F`` is split evenly over the
+fewest chains that fit, ``ceil(F / 697)``, and the part has three more scan
+ports than core chains.
+
+The part's chain count is pending, because its first synthesis has not been
+run. Until it is fixed the part declares ten scan ports (seven core chains,
+for 4,046 to 4,879 flops). The count follows the same define as the rest of
+the part, so the RTL and the testbench cannot disagree on it.
 
 Idle core
 ~~~~~~~~~
@@ -669,7 +844,7 @@ result port root gate        a CTU start or end, a read          closed
                              transfer, core reset
 RAM capture gates (banks,    a read on the edge before           closed
 line and result buffer)
-SRAM ports (all ten)         ``csb0`` for a write, ``csb1``      neither
+SRAM ports (every macro)     ``csb0`` for a write, ``csb1``      neither
                              for a read                          selected
 result port output register  a word arriving or waiting          not loaded
 ===========================  ==================================  ===============
@@ -689,6 +864,9 @@ is pending, and during a ring reset.
 
 RTL freeze
 ----------
+
+The 720p30 part is not frozen yet. Its freeze fixes the scan chain count (see
+`Scan chains`_) and the part's outline (see `Floorplan of the 720p30 part`_).
 
 Release 2.0 keeps the RTL of release 1.1, with the rounded rate term folded
 into ``rtl/`` as of commit 1b400ad, which is the RTL freeze of 2.0. The 90 MHz
@@ -711,18 +889,18 @@ stays as fixed at the freeze.
 Floorplan
 ---------
 
-Utilization counts standard cells and taps (fill and decap excluded) and
-macros over the core. The macros take 2.014 mm2 (eight banks of 479.78 x
-397.5 um, the line buffer of 455.3 x 446.46 um and the result buffer of
-683.1 x 416.54 um). With an estimated 0.47 mm2 of cells and taps, 45%
-utilization needs a core of about 5.5 mm2, about 2,870 x 1,910 um at 1.5:1.
-The outline was fixed at RTL freeze from the routed layout of that RTL, which
-has 657,362 um2 of cells and 61,185 um2 of taps (1.7% of the row area). Rows
-cover the core but for the macros and 50,579 um2 of halos and row ends beside
-them, so 45% utilization needs a core of 6.087 mm2. At 1.5:1, rounded up to
-whole sites and rows, the core is 3022.2 x 2015.5 um. Four banks and their
-channels stack to about 1,930 um, which fits under the core height, so the
-fallback of three bank columns is not needed.
+Utilization counts standard cells and taps (fill and decap excluded) and macros
+over the core. In the 720p60 part the macros take 2.014 mm2 (eight banks of
+479.78 x 397.5 um, the line buffer of 455.3 x 446.46 um and the result buffer
+of 683.1 x 416.54 um). With an estimated 0.47 mm2 of cells and taps, 45%
+utilization needs a core of about 5.5 mm2, about 2,870 x 1,910 um at 1.5:1. The
+outline was fixed at RTL freeze from the routed layout of that RTL, which has
+657,362 um2 of cells and 61,185 um2 of taps (1.7% of the row area). Rows cover
+the core but for the macros and 50,579 um2 of halos and row ends beside them,
+so 45% utilization needs a core of 6.087 mm2. At 1.5:1, rounded up to whole
+sites and rows, the core is 3022.2 x 2015.5 um. Four banks and their channels
+stack to about 1,930 um, which fits under the core height, so the fallback of
+three bank columns is not needed.
 
 The eight banks stand in two columns of four near the west edge, with the
 loader and write logic in a strip west of them beside the source pins. Rows
@@ -755,3 +933,33 @@ The product's manufacturability rules are applied by script:
    4.6 um and sit between reserved tracks. Metal fill keeps one met4 spacing
    from each track as well, so that a chip wire fits on it, and the block's
    abstract leaves the tracks open.
+
+Floorplan of the 720p30 part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The six macros take 1.251 mm2: four banks of 0.1907 mm2, the line buffer of
+0.2033 mm2 and the result buffer of 0.2845 mm2. The part's cells and taps
+are estimated at 0.40 to 0.50 mm2. The lower figure is scaled from the first
+estimate of the 720p60 part, the upper from its routed layout (about 0.72
+mm2 of cells and taps with about 43,600 placed cells, against about 30,000
+planned here). At 45% utilization the core needs
+
+* (1.251 + 0.40) / 0.45 = 3.67 mm2, about 2,346 x 1,564 um at 1.5:1, or
+* (1.251 + 0.50) / 0.45 = 3.89 mm2, about 2,416 x 1,611 um.
+
+Channel and pin counts are taken on the larger core, so that a smaller
+measured area can only leave more room. The outline itself is fixed at the
+part's RTL freeze from the cell and tap area measured on its first routed
+layout, as it was for the 720p60 part, and the part's limits take it then.
+
+Four banks in one column stand about 1,650 um high with their channels,
+which neither core height reaches. The banks therefore stand in two columns
+of two near the west edge, about 850 um high, the two banks of a column
+facing their read ports into the channel between them. The loader and write
+logic lie west of the banks by the source pins. The line buffer sits south
+of or beside the banks near the reference fetch, and the result buffer at
+the east edge by the result pins. The datapath runs west to east between
+them, with the configuration logic along the north edge by the ring pins.
+Pin sides, channel rules, the grid, the three manufacturability rules and
+their compliance report, the clock structure (root gates and the SRAM leaf
+tree) and the IR-drop limit are those of the 720p60 part.
