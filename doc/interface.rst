@@ -36,13 +36,34 @@ port               dir  width  clock       function
 ``scan_mode``      in   1      static      test mode: gates open, reset
                                            synchronizer bypassed, macros off
 ``scan_en``        in   1      per chain   scan shift enable
-``scan_in``        in   9      per chain   scan chain inputs
-``scan_out``       out  9      per chain   scan chain outputs
+``scan_in``        in   9, 10  per chain   scan chain inputs
+``scan_out``       out  9, 10  per chain   scan chain outputs
 =================  ===  =====  ==========  ====================================
 
 All inputs are sampled on the rising edge of their clock, and all outputs
 change after it. In functional use ``scan_mode``, ``scan_en`` and ``scan_in``
 are held low.
+
+Parts
+-----
+
+The 720p60 part and the 720p30 part have the same ports with the same
+timing and behaviour but for two points:
+
+==========================  ================  ==============================
+item                        720p60 part       720p30 part
+==========================  ================  ==============================
+``src_ready`` low while     32 slots are in   16 slots are in use
+                            use
+``scan_in``, ``scan_out``   9 chains          10 chains, provisional until
+width                                         the part's first synthesis
+==========================  ================  ==============================
+
+Nothing else at the ports differs. For the same beats and configurations
+both parts give the same result words in the same order, with the same
+``res_first`` and ``res_last``. The 720p30 part takes about twice as long per
+CTU, so a source that fills the window sees ``src_ready`` low for longer
+stretches.
 
 Source port
 -----------
@@ -51,11 +72,11 @@ A beat transfers on a rising edge of ``core_clk`` with ``src_valid`` and
 ``src_ready`` both high. ``src_ready`` does not depend on ``src_valid`` in the
 same cycle. ``src_data``, ``src_sof`` and ``src_qp`` are read only with a
 transfer. ``src_ready`` is low during a core reset, in the first two
-``core_clk`` cycles after the core leaves reset, and while the window holds
-32 CTUs. After a core reset, beats are accepted and dropped until one with
-``src_sof``, which becomes the first beat of a CTU. The source sends 16 beats
-for every CTU, and repeats the picture's last row below a picture that ends
-inside a CTU row.
+``core_clk`` cycles after the core leaves reset, and while every slot of the
+window is in use (32 CTUs or 16, see `Parts`_). After a core reset, beats are
+accepted and dropped until one with ``src_sof``, which becomes the first beat
+of a CTU. The source sends 16 beats for every CTU, and repeats the picture's
+last row below a picture that ends inside a CTU row.
 
 Result port
 -----------
@@ -124,5 +145,8 @@ With ``scan_mode`` high the root clock gates are open, the core reset
 synchronizer is bypassed (``core_rst_n`` acts directly), and the macros are
 deselected. With ``scan_en`` high each chain shifts from ``scan_in[i]`` to
 ``scan_out[i]`` on its own clock. Each chain holds flops of one clock domain.
+The 720p60 part has seven ``core_clk`` chains and two ``ring_clk`` chains.
+The 720p30 part has three ``ring_clk`` chains, and the number of its
+``core_clk`` chains is fixed from its first synthesis (seven until then).
 The chains are stitched after placement, and until then ``scan_out`` is tied
 low.
