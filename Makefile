@@ -1,11 +1,12 @@
 # Synthesis and layout of the rough-mode-decision block
 #
-#   make synth | floorplan | place | cts | route | finish | gds | images | check
-#   make views | handoff-read | signoff | ci
+#   make [PART=p30] synth | floorplan | place | cts | route | finish | gds | images | check
+#   make [PART=p30] views | handoff-read | own-checks
+#   make signoff | ci
 #
-# Results go to $(BUILD_DIR) (build/ is a link outside the repository): the netlist to synth/,
-# the layout's databases by step to layout/. A stage runs again when the content of its inputs
-# changes, whatever their dates.
+# Results go to $(BUILD_DIR) (build/ is a link outside the repository), and those of the 720p30
+# part to $(BUILD_DIR)/p30: the netlist to synth/, the layout's databases by step to layout/. A
+# stage runs again when the content of its inputs changes, whatever their dates.
 
 include tools/tools.mk
 
@@ -15,27 +16,69 @@ SHELL = /bin/bash
 NUM_CORES = 4
 export NUM_CORES
 
-DESIGN_JSON ?= design.json
+comma := ,
+
+# Parts
+# PART selects one of the two parts built from the same RTL: p60, the 2-lane part of release 2.0
+# (design.json), and p30, the 720p30 part with one SATD lane (design_p30.json). Each part has its
+# own layout, sign-off configurations and hand-off views. The 2-lane part builds in $(BUILD_DIR)
+# itself, as it did before there were parts, and the 720p30 part in $(BUILD_DIR)/p30.
+PART ?= p60
+PARTS = p60 p30
+export PART
 BUILD_DIR ?= build
-BUILD := $(abspath $(BUILD_DIR))
+PART_BUILD_DIR_p60 = $(BUILD_DIR)
+PART_BUILD_DIR_p30 = $(BUILD_DIR)/p30
+$(foreach part,$(PARTS),$(eval BUILD_$(part) := $(abspath $(PART_BUILD_DIR_$(part)))))
+
+ifeq ($(PART),p60)
+DESIGN_JSON ?= design.json
+SIGNOFF_CONFIGS = rmd rmd90
+GRADES = rmd78 rmd90
+VIEWS_NAME = rmd
+else ifeq ($(PART),p30)
+DESIGN_JSON ?= design_p30.json
+SIGNOFF_CONFIGS = rmd_p30
+GRADES = rmd_p30
+VIEWS_NAME = rmd_p30
+else
+$(error PART is p60 or p30, not '$(PART)')
+endif
+BUILD := $(BUILD_$(PART))
 HASH_DIR = $(BUILD)/hash
 
+# Each sign-off configuration names its part's build folder as [vars] build, which every run is
+# given, so that a build in another BUILD_DIR is judged as built
+SIGNOFF_BUILD = -D build=$(PART_BUILD_DIR_$(PART))
+
+# Defines of the design file, which every tool that reads the RTL is given
+DESIGN_DEFINES := $(shell python3 -c 'import json, sys; \
+  print(*[f"{name}={value}" for name, value in (json.load(open(sys.argv[1])).get("defines") or {}).items()])' $(DESIGN_JSON))
+
 # Grades
-# The one layout, closed at the fast grade's period (the constraints' default), serves two
-# grades: the standard grade at 78 MHz, signed off by signoff/rmd.toml, and the fast grade at
-# 90 MHz, signed off by signoff/rmd90.toml. The constraints take the core period from
-# CORE_PERIOD. Each grade's period is read from the functional mode of its sign-off
-# configuration, so that the hand-off SDCs and the own power check use the period that sign-off
-# judges. The hand-off names each grade's SDCs after the grade (rmd78_*.sdc, rmd90_*.sdc).
-GRADES = rmd78 rmd90
+# The 2-lane part's one layout, closed at the fast grade's period (the constraints' default),
+# serves two grades: the standard grade at 78 MHz, signed off by signoff/rmd.toml, and the fast
+# grade at 90 MHz, signed off by signoff/rmd90.toml. The 720p30 part has one grade, at 78 MHz,
+# signed off by signoff/rmd_p30.toml. The constraints take the core period from CORE_PERIOD. Each
+# grade's period is read from the functional mode of its sign-off configuration, so that the
+# hand-off SDCs and the own power check use the period that sign-off judges. The hand-off names
+# each grade's SDCs after the grade (rmd78_*.sdc, rmd90_*.sdc, rmd_p30_*.sdc).
 GRADE_CONFIG_rmd78 = signoff/rmd.toml
 GRADE_CONFIG_rmd90 = signoff/rmd90.toml
+GRADE_CONFIG_rmd_p30 = signoff/rmd_p30.toml
 config_period = $(shell python3 -c 'import sys, tomllib; print(*[mode["vars"]["CORE_PERIOD"] \
   for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] if mode["name"] == "func"])' $(1))
 $(foreach grade,$(GRADES),$(eval GRADE_PERIOD_$(grade) := $(call config_period,$(GRADE_CONFIG_$(grade)))))
 $(foreach grade,$(GRADES),$(if $(filter 1,$(words $(GRADE_PERIOD_$(grade)))),,\
   $(error $(GRADE_CONFIG_$(grade)) gives the functional mode no one CORE_PERIOD)))
 GRADE_PERIODS = $(foreach grade,$(GRADES),$(grade):$(GRADE_PERIOD_$(grade)))
+
+# The 2-lane part is built at the constraints' default period, its fast grade's. The 720p30 part is
+# built at its one grade's, which synthesis, the flow and the checks read from CORE_PERIOD.
+ifeq ($(PART),p30)
+export CORE_PERIOD := $(GRADE_PERIOD_rmd_p30)
+PART_SYNTH_SETTINGS = CORE_PERIOD=$(CORE_PERIOD)
+endif
 
 .PHONY: synth floorplan place cts route finish gds images check check-placed clean views handoff-read compliance ci \
   power-sources cell-accounting FORCE
@@ -87,7 +130,7 @@ export SIGNOFF_SDC_HELPER = /opt/signoff/sdc.tcl
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SYNTH_DIR = $(BUILD)/synth
-SYNTH_SETTINGS = $(SYNTH_CMD) $(SLOW_LIB_FILE) $(TECH_LEF) $(SC_LEF) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL)
+SYNTH_SETTINGS = $(SYNTH_CMD) $(SLOW_LIB_FILE) $(TECH_LEF) $(SC_LEF) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL) $(PART_SYNTH_SETTINGS)
 
 $(HASH_DIR)/synth.sha: FORCE $(SRAM_LIBS) $(SRAM_LEFS)
 	$(call update_hash,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SDC_FILE) $(SIGNOFF_SDC_HELPER) $(SRAM_LIBS) $(SRAM_LEFS),$(SYNTH_SETTINGS))
@@ -255,47 +298,68 @@ check-placed: $(RESULTS)/3_place.odb
 	PLACED_DESIGN=$(RESULTS)/3_place.odb SCAN_CHAIN_REPORT=$(RESULTS)/reports/scan_chains.txt MAX_ROUTING_LAYER=met4 \
 	  $(ROUTER_CMD) scripts/check_placed.tcl 2>&1 | tee $(BUILD)/check_placed.log
 
-# Continuous integration: model tests, the bench with coverage and mutants, the lock of both
-# grades, the flow through placement with its checks (at the constraints' default period, the fast
-# grade's), equivalence of the placed netlist, and the early sign-off of both grades on the
-# placed DEF, each into a folder of its own. The function checks are the same in both grades, so
-# they run once, in the standard grade's configuration.
-# CI aims at 20 minutes. The function checks (mutants the longest, about 20 minutes with 4 threads)
-# read only the RTL and the bench, so they run beside the layout part, and the two early runs
-# beside each other; each part keeps NUM_CORES threads and a log of its own, printed whole once it
-# ends. The target fails if any part failed.
+# Continuous integration: model tests, then for each part the bench with mutants (and coverage for
+# the 2-lane part), the lock of every configuration, the flow through placement with its checks
+# (for the 2-lane part at the constraints' default period, the fast grade's), equivalence of the
+# placed netlist, and the early sign-off of each configuration on the placed DEF, each into a
+# folder of its own; and the 2-lane netlist's equivalence with the RTL frozen for release 2.0. The
+# function checks are the same in both grades of the 2-lane part, so they run once, in the
+# standard grade's configuration.
+# CI aims at 20 minutes. The function checks read only the RTL and the bench, so they run beside
+# the layout of both parts, and the two layouts beside each other; each keeps NUM_CORES threads
+# and a log of its own, printed whole once it ends. The target fails if any of them failed.
 SIGNOFF_OUT = $(BUILD)/signoff
-SIGNOFF_CONFIGS = rmd rmd90
 .PHONY: ci-function ci-layout ci-early
+
+# Coverage of the 720p30 part counts from its RTL freeze. Set P30_RTL_FROZEN = yes at that freeze to
+# add the part's coverage to CI.
+P30_RTL_FROZEN = no
+CI_FUNCTION_CHECKS_p60 = lock,design,bench,coverage,mutants
+CI_FUNCTION_CHECKS_p30 = lock,design,bench,mutants$(if $(filter yes,$(P30_RTL_FROZEN)),$(comma)coverage)
 
 ci:
 	python3 -m pytest -q model/test_model.py
-	signoff run signoff/rmd90.toml --only lock --out $(SIGNOFF_OUT)/ci-lock-rmd90 -j $(NUM_CORES)
-	mkdir -p $(BUILD)
+	signoff run signoff/rmd90.toml -D build=$(PART_BUILD_DIR_p60) --only lock --out $(BUILD_p60)/signoff/ci-lock-rmd90 \
+	  -j $(NUM_CORES)
+	mkdir -p $(BUILD_p60) $(BUILD_p30)
 	status=0; \
-	$(MAKE) --no-print-directory ci-function > $(BUILD)/ci-function.log 2>&1 & function=$$!; \
-	$(MAKE) --no-print-directory ci-layout || status=1; \
+	$(MAKE) --no-print-directory ci-function > $(BUILD_p60)/ci-function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory PART=p30 ci-layout > $(BUILD_p30)/ci-layout.log 2>&1 & part=$$!; \
+	$(MAKE) --no-print-directory PART=p60 ci-layout || status=1; \
+	wait $$part || status=1; \
 	wait $$function || status=1; \
+	echo "== layout of the 720p30 part"; \
+	cat $(BUILD_p30)/ci-layout.log; \
 	echo "== function checks"; \
-	cat $(BUILD)/ci-function.log; \
+	cat $(BUILD_p60)/ci-function.log; \
 	exit $$status
 
-# The parts are targets of their own, so that make -n ci prints them and runs none
+# The parts are targets of their own, so that make -n ci prints them and runs none. The function
+# checks of the two parts run one after the other, and both run even if the first fails.
 ci-function:
-	signoff run signoff/rmd.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function -j $(NUM_CORES)
+	status=0; \
+	$(MAKE) --no-print-directory PART=p60 ci-function-part || status=1; \
+	$(MAKE) --no-print-directory PART=p30 ci-function-part || status=1; \
+	exit $$status
+
+.PHONY: ci-function-part
+ci-function-part:
+	signoff run signoff/$(firstword $(SIGNOFF_CONFIGS)).toml $(SIGNOFF_BUILD) --only $(CI_FUNCTION_CHECKS_$(PART)) \
+	  --out $(SIGNOFF_OUT)/ci-function -j $(NUM_CORES)
 
 ci-layout:
 	$(MAKE) --no-print-directory place check check-placed
 	$(MAKE) --no-print-directory equiv
+	$(if $(filter p60,$(PART)),$(MAKE) --no-print-directory equiv-freeze)
 	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$(RESULTS)/3_place.def $(WRITE_DEF) > $(BUILD)/write_def_ci.log
 	$(MAKE) --no-print-directory ci-early
 
-# The early sign-off of both grades on the placed DEF, as it stands
+# The early sign-off of the part's configurations on the placed DEF, as it stands
 ci-early:
 	status=0; \
 	pids=; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml --early $(RESULTS)/3_place.def --out $(SIGNOFF_OUT)/ci-early-$$config \
+	  signoff run signoff/$$config.toml $(SIGNOFF_BUILD) --early $(RESULTS)/3_place.def --out $(SIGNOFF_OUT)/ci-early-$$config \
 	    -j $(NUM_CORES) > $(BUILD)/ci-early-$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
@@ -321,20 +385,23 @@ include tools/equiv.mk
 # periods wrote the same excesses at every corner): the model SDCs of the two grades differ only
 # where the period enters, as do the netlist SDCs.
 #
-# The Liberty model is written under the fast grade's SDC (MODEL_GRADE), and serves both grades.
+# The 2-lane part's Liberty model is written under the fast grade's SDC (MODEL_GRADE), and serves
+# both grades.
 # The period enters none of its arcs: models written under the two grades' SDCs differ only in
 # the SDC's slew limit, a tenth of the period, which becomes the max_transition of every input
 # pin and the last point of every table's slew axis (1.11 ns against 1.28 ns); at the points
 # that both share, every value is the same. The fast grade's limit is the tighter one and the one
 # that the layout was closed to, so a chip of either grade that keeps it stays within what the
 # block was built for, where the standard grade's would let a chip of the fast grade drive the
-# block's inputs slower than the block was closed for.
-VIEWS = $(BUILD)/views/rmd
+# block's inputs slower than the block was closed for. The 720p30 part has its one grade's.
+VIEWS = $(BUILD)/views/$(VIEWS_NAME)
 RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 VIEW_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 HANDOFF_CORNERS = $(foreach entry,$(VIEW_CORNERS),$(firstword $(subst :, ,$(entry))))
 MODEL_MODE = func
-MODEL_GRADE = rmd90
+MODEL_GRADE_p60 = rmd90
+MODEL_GRADE_p30 = rmd_p30
+MODEL_GRADE = $(MODEL_GRADE_$(PART))
 NODRIVE_SDC = $(RUNTIME_VIEWS)/rmd_$(MODEL_MODE)_nodrive.sdc
 DRIVE_SDC = $(RUNTIME_VIEWS)/rmd_$(MODEL_MODE)_drive.sdc
 
@@ -400,9 +467,12 @@ compliance: $(RESULTS)/6_final.odb
 	  $(ROUTER_CMD) scripts/check_rules.tcl 2>&1 | tee $(BUILD)/compliance.log
 
 # Supply feed points for the sign-off's drop analysis: both ends of the met5 straps at the west
-# and east edges, where the chip's met5 meets them
+# and east edges, where the chip's met5 meets them. Each part has its own file.
+POWER_SOURCES_p60 = signoff/power_sources.toml
+POWER_SOURCES_p30 = signoff/power_sources_p30.toml
+
 power-sources: $(RESULTS)/6_final.odb
-	python3 scripts/power_sources.py $(RESULTS)/6_final.def signoff/power_sources.toml
+	python3 scripts/power_sources.py $(RESULTS)/6_final.def $(POWER_SOURCES_$(PART))
 
 # Cells that the layout adds to the synthesized netlist, by stage, origin and kind, with each
 # cell's power from the sign-off run of the same build
@@ -414,28 +484,34 @@ cell-accounting: $(RESULTS)/6_final.odb
 	for stage in $(CELL_STAGES); do \
 	  STAGE_DB=$(RESULTS)/$$stage.odb CELL_DUMP_DIR=$(CELLS) $(ROUTER_CMD) scripts/cell_dump.tcl > $(CELLS)/$$stage.log || exit 1; \
 	done
-	python3 scripts/cell_accounting.py $(CELLS) $(SIGNOFF_RUN)/power/instances.tsv | tee $(CELLS)/accounting.txt
+	@test -f $(SIGNOFF_RUN)/power/instances.tsv || echo "cell-accounting: no sign-off run in $(SIGNOFF_RUN), so no power"
+	python3 scripts/cell_accounting.py $(CELLS) $(wildcard $(SIGNOFF_RUN)/power/instances.tsv) | tee $(CELLS)/accounting.txt
 
 # Tables of the integration notes, from a finished build and its views
 # The target reads the build as it stands and starts no stage of it, so run make views first.
 # BUILD_LABEL names the build in the tables. It defaults to the commit at HEAD, from which the
-# release build is made. The tables are of one grade, INTEGRATION_GRADE, the standard one unless
-# set: its limits give the SRAM power estimates and its period the SRAM paths' slacks.
-INTEGRATION_TABLES = doc/generated
+# release build is made. The tables are of one grade, INTEGRATION_GRADE, the part's first (the
+# standard one of the 2-lane part) unless set: its limits give the SRAM power estimates and its
+# period the SRAM paths' slacks. The 720p30 part's tables go to a folder of their own.
+INTEGRATION_TABLES_p60 = doc/generated
+INTEGRATION_TABLES_p30 = doc/generated/p30
 BUILD_LABEL ?= build of $(shell git rev-parse --short HEAD)
-INTEGRATION_GRADE = rmd78
+INTEGRATION_GRADE = $(firstword $(GRADES))
 GRADE_LIMITS_rmd78 = signoff/rmd.limits.toml
 GRADE_LIMITS_rmd90 = signoff/rmd90.limits.toml
+GRADE_LIMITS_rmd_p30 = signoff/rmd_p30.limits.toml
 .PHONY: integration-tables
 
 integration-tables:
 	ROUTER_CMD="$(ROUTER_CMD)" CORNERS="$(HANDOFF_CORNERS)" LIMITS=$(abspath $(GRADE_LIMITS_$(INTEGRATION_GRADE))) \
-	  scripts/integration_tables.sh $(BUILD) $(INTEGRATION_TABLES) $(BUILD)/integration "$(BUILD_LABEL)"
+	  HANDOFF_DIR=$(VIEWS) \
+	  scripts/integration_tables.sh $(BUILD) $(INTEGRATION_TABLES_$(PART)) $(BUILD)/integration "$(BUILD_LABEL)"
 
 # The project's own checks of the final layout
 OWN = $(BUILD)/own
-# The cell accounting takes its power from the standard grade's sign-off run
-SIGNOFF_RUN = $(SIGNOFF_OUT)/rmd
+# The cell accounting takes its power from the sign-off run of the part's first configuration (the
+# standard grade's for the 2-lane part)
+SIGNOFF_RUN = $(SIGNOFF_OUT)/$(firstword $(SIGNOFF_CONFIGS))
 
 own-rules: $(RESULTS)/6_final.odb
 	mkdir -p $(OWN)
@@ -449,33 +525,42 @@ own-clock: views
 
 own-scan: views
 	mkdir -p $(OWN)
-	SIM="$(SIM)" scripts/scan_shift.sh $(VIEWS)/rmd.v $(RESULTS)/reports/scan_chains.txt $(OWN)/scan 2>&1 | tee $(OWN)/scan.log
+	SIM="$(SIM)" scripts/scan_shift.sh $(DESIGN_JSON) $(VIEWS)/rmd.v $(RESULTS)/reports/scan_chains.txt $(OWN)/scan \
+	  2>&1 | tee $(OWN)/scan.log
 
 own-xcheck:
 	mkdir -p $(OWN)
-	SIM="$(SIM)" scripts/xcheck.sh $(OWN)/xcheck 2>&1 | tee $(OWN)/xcheck.log
+	SIM="$(SIM)" scripts/xcheck.sh $(DESIGN_JSON) $(OWN)/xcheck 2>&1 | tee $(OWN)/xcheck.log
 
 own-idle:
 	mkdir -p $(OWN)
-	SIM="$(SIM)" scripts/idle_check.sh $(OWN)/idle 2>&1 | tee $(OWN)/idle.log
+	SIM="$(SIM)" scripts/idle_check.sh $(DESIGN_JSON) $(OWN)/idle 2>&1 | tee $(OWN)/idle.log
 
 # Idle against full-load power, with the workload's activity on the final netlist
-# The workload runs at OWN_POWER_PERIOD, and the power check reads the functional SDC with the
-# same CORE_PERIOD, so that the clock pins and the simulated activity run at one rate. The check
-# is made at the fast grade's 90 MHz, where the switching power is the larger. OWN_POWER_PERIOD
-# = 12.82 gives the standard grade's figures.
-OWN_POWER_PERIOD = $(GRADE_PERIOD_rmd90)
+# The workload runs at the period of OWN_POWER_GRADE, and the power check reads the functional
+# SDC with the same CORE_PERIOD, so that the clock pins and the simulated activity run at one
+# rate. The check is made at the part's slowest grade, 78 MHz in both parts: leakage does not
+# follow the clock, so it is the largest share of full load, and the idle share the worst, at the
+# lowest clock. OWN_POWER_GRADE=rmd90 gives the fast grade's figures.
+OWN_POWER_GRADE = $(firstword $(GRADES))
+OWN_POWER_PERIOD = $(GRADE_PERIOD_$(OWN_POWER_GRADE))
 
 own-power: views
 	mkdir -p $(OWN)
-	VERILATE="$(VERILATE)" WORKLOAD_PERIOD=$(OWN_POWER_PERIOD) scripts/workload_saif.sh $(VIEWS)/rmd.v $(OWN)/saif \
-	  2>&1 | tee $(OWN)/saif.log
+	VERILATE="$(VERILATE)" WORKLOAD_PERIOD=$(OWN_POWER_PERIOD) \
+	  scripts/workload_saif.sh $(DESIGN_JSON) $(VIEWS)/rmd.v $(OWN)/saif 2>&1 | tee $(OWN)/saif.log
 	POWER_DESIGN=$(RESULTS)/6_final.odb SRAM_LIB_FILES="$(SRAM_LIBS)" SPEF_FILE=$(VIEWS)/rmd_tt_025C_1v80.spef \
 	  CORE_PERIOD=$(OWN_POWER_PERIOD) WORKLOAD_ACTIVITY=$(OWN)/saif/workload.saif ACTIVITY_SCOPE=power_top/bench/dut \
 	  $(ROUTER_CMD) scripts/power_check.tcl 2>&1 | tee $(OWN)/power.log
 
-OWN_CHECKS = own-rules own-clock own-scan own-xcheck own-idle own-power
-.PHONY: own-rules own-clock own-scan own-xcheck own-idle own-power own-checks
+# Capture distance and the other placed-design checks on the final database
+own-capture: $(RESULTS)/6_final.odb
+	mkdir -p $(OWN)
+	PLACED_DESIGN=$(RESULTS)/6_final.odb SCAN_CHAIN_REPORT=$(RESULTS)/reports/scan_chains.txt MAX_ROUTING_LAYER=met4 \
+	  $(ROUTER_CMD) scripts/check_placed.tcl 2>&1 | tee $(OWN)/capture.log
+
+OWN_CHECKS = own-rules own-clock own-scan own-xcheck own-idle own-power own-capture
+.PHONY: own-rules own-clock own-scan own-xcheck own-idle own-power own-capture own-checks
 
 # Every own check runs, and the target fails if any failed. The views are built once, before the
 # checks, which then read them as built.
@@ -484,30 +569,46 @@ own-checks: views
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -o views $$check || status=1; done; \
 	exit $$status
 
-# Sign-off: the one layout built to GDS with its views, then three parts side by side: the
-# sign-off of the standard grade (signoff/rmd.toml, into $(SIGNOFF_OUT)/rmd), that of the fast
-# grade (signoff/rmd90.toml, into $(SIGNOFF_OUT)/rmd90), and the project's own checks, which do
-# not depend on the grade but for the power check (see own-power). Each part writes its log to
-# $(BUILD)/PART.log, and the target prints the verdict lines of each and fails if any part
-# failed. SIGNOFF_FLAGS goes to both sign-off runs: --record renews runs/signoff.csv, and a
-# release (--release) compares with it.
+# Sign-off of both parts
+# The layouts of both parts are built to GDS with their views, side by side, and then five jobs run
+# side by side: the sign-off of the 2-lane part's standard grade (signoff/rmd.toml, into
+# $(BUILD_p60)/signoff/rmd), that of its fast grade (signoff/rmd90.toml), that of the 720p30 part
+# (signoff/rmd_p30.toml, into $(BUILD_p30)/signoff/rmd_p30), and the project's own checks of each
+# layout. Every job gets this call's NUM_CORES, which is part of the stages' hashes. Each job
+# writes its log to PART_BUILD/JOB.log, and the target prints the verdict lines of each and fails
+# if any job failed. SIGNOFF_FLAGS goes to every sign-off run: --record renews runs/signoff.csv,
+# and a release (--release) compares with it.
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUNS = $(addprefix signoff-,$(SIGNOFF_CONFIGS))
-SIGNOFF_PARTS = $(SIGNOFF_RUNS) own-checks
-.PHONY: signoff $(SIGNOFF_RUNS)
+SIGNOFF_JOBS = p60:signoff-rmd p60:signoff-rmd90 p30:signoff-rmd_p30 p60:own-checks p30:own-checks
+PART_MAKE = $(MAKE) --no-print-directory NUM_CORES=$(NUM_CORES)
+.PHONY: signoff signoff-rmd signoff-rmd90 signoff-rmd_p30
 
-signoff: views
+signoff:
+	mkdir -p $(foreach part,$(PARTS),$(BUILD_$(part)))
 	status=0; \
 	pids=; \
-	for part in $(SIGNOFF_PARTS); do \
-	  $(MAKE) --no-print-directory -o views $$part > $(BUILD)/$$part.log 2>&1 & pids="$$pids $$!"; \
+	for part in $(PARTS); do \
+	  build=$(BUILD_p60); [ $$part = p60 ] || build=$(BUILD_p30); \
+	  $(PART_MAKE) PART=$$part views > $$build/views.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for part in $(SIGNOFF_PARTS); do \
-	  echo "== $$part"; grep -h '^SIGNOFF\|^PASS\|^FAIL\|^ERROR\|PASS$$\|FAIL$$' $(BUILD)/$$part.log || true; \
+	if [ $$status -ne 0 ]; then tail -n 20 $(BUILD_p60)/views.log $(BUILD_p30)/views.log; exit 1; fi
+	status=0; \
+	pids=; \
+	for job in $(SIGNOFF_JOBS); do \
+	  part=$${job%%:*}; target=$${job##*:}; \
+	  build=$(BUILD_p60); [ $$part = p60 ] || build=$(BUILD_p30); \
+	  $(PART_MAKE) PART=$$part -o views $$target > $$build/$$target.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for job in $(SIGNOFF_JOBS); do \
+	  part=$${job%%:*}; target=$${job##*:}; \
+	  build=$(BUILD_p60); [ $$part = p60 ] || build=$(BUILD_p30); \
+	  echo "== $$part $$target"; grep -h '^SIGNOFF\|^PASS\|^FAIL\|^ERROR\|PASS$$\|FAIL$$' $$build/$$target.log || true; \
 	done; \
 	exit $$status
 
-# One sign-off configuration, reading the layout and views as built
+# One sign-off configuration of the part, reading the layout and views as built
 $(SIGNOFF_RUNS): signoff-%:
-	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/$*.toml $(SIGNOFF_BUILD) --out $(SIGNOFF_OUT)/$* -j $(NUM_CORES) $(SIGNOFF_FLAGS)

@@ -2,13 +2,18 @@
 # Idle checks inside the RTL: every run of the testbench under tests/idle/idle_top.sv
 set -euo pipefail
 
-if [[ $# -gt 1 ]]; then
-  echo "usage: $0 [WORK_DIR]" >&2
+if [[ $# -lt 1 || $# -gt 2 ]]; then
+  echo "usage: $0 DESIGN_JSON [WORK_DIR]" >&2
   exit 2
 fi
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=${1:-$root/build/idle}
+design=$(realpath "$1")
+work=${2:-$root/build/idle}
 rtl_root=${IDLE_RTL_ROOT:-$root}
+if [[ ! -f $design ]]; then
+  echo "idle_check: $design is missing" >&2
+  exit 1
+fi
 
 if [[ -z ${SIM:-} ]]; then
   echo "idle_check: SIM is not set" >&2
@@ -22,13 +27,17 @@ mapfile -t rtl < <(python3 -c '
 import json, sys
 for path in json.load(open(sys.argv[1]))["files"]:
     print(sys.argv[2] + "/" + path)
-' "$root/design.json" "$rtl_root")
+' "$design" "$rtl_root")
 mapfile -t runs < <(python3 -c '
 import json, sys
 for plusargs in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
     print(plusargs)
-' "$root/design.json")
-period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$root/design.json")
+' "$design")
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
+
+# Defines of the RTL and the bench
+define_lines=$(python3 "$root/scripts/design_defines.py" "$design")
+read -ra defines <<< "$define_lines"
 
 sources=("$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$root"/tb/sram_models/*.v "${rtl[@]}"
          "$root/tb/rmd_tb.sv" "$root/tests/idle/idle_top.sv")
@@ -39,7 +48,7 @@ for file in "${sources[@]}"; do
   fi
 done
 if [[ ${#runs[@]} -eq 0 ]]; then
-  echo "idle_check: design.json lists no runs" >&2
+  echo "idle_check: $design lists no runs" >&2
   exit 1
 fi
 
@@ -54,7 +63,7 @@ for plusargs in "${runs[@]}"; do
   log=$work/$name.log
   set +e
   # shellcheck disable=SC2086
-  $SIM -f "$work/files.f" --top idle_top --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+  $SIM -f "$work/files.f" --top idle_top --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= "${defines[@]}" \
     $plusargs "+period_ns=$period" > "$log" 2>&1
   status=$?
   set -e

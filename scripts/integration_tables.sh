@@ -39,12 +39,15 @@ fi
 export CORE_PERIOD
 
 # Inputs
+# The SRAM views are the run-time copies in the build's views folder, and the block's own hand-off
+# views are in the part's folder below it (HANDOFF_DIR, views/rmd unless set).
 layout=$build/layout
 views=$build/views
-inputs=("$layout/6_final.def" "$layout/6_final.odb" "$layout/reports/scan_chains.txt" "$views/rmd/rmd.lef"
+handoff=$(realpath -m "${HANDOFF_DIR:-$views/rmd}")
+inputs=("$layout/6_final.def" "$layout/6_final.odb" "$layout/reports/scan_chains.txt" "$handoff/rmd.lef"
   "$tech_lef")
 for corner in $corners; do
-  inputs+=("$views/rmd/rmd_$corner.spef" "$lib_dir/sky130_fd_sc_hd__$corner.lib")
+  inputs+=("$handoff/rmd_$corner.spef" "$lib_dir/sky130_fd_sc_hd__$corner.lib")
 done
 shopt -s nullglob
 sram_lefs=("$views"/sky130_sram_*.lef)
@@ -67,9 +70,9 @@ mkdir -p "$out" "$tables"
 
 # Geometry
 cd "$root/scripts"
-python3 pin_table.py "$views/rmd/rmd.lef" "$layout/6_final.def" "$tech_lef" "$tables/pins.rst" "$tables/keepout.rst" "$label"
+python3 pin_table.py "$handoff/rmd.lef" "$layout/6_final.def" "$tech_lef" "$tables/pins.rst" "$tables/keepout.rst" "$label"
 python3 supply_table.py "$layout/6_final.def" "$tables/supply.rst" "$label"
-python3 track_table.py "$layout/6_final.def" "$tech_lef" "$views/rmd/rmd.lef" "$tables/tracks.rst" "$label" "${sram_lefs[@]}"
+python3 track_table.py "$layout/6_final.def" "$tech_lef" "$handoff/rmd.lef" "$tables/tracks.rst" "$label" "${sram_lefs[@]}"
 
 # Clocks and SRAM paths, one corner per router session
 reports=()
@@ -78,7 +81,7 @@ for corner in $corners; do
   rm -f "$report"
   # shellcheck disable=SC2086
   if ! ROUTED_DESIGN=$layout/6_final.odb CORNER_LIB=$lib_dir/sky130_fd_sc_hd__$corner.lib \
-    SRAM_LIB_FILES="${sram_libs[*]}" SPEF_FILE=$views/rmd/rmd_$corner.spef CORNER_REPORT=$report \
+    SRAM_LIB_FILES="${sram_libs[*]}" SPEF_FILE=$handoff/rmd_$corner.spef CORNER_REPORT=$report \
     $ROUTER_CMD timing_corner.tcl > "$work/timing_$corner.log" 2>&1; then
     tail -n 5 "$work/timing_$corner.log" >&2
     echo "integration_tables: timing at $corner failed, see $work/timing_$corner.log" >&2
@@ -89,7 +92,7 @@ done
 python3 corner_tables.py "$limits" "$tables/clocks.rst" "$tables/sram_paths.rst" "$label" "${reports[@]}"
 
 # Scan
-python3 scan_table.py "$layout/reports/scan_chains.txt" "$views/rmd/rmd.lef" "$limits" \
+python3 scan_table.py "$layout/reports/scan_chains.txt" "$handoff/rmd.lef" "$limits" \
   "$tables/scan.rst" "$label"
 
 cp "$tables"/*.rst "$out"/

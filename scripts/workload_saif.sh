@@ -5,8 +5,14 @@
 # second.
 set -euo pipefail
 
-netlist=${1:?usage: workload_saif.sh NETLIST WORK_DIR   (simulator in VERILATE, core period in WORKLOAD_PERIOD)}
-work=${2:?usage: workload_saif.sh NETLIST WORK_DIR   (simulator in VERILATE, core period in WORKLOAD_PERIOD)}
+if [[ $# -ne 3 ]]; then
+  echo "usage: $0 DESIGN_JSON NETLIST WORK_DIR   (simulator in VERILATE, core period in WORKLOAD_PERIOD)" >&2
+  exit 2
+fi
+root=$(cd "$(dirname "$0")/.." && pwd)
+design=$1
+netlist=$2
+work=$3
 if [[ -z ${VERILATE:-} ]]; then
   echo "workload_saif: VERILATE is not set" >&2
   exit 1
@@ -19,6 +25,10 @@ fi
 mkdir -p "$work"
 work=$(readlink -f "$work")
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+
+# The bench and the package take the design file's defines
+define_lines=$(python3 "$root/scripts/design_defines.py" "$design")
+read -ra defines <<< "$define_lines"
 
 # The bench may write no file, so a wrapper above it opens the dump
 cat > "$work/power_top.sv" <<TOP
@@ -33,9 +43,9 @@ TOP
 
 # Synthesis names most cells and nets _NNNNN_, and the dump leaves out every name that begins
 # with an underscore unless told otherwise, which hid more than half the pins from the power check.
-$VERILATE --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps -j 8 \
+$VERILATE --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps -j "${NUM_CORES:-8}" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
-  -DFUNCTIONAL -DUNIT_DELAY= --top-module power_top --Mdir "$work/obj" -o bench \
+  -DFUNCTIONAL -DUNIT_DELAY= "${defines[@]}" --top-module power_top --Mdir "$work/obj" -o bench \
   "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" tb/sram_models/*.v \
   rtl/rmd_pkg.sv "$netlist" tb/rmd_tb.sv "$work/power_top.sv" > "$work/build.log" 2>&1 \
   || { tail -20 "$work/build.log"; echo "workload_saif: build failed" >&2; exit 1; }

@@ -1,4 +1,6 @@
 # Sign-off of the 720p30 part (one SATD lane, four source banks) at 78 MHz
+# The supply feed points are not included yet: signoff/power_sources_p30.toml is generated from the
+# part's final DEF (make PART=p30 power-sources), and joins the list once that layout exists.
 include = ["signoff/rmd_p30.limits.toml", "signoff/rmd_common.toml"]
 design = "design_p30.json"
 patience = 3

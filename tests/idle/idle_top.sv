@@ -4,7 +4,8 @@
 module idle_top;
   rmd_tb bench ();
 
-  localparam int RAMS = 10;
+  localparam int BANKS = rmd_pkg::SOURCE_BANKS;
+  localparam int RAMS = BANKS + 2;
   localparam real PROBE_DELAY = 0.5;
 
   // Core-clock root gates
@@ -17,27 +18,27 @@ module idle_top;
                         bench.dut.u_loader.u_root_gate.gated_clk,
                         bench.dut.u_front.u_root_gate.gated_clk};
 
-  // Macro pins and capture gates: banks 0 to 7, line buffer, result buffer
+  // Macro pins and capture gates: the source banks, line buffer, result buffer
   logic [RAMS-1:0] write_selects;
   logic [RAMS-1:0] read_selects;
   logic [RAMS-1:0] capture_clocks;
 
-  for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     assign write_selects[bank]  = bench.dut.g_bank[bank].u_ram.u_macro.csb0;
     assign read_selects[bank]   = bench.dut.g_bank[bank].u_ram.u_macro.csb1;
     assign capture_clocks[bank] = bench.dut.g_bank[bank].u_ram.u_capture_gate.gated_clk;
   end
 
-  assign write_selects[8]  = bench.dut.u_line_ram.u_macro.csb0;
-  assign read_selects[8]   = bench.dut.u_line_ram.u_macro.csb1;
-  assign capture_clocks[8] = bench.dut.u_line_ram.u_capture_gate.gated_clk;
-  assign write_selects[9]  = bench.dut.u_result_ram.u_macro.csb0;
-  assign read_selects[9]   = bench.dut.u_result_ram.u_macro.csb1;
-  assign capture_clocks[9] = bench.dut.u_result_ram.u_capture_gate.gated_clk;
+  assign write_selects[BANKS]      = bench.dut.u_line_ram.u_macro.csb0;
+  assign read_selects[BANKS]       = bench.dut.u_line_ram.u_macro.csb1;
+  assign capture_clocks[BANKS]     = bench.dut.u_line_ram.u_capture_gate.gated_clk;
+  assign write_selects[BANKS + 1]  = bench.dut.u_result_ram.u_macro.csb0;
+  assign read_selects[BANKS + 1]   = bench.dut.u_result_ram.u_macro.csb1;
+  assign capture_clocks[BANKS + 1] = bench.dut.u_result_ram.u_capture_gate.gated_clk;
 
   function automatic string ram_name(input int index);
-    if (index < 8) return $sformatf("bank %0d", index);
-    return index == 8 ? "line buffer" : "result buffer";
+    if (index < BANKS) return $sformatf("bank %0d", index);
+    return index == BANKS ? "line buffer" : "result buffer";
   endfunction
 
   bit failed = 1'b0;

@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module scan_shift_tb;
 
-  localparam int CHAINS = 9;
+  localparam int CHAINS = rmd_pkg::SCAN_CHAINS;
   localparam int PATTERN_BITS = 96;
   localparam time HALF_PERIOD = 25ns;
 
@@ -47,12 +47,16 @@ module scan_shift_tb;
   int opposite [CHAINS];
   int unknown [CHAINS];
   int longest;
+  int extra;
   int failed;
   logic [31:0] state;
   string polarity;
 
   initial begin
     longest = 0;
+    if ($value$plusargs($sformatf("length%0d=%%d", CHAINS), extra)) begin
+      $fatal(1, "scan_shift: a length for chain %0d, but the block has %0d chains", CHAINS, CHAINS);
+    end
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) || length[chain] < 1) begin
         $fatal(1, "scan_shift: no length for chain %0d (+length%0d=N)", chain, chain);
