@@ -72,16 +72,16 @@ module rmd
   );
 
   // Source loader
-  logic [7:0]       bank_wr_en;
-  logic [7:0][7:0]  bank_wr_addr;
-  logic [7:0][31:0] bank_wr_data;
-  logic             ctu_valid;
-  logic             ctu_pop;
-  logic [4:0]       ctu_slot;
-  logic             ctu_sof;
-  logic [5:0]       ctu_qp;
-  logic             ctu_cfg_tag;
-  logic             slot_release;
+  logic [SOURCE_BANKS-1:0]       bank_wr_en;
+  logic [SOURCE_BANKS-1:0][7:0]  bank_wr_addr;
+  logic [SOURCE_BANKS-1:0][31:0] bank_wr_data;
+  logic                          ctu_valid;
+  logic                          ctu_pop;
+  logic [SLOT_BITS-1:0]          ctu_slot;
+  logic                          ctu_sof;
+  logic [5:0]                    ctu_qp;
+  logic                          ctu_cfg_tag;
+  logic                          slot_release;
 
   rmd_src_loader u_loader (
     .clk          (core_clk),
@@ -106,11 +106,11 @@ module rmd
   );
 
   // Source banks
-  logic [7:0]       bank_rd_en;
-  logic [7:0][7:0]  bank_rd_addr;
-  logic [7:0][31:0] bank_rd_data;
+  logic [SOURCE_BANKS-1:0]       bank_rd_en;
+  logic [SOURCE_BANKS-1:0][7:0]  bank_rd_addr;
+  logic [SOURCE_BANKS-1:0][31:0] bank_rd_data;
 
-  for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+  for (genvar bank = 0; bank < SOURCE_BANKS; bank++) begin : g_bank
     rmd_bank_ram u_ram (
       .clk       (core_clk),
       .scan_mode (scan_mode),
