@@ -1,4 +1,4 @@
-// Cost and rank unit: two SATD lanes and the ranker behind one root clock gate.
+// Cost and rank unit: the SATD lanes and the ranker behind one root clock gate.
 // The tag of each predicted operation runs down a four-stage pipeline beside
 // the lanes, so every stage sees its own operation's tag. The gate is open
 // while an operation is in flight and while the ranker still has results,
@@ -63,13 +63,25 @@ module rmd_cost
 
   assign stages_busy = stage_valid != '0;
 
-  // SATD lanes. Lane 1 stays idle when a split operation has no second PU.
-  logic [1:0]       lane_valid;
-  logic [1:0][13:0] block_sum;
-  logic [1:0][17:0] satd;
+  // SATD lanes
+  logic [SATD_LANES-1:0]       lane_valid;
+  logic [SATD_LANES-1:0]       add_partner;
+  logic [SATD_LANES-1:0][13:0] partner_sum;
+  logic [SATD_LANES-1:0][13:0] block_sum;
+  logic [SATD_LANES-1:0][17:0] satd;
 
   assign lane_valid[0] = pred_valid;
-  assign lane_valid[1] = pred_valid && !(pred_tag.split && !pred_tag.pu1_valid);
+
+  // In a joint operation lane 0 adds lane 1's block, and lane 1 stays idle
+  // when a split operation has no second PU
+  if (SATD_LANES == 1) begin : g_single
+    assign add_partner = 1'b0;
+    assign partner_sum = '0;
+  end else begin : g_pair
+    assign lane_valid[1] = pred_valid && !(pred_tag.split && !pred_tag.pu1_valid);
+    assign add_partner = {1'b0, !stage_tag[3].split};
+    assign partner_sum = {block_sum[0], block_sum[1]};
+  end
 
   for (genvar h = 0; h < SATD_LANES; h++) begin : g_lane
     rmd_satd_lane u_lane (
@@ -79,8 +91,8 @@ module rmd_cost
       .pred        (pred[16*h +: 16]),
       .src         (src_tile[16*h +: 16]),
       .mode_first  (stage_tag[3].mode_first),
-      .add_partner (h == 0 && !stage_tag[3].split),
-      .partner_sum (block_sum[1-h]),
+      .add_partner (add_partner[h]),
+      .partner_sum (partner_sum[h]),
       .block_sum   (block_sum[h]),
       .satd        (satd[h])
     );

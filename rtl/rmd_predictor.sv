@@ -1,8 +1,9 @@
-// Predictor: the projection network and the 32 interpolation lanes. Every
-// operation gives the 32 predicted samples of its tile exactly PRED_LATENCY
-// cycles after issue, in four stages: reference array, windows, tap pairs,
-// and spread with interpolation. Planar's first pass gives no output, and
-// its partial sums wait in the lanes for the second pass in the next cycle.
+// Predictor: the projection network and the interpolation lanes, 16 for each
+// SATD lane. Every operation gives the predicted samples of its tile exactly
+// PRED_LATENCY cycles after issue, in four stages: reference array, windows,
+// tap pairs, and spread with interpolation. Planar's first pass gives no
+// output, and its partial sums wait in the lanes for the second pass in the
+// next cycle.
 module rmd_predictor
   import rmd_pkg::*;
 (
@@ -102,8 +103,8 @@ module rmd_predictor
 `ifndef SYNTHESIS
   // The lanes carry planar's first pass into the second, so the second pass
   // must follow its first pass of the same tile in the next cycle
-  logic       previous_first_pass;
-  logic [2:0] previous_tile;
+  logic                 previous_first_pass;
+  logic [TILE_BITS-1:0] previous_tile;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,9 +1,11 @@
 // Projection network of the predictor. The first stage builds the reference
 // array of the vertical procedure (exchanged for horizontal modes, extended
 // by projection for negative angles) and cuts the tile's window out of it,
-// eight entries per half, with the DC partial sums beside it. The second stage gives each window entry a its
-// second tap b, the third turns b into the difference b - a, and in the
-// lanes' cycle the entries are spread over the 32 lanes by row offset.
+// eight entries per half of 16 lanes, with the DC partial sums beside it. The
+// second stage gives each window entry a its second tap b, the third turns b
+// into the difference b - a, and in the lanes' cycle the entries are spread
+// over the lanes by row offset. The 720p30 part has half 0 only, and its
+// tile is one 4x4 block anywhere in the PU.
 module rmd_projection
   import rmd_pkg::*;
 (
@@ -95,7 +97,7 @@ module rmd_projection
   logic              exchange;
   logic [2:0]        log_size;
   logic [3:0]        row0;
-  logic              right;
+  logic [1:0]        column;
 
   always_comb begin
     angle = angle_of(op.mode);
@@ -113,24 +115,46 @@ module rmd_projection
       SIZE_8:  log_size = 3'd3;
       default: log_size = 3'd2;
     endcase
+  end
 
-    // Tile origin (right tiles hold columns 8 to 15)
-    if (op.split) begin
-      row0 = 4'd0;
-      right = 1'b0;
-    end else if (op.size == SIZE_16) begin
-      row0 = {op.tile[2:1], 2'b00};
-      right = op.tile[0];
-    end else begin
-      row0 = {1'b0, op.tile[0], 2'b00};
-      right = 1'b0;
+  // Tile origin, as a row and a group of four columns
+  if (SATD_LANES == 1) begin : g_block_origin
+    always_comb begin
+      case (op.size)
+        SIZE_16: begin
+          row0 = {op.tile[3:2], 2'b00};
+          column = op.tile[1:0];
+        end
+        SIZE_8: begin
+          row0 = {1'b0, op.tile[1], 2'b00};
+          column = {1'b0, op.tile[0]};
+        end
+        default: begin
+          row0 = 4'd0;
+          column = 2'd0;
+        end
+      endcase
+    end
+  end else begin : g_tile_origin
+    // Right tiles hold columns 8 to 15
+    always_comb begin
+      if (op.split) begin
+        row0 = 4'd0;
+        column = 2'd0;
+      end else if (op.size == SIZE_16) begin
+        row0 = {op.tile[2:1], 2'b00};
+        column = {op.tile[0], 1'b0};
+      end else begin
+        row0 = {1'b0, op.tile[0], 2'b00};
+        column = 2'd0;
+      end
     end
   end
 
   // Row steps, fractions and offsets
-  logic [3:0][4:0]   row_weight_next;
-  logic [3:0][1:0]   row_offset_next;
-  logic [1:0][1:0]   column_next;
+  logic [3:0][4:0]            row_weight_next;
+  logic [3:0][1:0]            row_offset_next;
+  logic [SATD_LANES-1:0][1:0] column_next;
 
   always_comb begin
     logic signed [5:0]  step [4];
@@ -156,8 +180,9 @@ module rmd_projection
       row_offset_next[r] = 2'(step[r] - lowest);
 
     // Column groups for planar's first pass
-    column_next[0] = {right, 1'b0};
-    column_next[1] = op.split ? 2'd0 : {right, 1'b1};
+    column_next[0] = column;
+    for (int h = 1; h < SATD_LANES; h++)
+      column_next[h] = op.split ? 2'd0 : column + 2'(h);
   end
 
   // The shift that cuts the window out of the array comes from a table of
@@ -171,14 +196,14 @@ module rmd_projection
     logic signed [6:0] mode_angle;
     int                lowest;
 
-    shift = across ? 6'(row0) + 6'd16 : {2'b00, right, 3'b000} + 6'd16;
+    shift = across ? 6'(row0) + 6'd16 : {2'b00, column, 2'b00} + 6'd16;
     pair_start = 6'b010000;
     for (int m = 2; m <= 34; m++) begin
       mode_angle = angle_of(6'(m));
       for (int g = 0; g < 4; g++) begin
         lowest = ((4 * g + (mode_angle < 0 ? 4 : 1)) * int'(mode_angle)) >>> 5;
         if (op.mode == 6'(m) && row0[3:2] == 2'(g))
-          shift = 6'(lowest + 16 + (right ? 8 : 0));
+          shift = 6'(lowest + 16 + 4 * int'(column));
       end
       lowest = ((mode_angle < 0 ? 4 : 1) * int'(mode_angle)) >>> 5;
       if (op.mode == 6'(m))
@@ -236,7 +261,7 @@ module rmd_projection
   end
 
   // Planar's side entry p[-1][N] (p[N][-1] in the first pass)
-  logic [1:0][7:0] side_next;
+  logic [SATD_LANES-1:0][7:0] side_next;
 
   always_comb begin
     case (op.size)
@@ -244,12 +269,13 @@ module rmd_projection
       SIZE_8:  side_next[0] = side_line[8];
       default: side_next[0] = side_line[4];
     endcase
-    side_next[1] = op.split ? side_pair[4] : side_next[0];
+    for (int h = 1; h < SATD_LANES; h++)
+      side_next[h] = op.split ? side_pair[4] : side_next[0];
   end
 
   // Stage 1: window. Half 1 of a joint operation starts four entries above
   // half 0, except in planar's first pass, where both halves take the rows.
-  logic [1:0][7:0][7:0] window_next;
+  logic [SATD_LANES-1:0][7:0][7:0] window_next;
 
   always_comb begin
     logic [ENTRIES-1:0][7:0] level;
@@ -262,15 +288,19 @@ module rmd_projection
 
     for (int j = 0; j < 8; j++) begin
       window_next[0][j] = level[j];
-      window_next[1][j] = across && j < 4 ? level[j] : level[j + 4];
-      for (int b = 1; b <= 6; b++)
-        if (op.split && pair_start[b])
-          window_next[1][j] = pair_line[j + b];
+      for (int h = 1; h < SATD_LANES; h++) begin
+        window_next[h][j] = across && j < 4 ? level[j] : level[j + 4];
+        for (int b = 1; b <= 6; b++)
+          if (op.split && pair_start[b])
+            window_next[h][j] = pair_line[j + b];
+      end
     end
   end
 
-  // DC partial sums
-  logic [4:0][10:0] dc_part_next;
+  // DC partial sums, four of the main references and one of a split pair's
+  localparam int DC_PARTS = SATD_LANES == 1 ? 4 : 5;
+
+  logic [DC_PARTS-1:0][10:0] dc_part_next;
 
   always_comb begin
     for (int g = 0; g < 4; g++) begin
@@ -278,23 +308,35 @@ module rmd_projection
       for (int x = 0; x < 4; x++)
         dc_part_next[g] += 11'(ref_a[1 + 4 * g + x]) + 11'(ref_a[33 + 4 * g + x]);
     end
-    dc_part_next[4] = '0;
-    for (int x = 0; x < 4; x++)
-      dc_part_next[4] += 11'(ref_b[1 + x]) + 11'(ref_b[9 + x]);
+    for (int g = 4; g < DC_PARTS; g++) begin
+      dc_part_next[g] = '0;
+      for (int x = 0; x < 4; x++)
+        dc_part_next[g] += 11'(ref_b[1 + x]) + 11'(ref_b[9 + x]);
+    end
   end
 
-  logic [1:0][7:0][7:0] window;
-  logic [1:0][7:0]      side;
-  logic [4:0][10:0]     dc_part;
-  logic [3:0][4:0]      ext_row_weight;
-  logic [3:0][1:0]      ext_row_offset;
-  logic [1:0][1:0]      ext_column;
-  logic [2:0]           ext_log_size;
-  logic                 ext_split;
-  logic                 ext_planar;
-  logic                 ext_pass;
-  logic                 ext_dc;
-  logic                 ext_past_end;
+  logic [SATD_LANES-1:0][7:0][7:0] window;
+  logic [SATD_LANES-1:0][7:0]      side;
+  logic [DC_PARTS-1:0][10:0]       dc_part;
+  logic [3:0][4:0]                 ext_row_weight;
+  logic [3:0][1:0]                 ext_row_offset;
+  logic [SATD_LANES-1:0][1:0]      ext_column;
+  logic [2:0]                      ext_log_size;
+  logic                            ext_split;
+  logic                            ext_planar;
+  logic                            ext_pass;
+  logic                            ext_dc;
+  logic                            ext_past_end;
+
+  // Only the 2-lane part has split operations
+  if (SATD_LANES == 1) begin : g_no_split
+    assign ext_split = 1'b0;
+  end else begin : g_split
+    always_ff @(posedge clk) begin
+      if (load_extend)
+        ext_split <= op.split;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (load_extend) begin
@@ -305,7 +347,6 @@ module rmd_projection
       ext_row_offset <= row_offset_next;
       ext_column <= column_next;
       ext_log_size <= log_size;
-      ext_split <= op.split;
       ext_planar <= planar;
       ext_pass <= op.pass;
       ext_dc <= dc;
@@ -316,7 +357,7 @@ module rmd_projection
   end
 
   // Stage 2: taps
-  logic [1:0][7:0] dc_value;
+  logic [SATD_LANES-1:0][7:0] dc_value;
 
   always_comb begin
     logic [12:0] total;
@@ -326,17 +367,18 @@ module rmd_projection
       3'd3:    dc_value[0] = 8'((13'(dc_part[0]) + 13'(dc_part[1]) + 13'd8) >> 4);
       default: dc_value[0] = 8'((dc_part[0] + 11'd4) >> 3);
     endcase
-    dc_value[1] = ext_split ? 8'((dc_part[4] + 11'd4) >> 3) : dc_value[0];
+    for (int h = 1; h < SATD_LANES; h++)
+      dc_value[h] = ext_split ? 8'((dc_part[DC_PARTS - 1] + 11'd4) >> 3) : dc_value[0];
   end
 
   // Planar's first pass keeps row (e + 1) mod 4 in entry e. Four neighbouring
   // entries then hold every row once, so each lane finds its row through the
   // ordinary row-offset choice (offset (r - 1 - c) mod 4 for column c).
-  logic [1:0][6:0][7:0] tap_next;
-  logic [1:0][6:0][7:0] second_next;
+  logic [SATD_LANES-1:0][6:0][7:0] tap_next;
+  logic [SATD_LANES-1:0][6:0][7:0] second_next;
 
   always_comb begin
-    for (int h = 0; h < 2; h++) begin
+    for (int h = 0; h < SATD_LANES; h++) begin
       for (int j = 0; j < 7; j++) begin
         if (ext_dc && j < 4)
           tap_next[h][j] = dc_value[h];
@@ -354,14 +396,14 @@ module rmd_projection
     end
   end
 
-  logic [1:0][6:0][7:0] tap;
-  logic [1:0][6:0][7:0] second;
-  logic [3:0][4:0]      tap_row_weight;
-  logic [3:0][1:0]      tap_row_offset;
-  logic [1:0][1:0]      tap_column;
-  logic [2:0]           tap_log_size;
-  logic                 tap_planar;
-  logic                 tap_pass;
+  logic [SATD_LANES-1:0][6:0][7:0] tap;
+  logic [SATD_LANES-1:0][6:0][7:0] second;
+  logic [3:0][4:0]                 tap_row_weight;
+  logic [3:0][1:0]                 tap_row_offset;
+  logic [SATD_LANES-1:0][1:0]      tap_column;
+  logic [2:0]                      tap_log_size;
+  logic                            tap_planar;
+  logic                            tap_pass;
 
   always_ff @(posedge clk) begin
     if (load_tap) begin
@@ -377,19 +419,19 @@ module rmd_projection
   end
 
   // Stage 3: slopes
-  logic [1:0][6:0][7:0] slope_tap;
-  logic [1:0][6:0][8:0] slope;
-  logic [3:0][4:0]      slope_row_weight;
-  logic [3:0][1:0]      slope_row_offset;
-  logic [1:0][1:0]      slope_column;
-  logic [2:0]           slope_log_size;
-  logic                 slope_planar;
-  logic                 slope_pass;
+  logic [SATD_LANES-1:0][6:0][7:0] slope_tap;
+  logic [SATD_LANES-1:0][6:0][8:0] slope;
+  logic [3:0][4:0]                 slope_row_weight;
+  logic [3:0][1:0]                 slope_row_offset;
+  logic [SATD_LANES-1:0][1:0]      slope_column;
+  logic [2:0]                      slope_log_size;
+  logic                            slope_planar;
+  logic                            slope_pass;
 
   always_ff @(posedge clk) begin
     if (load_slope) begin
       slope_tap <= tap;
-      for (int h = 0; h < 2; h++)
+      for (int h = 0; h < SATD_LANES; h++)
         for (int j = 0; j < 7; j++)
           slope[h][j] <= 9'({1'b0, second[h][j]}) - 9'({1'b0, tap[h][j]});
       slope_row_weight <= tap_row_weight;
@@ -409,7 +451,7 @@ module rmd_projection
   always_comb begin
     int         lane;
     logic [1:0] offset;
-    for (int h = 0; h < 2; h++)
+    for (int h = 0; h < SATD_LANES; h++)
       for (int r = 0; r < 4; r++)
         for (int c = 0; c < 4; c++) begin
           lane = 16 * h + 4 * r + c;

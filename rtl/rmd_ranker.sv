@@ -3,6 +3,8 @@
 // mode ends in stage 4, its cost is formed and inserted into the PU's sorted
 // list in the same cycle. A finished list moves to an output copy, which is
 // written to the result buffer as one 12-word record while the next PU ranks.
+// There is one list and one copy per SATD lane, so the 2-lane part ranks the
+// two PUs of a split operation side by side.
 module rmd_ranker
   import rmd_pkg::*;
 (
@@ -14,8 +16,8 @@ module rmd_ranker
   input  tag_t [4:1]       stage_tag,
   input  ctx_t             ctx,
 
-  // Mode SATDs of the two lanes in stage 4
-  input  logic [1:0][17:0] satd,
+  // Mode SATDs of the lanes in stage 4
+  input  logic [SATD_LANES-1:0][17:0] satd,
 
   output logic             map_done,
   output logic [3:0][5:0]  map_row3,
@@ -29,6 +31,7 @@ module rmd_ranker
   output logic             busy
 );
 
+  localparam int LISTS = SATD_LANES;
   localparam logic [5:0] MODE_VERTICAL = 6'd26;
   localparam logic [31:0] FILL_WORD = 32'hFC00_0000;
 
@@ -95,23 +98,27 @@ module rmd_ranker
   end
 
   // MPM derivation
-  logic [1:0][4:0]      derive_pu;
-  logic [1:0]           derive_en;
-  logic [1:0][3:0]      derive_position;
-  logic [1:0]           a_in_map;
-  logic [1:0]           b_in_map;
-  logic [1:0][3:0]      a_entry;
-  logic [1:0][3:0]      b_entry;
-  logic [1:0][5:0]      candidate_a;
-  logic [1:0][5:0]      candidate_b;
-  logic [1:0][2:0][5:0] mpm_next;
+  logic [LISTS-1:0][4:0]      derive_pu;
+  logic [LISTS-1:0]           derive_en;
+  logic [LISTS-1:0][3:0]      derive_position;
+  logic [LISTS-1:0]           a_in_map;
+  logic [LISTS-1:0]           b_in_map;
+  logic [LISTS-1:0][3:0]      a_entry;
+  logic [LISTS-1:0][3:0]      b_entry;
+  logic [LISTS-1:0][5:0]      candidate_a;
+  logic [LISTS-1:0][5:0]      candidate_b;
+  logic [LISTS-1:0][2:0][5:0] mpm_next;
 
-  assign derive_pu = {stage_tag[2].pu1, stage_tag[2].pu0};
+  assign derive_pu[0] = stage_tag[2].pu0;
   assign derive_en[0] = stage_valid[2] && stage_tag[2].pu_first;
-  assign derive_en[1] = derive_en[0] && stage_tag[2].split && stage_tag[2].pu1_valid;
+
+  if (LISTS == 2) begin : g_derive_pair
+    assign derive_pu[1] = stage_tag[2].pu1;
+    assign derive_en[1] = derive_en[0] && stage_tag[2].split && stage_tag[2].pu1_valid;
+  end
 
   always_comb begin
-    for (int h = 0; h < 2; h++) begin
+    for (int h = 0; h < LISTS; h++) begin
       derive_position[h] = map_position(derive_pu[h]);
       a_in_map[h] = derive_position[h][1:0] != 2'd0;
       b_in_map[h] = derive_position[h][3:2] != 2'd0;
@@ -137,7 +144,7 @@ module rmd_ranker
   end
 
   always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
+    for (int h = 0; h < LISTS; h++) begin
       if (derive_en[h]) begin
         mpm_next[h] <= mpm_rule(candidate_a[h], candidate_b[h]);
       end
@@ -165,12 +172,12 @@ module rmd_ranker
   end
 
   // Rate of each mode, and the MPMs that travel with the PU into stage 4
-  logic [1:0][2:0][5:0] mpm_rank;
-  logic [1:0][10:0]     rate;
+  logic [LISTS-1:0][2:0][5:0] mpm_rank;
+  logic [LISTS-1:0][10:0]     rate;
   logic                 result_slot;
 
   always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
+    for (int h = 0; h < LISTS; h++) begin
       if (stage_valid[3] && stage_tag[3].mode_last) begin
         if (stage_tag[3].mode == mpm_next[h][0]) begin
           rate[h] <= 11'(rate_mpm0);
@@ -191,33 +198,40 @@ module rmd_ranker
   end
 
   // Rank
-  logic [1:0]      rank_en;
-  logic [1:0]      pu_end;
-  logic [1:0][4:0] rank_pu;
-  logic [1:0]      rank_small;
+  logic [LISTS-1:0]      rank_en;
+  logic [LISTS-1:0]      pu_end;
+  logic [LISTS-1:0][4:0] rank_pu;
+  logic [LISTS-1:0]      rank_small;
 
   assign rank_en[0] = stage_valid[4] && stage_tag[4].mode_last;
-  assign rank_en[1] = rank_en[0] && stage_tag[4].split && stage_tag[4].pu1_valid;
-  assign pu_end = rank_en & {2{stage_tag[4].pu_last}};
-  assign rank_pu = {stage_tag[4].pu1, stage_tag[4].pu0};
-  assign rank_small[0] = rank_pu[0] >= 5'd5;
-  assign rank_small[1] = rank_pu[1] >= 5'd5;
+  assign rank_pu[0] = stage_tag[4].pu0;
 
-  logic [1:0][7:0][18:0] list_cost;
-  logic [1:0][7:0][5:0]  list_mode;
-  logic [1:0][7:0]       list_valid;
+  if (LISTS == 2) begin : g_rank_pair
+    assign rank_en[1] = rank_en[0] && stage_tag[4].split && stage_tag[4].pu1_valid;
+    assign rank_pu[1] = stage_tag[4].pu1;
+  end
 
-  logic [1:0][18:0]      cost;
-  logic [1:0][7:0]       ahead;
-  logic [1:0][7:0][18:0] list_cost_next;
-  logic [1:0][7:0][5:0]  list_mode_next;
-  logic [1:0][2:0][18:0] mpm_cost;
-  logic [1:0][2:0][18:0] mpm_cost_next;
+  assign pu_end = rank_en & {LISTS{stage_tag[4].pu_last}};
+
+  for (genvar h = 0; h < LISTS; h++) begin : g_rank_small
+    assign rank_small[h] = rank_pu[h] >= 5'd5;
+  end
+
+  logic [LISTS-1:0][7:0][18:0] list_cost;
+  logic [LISTS-1:0][7:0][5:0]  list_mode;
+  logic [LISTS-1:0][7:0]       list_valid;
+
+  logic [LISTS-1:0][18:0]      cost;
+  logic [LISTS-1:0][7:0]       ahead;
+  logic [LISTS-1:0][7:0][18:0] list_cost_next;
+  logic [LISTS-1:0][7:0][5:0]  list_mode_next;
+  logic [LISTS-1:0][2:0][18:0] mpm_cost;
+  logic [LISTS-1:0][2:0][18:0] mpm_cost_next;
 
   // A new cost goes ahead of every entry that costs more, so a tie keeps the
   // earlier mode in front. An empty entry counts as dearer than any cost.
   always_comb begin
-    for (int h = 0; h < 2; h++) begin
+    for (int h = 0; h < LISTS; h++) begin
       cost[h] = 19'(satd[h]) + 19'(rate[h]);
       for (int i = 0; i < 8; i++) begin
         ahead[h][i] = stage_tag[4].pu_first || !list_valid[h][i]
@@ -250,7 +264,7 @@ module rmd_ranker
     if (!rst_n) begin
       list_valid <= '0;
     end else if (stage_valid[4]) begin
-      for (int h = 0; h < 2; h++) begin
+      for (int h = 0; h < LISTS; h++) begin
         if (stage_tag[4].pu_first) begin
           list_valid[h] <= {7'd0, rank_en[h]};
         end else if (rank_en[h]) begin
@@ -261,7 +275,7 @@ module rmd_ranker
   end
 
   always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
+    for (int h = 0; h < LISTS; h++) begin
       if (rank_en[h]) begin
         list_cost[h] <= list_cost_next[h];
         list_mode[h] <= list_mode_next[h];
@@ -271,13 +285,14 @@ module rmd_ranker
   end
 
   // Map entries of ending 8x8 PUs
-  logic [1:0][3:0] end_position;
+  logic [LISTS-1:0][3:0] end_position;
 
-  assign end_position[0] = map_position(rank_pu[0]);
-  assign end_position[1] = map_position(rank_pu[1]);
+  for (genvar h = 0; h < LISTS; h++) begin : g_end_position
+    assign end_position[h] = map_position(rank_pu[h]);
+  end
 
   always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
+    for (int h = 0; h < LISTS; h++) begin
       for (int e = 0; e < 16; e++) begin
         if (pu_end[h] && rank_small[h] && end_position[h] == 4'(e)) begin
           best_mode[e / 4][e % 4] <= list_mode_next[h][0];
@@ -287,12 +302,18 @@ module rmd_ranker
   end
 
   // Map completion
-  logic [1:0] map_step;
+  logic [LISTS-1:0] map_step;
   logic [4:0] map_count;
   logic [4:0] map_count_next;
 
   assign map_step = pu_end & rank_small;
-  assign map_count_next = map_count + 5'(map_step[0]) + 5'(map_step[1]);
+
+  always_comb begin
+    map_count_next = map_count;
+    for (int h = 0; h < LISTS; h++) begin
+      map_count_next = map_count_next + 5'(map_step[h]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -304,23 +325,23 @@ module rmd_ranker
       end else begin
         map_count <= map_count_next;
       end
-      map_done <= map_step != 2'd0 && map_count_next == 5'd16;
+      map_done <= map_step != '0 && map_count_next == 5'd16;
     end
   end
 
   // Output copies
-  logic [1:0][7:0][18:0] copy_cost;
-  logic [1:0][7:0][5:0]  copy_mode;
-  logic [1:0][2:0][5:0]  copy_mpm;
-  logic [1:0][2:0][18:0] copy_mpm_cost;
-  logic [1:0][4:0]       copy_pu;
-  logic [1:0]            copy_slot;
-  logic [1:0]            copy_ctu_last;
-  logic [1:0]      copy_pending;
-  logic [1:0]      copy_sent;
+  logic [LISTS-1:0][7:0][18:0] copy_cost;
+  logic [LISTS-1:0][7:0][5:0]  copy_mode;
+  logic [LISTS-1:0][2:0][5:0]  copy_mpm;
+  logic [LISTS-1:0][2:0][18:0] copy_mpm_cost;
+  logic [LISTS-1:0][4:0]       copy_pu;
+  logic [LISTS-1:0]            copy_slot;
+  logic [LISTS-1:0]            copy_ctu_last;
+  logic [LISTS-1:0]      copy_pending;
+  logic [LISTS-1:0]      copy_sent;
 
   always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
+    for (int h = 0; h < LISTS; h++) begin
       if (pu_end[h]) begin
         copy_cost[h] <= list_cost_next[h];
         copy_mode[h] <= list_mode_next[h];
@@ -330,12 +351,23 @@ module rmd_ranker
         copy_slot[h] <= result_slot;
       end
     end
-    // The CTU is done after its last record, which is copy 1 of a pair
-    if (pu_end[0]) begin
-      copy_ctu_last[0] <= stage_tag[4].ctu_last && !rank_en[1];
+  end
+
+  // The CTU is done after its last record, which is copy 1 of a pair
+  if (LISTS == 1) begin : g_copy_last
+    always_ff @(posedge clk) begin
+      if (pu_end[0]) begin
+        copy_ctu_last[0] <= stage_tag[4].ctu_last;
+      end
     end
-    if (pu_end[1]) begin
-      copy_ctu_last[1] <= stage_tag[4].ctu_last;
+  end else begin : g_copy_last_pair
+    always_ff @(posedge clk) begin
+      if (pu_end[0]) begin
+        copy_ctu_last[0] <= stage_tag[4].ctu_last && !rank_en[1];
+      end
+      if (pu_end[1]) begin
+        copy_ctu_last[1] <= stage_tag[4].ctu_last;
+      end
     end
   end
 
@@ -355,10 +387,16 @@ module rmd_ranker
   logic [2:0]  mpm_open;
   logic [1:0]  appended;
 
+  logic [7:0][18:0] record_cost;
+  logic [7:0][5:0]  record_mode;
+  logic [2:0][5:0]  record_mpm;
+  logic [2:0][18:0] record_mpm_cost;
+  logic [4:0]       record_pu;
+  logic             record_slot;
+  logic             record_ctu_last;
+
   logic [18:0]     entry_cost;
   logic [5:0]      entry_mode;
-  logic [2:0][5:0] record_mpm;
-  logic [4:0]      record_pu;
   logic [2:0]      mpm_match;
   logic [1:0]      entry_tag;
   logic [2:0]      mpm_pick;
@@ -369,10 +407,39 @@ module rmd_ranker
   logic [7:0]      record_base;
   logic [31:0]     word;
 
-  assign entry_cost = copy_cost[write_copy][write_step[2:0]];
-  assign entry_mode = copy_mode[write_copy][write_step[2:0]];
-  assign record_mpm = copy_mpm[write_copy];
-  assign record_pu = copy_pu[write_copy];
+  // Copy under write. With two copies, copy 0 goes first when both wait.
+  if (LISTS == 1) begin : g_one_copy
+    assign write_copy = 1'b0;
+    assign record_cost = copy_cost[0];
+    assign record_mode = copy_mode[0];
+    assign record_mpm = copy_mpm[0];
+    assign record_mpm_cost = copy_mpm_cost[0];
+    assign record_pu = copy_pu[0];
+    assign record_slot = copy_slot[0];
+    assign record_ctu_last = copy_ctu_last[0];
+    assign copy_sent = write_busy && write_step == 4'd11;
+  end else begin : g_two_copies
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_copy <= 1'b0;
+      end else if (!write_busy && copy_pending != '0) begin
+        write_copy <= !copy_pending[0];
+      end
+    end
+
+    assign record_cost = copy_cost[write_copy];
+    assign record_mode = copy_mode[write_copy];
+    assign record_mpm = copy_mpm[write_copy];
+    assign record_mpm_cost = copy_mpm_cost[write_copy];
+    assign record_pu = copy_pu[write_copy];
+    assign record_slot = copy_slot[write_copy];
+    assign record_ctu_last = copy_ctu_last[write_copy];
+    assign copy_sent = (write_busy && write_step == 4'd11) ? (write_copy ? 2'b10 : 2'b01)
+                                                            : 2'b00;
+  end
+
+  assign entry_cost = record_cost[write_step[2:0]];
+  assign entry_mode = record_mode[write_step[2:0]];
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
@@ -407,7 +474,7 @@ module rmd_ranker
     end else if (write_step < 4'd11) begin
       if (mpm_open != 3'd0) begin
         word = {record_mpm[pick_index], pick_index + 2'd1, 5'd0,
-                copy_mpm_cost[write_copy][pick_index]};
+                record_mpm_cost[pick_index]};
       end else begin
         word = FILL_WORD;
       end
@@ -420,20 +487,15 @@ module rmd_ranker
     record_base = {record_pu, 3'd0} + {1'b0, record_pu, 2'd0};
   end
 
-  assign copy_sent = (write_busy && write_step == 4'd11) ? (write_copy ? 2'b10 : 2'b01)
-                                                          : 2'b00;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_busy <= 1'b0;
-      write_copy <= 1'b0;
       write_step <= '0;
       mpm_open <= '0;
       appended <= '0;
     end else if (!write_busy) begin
-      if (copy_pending != 2'b00) begin
+      if (copy_pending != '0) begin
         write_busy <= 1'b1;
-        write_copy <= !copy_pending[0];
         write_step <= '0;
         mpm_open <= 3'b111;
         appended <= '0;
@@ -464,23 +526,23 @@ module rmd_ranker
       ctu_done <= 1'b0;
     end else begin
       res_wr_en <= write_busy;
-      last_write <= write_busy && write_step == 4'd11 && copy_ctu_last[write_copy];
+      last_write <= write_busy && write_step == 4'd11 && record_ctu_last;
       ctu_done <= last_write;
     end
   end
 
   always_ff @(posedge clk) begin
     if (write_busy) begin
-      res_wr_addr <= {copy_slot[write_copy], record_base + 8'(word_index)};
+      res_wr_addr <= {record_slot, record_base + 8'(word_index)};
       res_wr_data <= word;
-      last_slot <= copy_slot[write_copy];
+      last_slot <= record_slot;
     end
     if (last_write) begin
       ctu_done_slot <= last_slot;
     end
   end
 
-  assign busy = write_busy || copy_pending != 2'b00 || res_wr_en || last_write
+  assign busy = write_busy || copy_pending != '0 || res_wr_en || last_write
                 || ctu_done || map_done;
 
 `ifndef SYNTHESIS
@@ -490,14 +552,14 @@ module rmd_ranker
   longint unsigned cycle;
   logic [15:0]     entry_final;
   longint unsigned entry_final_at [16];
-  logic [1:0]      order_used;
-  longint unsigned order_final_at [2];
-  logic [1:0]      order_armed;
-  longint unsigned order_check_at [2];
-  longint unsigned derive_final_at [2];
+  logic [LISTS-1:0]      order_used;
+  longint unsigned order_final_at [LISTS];
+  logic [LISTS-1:0]      order_armed;
+  longint unsigned order_check_at [LISTS];
+  longint unsigned derive_final_at [LISTS];
 
   always_comb begin
-    for (int h = 0; h < 2; h++) begin
+    for (int h = 0; h < LISTS; h++) begin
       derive_final_at[h] = 0;
       if (a_in_map[h] && entry_final_at[a_entry[h]] > derive_final_at[h]) begin
         derive_final_at[h] = entry_final_at[a_entry[h]];
@@ -520,14 +582,14 @@ module rmd_ranker
       if (stage_valid[2] && stage_tag[2].ctu_first) begin
         entry_final <= '0;
       end
-      for (int h = 0; h < 2; h++) begin
+      for (int h = 0; h < LISTS; h++) begin
         if (pu_end[h] && rank_small[h]) begin
           entry_final[end_position[h]] <= 1'b1;
           entry_final_at[end_position[h]] <= cycle + 1;
         end
       end
 
-      for (int h = 0; h < 2; h++) begin
+      for (int h = 0; h < LISTS; h++) begin
         if (derive_en[h]) begin
           assert (!a_in_map[h] || entry_final[a_entry[h]])
             else $error("PU %0d reads map entry %0d before it is final",
@@ -551,7 +613,7 @@ module rmd_ranker
         end
       end
 
-      for (int h = 0; h < 2; h++) begin
+      for (int h = 0; h < LISTS; h++) begin
         if (pu_end[h]) begin
           assert (!copy_pending[h] || copy_sent[h])
             else $error("output copy %0d reloaded before it was written", h);
