@@ -2,56 +2,56 @@
 module rmd_front
   import rmd_pkg::*;
 (
-  input  logic                       clk,
-  input  logic                       rst_n,
-  input  logic                       scan_mode,
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_mode,
 
   // CTU queue of the source loader
-  input  logic                       ctu_valid,
-  output logic                       ctu_pop,
-  input  logic [4:0]                 ctu_slot,
-  input  logic                       ctu_sof,
-  input  logic [5:0]                 ctu_qp,
-  input  logic                       ctu_cfg_tag,
-  output logic                       slot_release,
+  input  logic                          ctu_valid,
+  output logic                          ctu_pop,
+  input  logic [SLOT_BITS-1:0]          ctu_slot,
+  input  logic                          ctu_sof,
+  input  logic [5:0]                    ctu_qp,
+  input  logic                          ctu_cfg_tag,
+  output logic                          slot_release,
 
   // Configuration
-  input  logic                       cfg_req,
-  output logic                       cfg_ack,
-  output logic [5:0]                 cfg_qp,
-  input  logic [11:0]                cfg_lambda,
-  input  logic [5:0]                 cfg_width,
+  input  logic                          cfg_req,
+  output logic                          cfg_ack,
+  output logic [5:0]                    cfg_qp,
+  input  logic [11:0]                   cfg_lambda,
+  input  logic [5:0]                    cfg_width,
 
   // Source banks, read port
-  output logic [7:0]                 bank_rd_en,
-  output logic [7:0][7:0]            bank_rd_addr,
-  input  logic [7:0][31:0]           bank_rd_data,
+  output logic [SOURCE_BANKS-1:0]       bank_rd_en,
+  output logic [SOURCE_BANKS-1:0][7:0]  bank_rd_addr,
+  input  logic [SOURCE_BANKS-1:0][31:0] bank_rd_data,
 
   // Line buffer
-  output logic                       line_wr_en,
-  output logic [9:0]                 line_wr_addr,
-  output logic [7:0]                 line_wr_data,
-  output logic                       line_rd_en,
-  output logic [9:0]                 line_rd_addr,
-  input  logic [7:0]                 line_rd_data,
+  output logic                          line_wr_en,
+  output logic [9:0]                    line_wr_addr,
+  output logic [7:0]                    line_wr_data,
+  output logic                          line_rd_en,
+  output logic [9:0]                    line_rd_addr,
+  input  logic [7:0]                    line_rd_data,
 
   // Predictor
-  output logic                       op_valid,
-  output op_t                        op,
-  output tag_t                       op_tag,
-  output logic [64:0][7:0]           ref_a,
-  output logic [16:0][7:0]           ref_b,
+  output logic                          op_valid,
+  output op_t                           op,
+  output tag_t                          op_tag,
+  output logic [64:0][7:0]              ref_a,
+  output logic [16:0][7:0]              ref_b,
 
   // Cost and rank
-  output logic [PRED_LANES-1:0][7:0] src_tile,
-  output ctx_t                       ctx,
-  input  logic                       map_done,
-  input  logic [3:0][5:0]            map_row3,
+  output logic [PRED_LANES-1:0][7:0]    src_tile,
+  output ctx_t                          ctx,
+  input  logic                          map_done,
+  input  logic [3:0][5:0]               map_row3,
 
   // Result slots
-  output logic                       ctu_start,
-  output logic                       ctu_start_slot,
-  input  logic [1:0]                 res_slot_busy
+  output logic                          ctu_start,
+  output logic                          ctu_start_slot,
+  input  logic [1:0]                    res_slot_busy
 );
 
   // Root clock gate, opened by work in hand or by a map to take in
@@ -71,40 +71,42 @@ module rmd_front
     .gated_clk   (gated_clk)
   );
 
-  logic            prep_done;
-  logic [3:0][5:0] line_modes;
-  logic            step_advance;
-  logic [3:0]      advance_step;
-  logic            next_valid;
-  logic            next_left_avail;
-  logic            next_above_avail;
-  logic            next_right_avail;
-  logic [9:0]      next_column_base;
-  logic [4:0]      cur_slot;
-  logic [4:0]      cur_left_slot;
-  logic            cur_left_avail;
-  logic            cur_above_avail;
-  logic            cur_right_avail;
-  logic [9:0]      cur_column_base;
-  logic            tile_read;
-  logic            tile_column_read;
-  logic [3:0]      tile_row;
-  logic [1:0]      tile_word;
+  localparam int STEP_BITS = (SATD_LANES == 1) ? 5 : 4;
 
-  logic             fetch_valid;
-  logic             fetch_grant;
-  logic [1:0]       fetch_kind;
-  logic [4:0]       fetch_slot;
-  logic [3:0]       fetch_row;
-  logic [1:0]       fetch_word;
-  logic             fetch_source;
-  logic             fetch_half;
-  logic [7:0][31:0] rot_words;
-  logic             bottom_valid;
-  logic [1:0]       bottom_word;
-  logic [3:0][7:0]  bottom_bytes;
+  logic                 prep_done;
+  logic [3:0][5:0]      line_modes;
+  logic                 step_advance;
+  logic [STEP_BITS-1:0] advance_step;
+  logic                 next_valid;
+  logic                 next_left_avail;
+  logic                 next_above_avail;
+  logic                 next_right_avail;
+  logic [9:0]           next_column_base;
+  logic [SLOT_BITS-1:0] cur_slot;
+  logic [SLOT_BITS-1:0] cur_left_slot;
+  logic                 cur_left_avail;
+  logic                 cur_above_avail;
+  logic                 cur_right_avail;
+  logic [9:0]           cur_column_base;
+  logic                 tile_read;
+  logic                 tile_column_read;
+  logic [3:0]           tile_row;
+  logic [1:0]           tile_word;
 
-  rmd_sequencer u_sequencer (
+  logic                          fetch_valid;
+  logic                          fetch_grant;
+  logic [1:0]                    fetch_kind;
+  logic [SLOT_BITS-1:0]          fetch_slot;
+  logic [3:0]                    fetch_row;
+  logic [1:0]                    fetch_word;
+  logic                          fetch_source;
+  logic                          fetch_half;
+  logic [SOURCE_BANKS-1:0][31:0] rot_words;
+  logic                          bottom_valid;
+  logic [1:0]                    bottom_word;
+  logic [3:0][7:0]               bottom_bytes;
+
+  rmd_sequencer #(.STEP_BITS(STEP_BITS)) u_sequencer (
     .clk              (gated_clk),
     .rst_n            (rst_n),
     .ctu_valid        (ctu_valid),
@@ -148,7 +150,7 @@ module rmd_front
     .busy             (sequencer_busy)
   );
 
-  rmd_ref_fetch u_ref_fetch (
+  rmd_ref_fetch #(.STEP_BITS(STEP_BITS)) u_ref_fetch (
     .clk              (gated_clk),
     .rst_n            (rst_n),
     .step_advance     (step_advance),
@@ -191,11 +193,16 @@ module rmd_front
     .busy             (fetch_busy)
   );
 
+  // A 4x4-block operation runs on source samples held in the tile path
+  logic op_held;
+
+  assign op_held = (SATD_LANES == 1) ? (op.size == SIZE_4) : op.split;
+
   rmd_tile_path u_tile_path (
     .clk              (gated_clk),
     .rst_n            (rst_n),
     .op_valid         (op_valid),
-    .op_split         (op.split),
+    .op_held          (op_held),
     .op_mode          (op.mode),
     .op_pass          (op.pass),
     .op_pu            (op_tag.pu0),

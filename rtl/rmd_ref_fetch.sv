@@ -9,60 +9,65 @@
 // back.
 //
 // The shadow store keeps ref_a positions (corner, above 1 to 16, left 33 to
-// 48). The second PU of a wavefront pair uses above 9 to 16, left 41 to 48
-// and a corner of its own, none of which a 4x4 PU in half 0 needs.
+// 48). With two lanes, the second PU of a wavefront pair uses above 9 to 16,
+// left 41 to 48 and a corner of its own, none of which a 4x4 PU in half 0
+// needs. With one lane there is no second PU, and a left column is read four
+// rows at a time.
 module rmd_ref_fetch
   import rmd_pkg::*;
+#(
+  parameter int STEP_BITS = (SATD_LANES == 1) ? 5 : 4
+)
 (
-  input  logic              clk,
-  input  logic              rst_n,
+  input  logic                          clk,
+  input  logic                          rst_n,
 
   // Sequencer
-  input  logic              step_advance,
-  input  logic [3:0]        advance_step,
-  input  logic              next_valid,
-  input  logic              next_left_avail,
-  input  logic              next_above_avail,
-  input  logic              next_right_avail,
-  input  logic [9:0]        next_column_base,
-  input  logic [4:0]        cur_slot,
-  input  logic [4:0]        cur_left_slot,
-  input  logic              cur_left_avail,
-  input  logic              cur_above_avail,
-  input  logic              cur_right_avail,
-  input  logic [9:0]        cur_column_base,
-  output logic              prep_done,
-  output logic [3:0][5:0]   line_modes,
+  input  logic                          step_advance,
+  input  logic [STEP_BITS-1:0]          advance_step,
+  input  logic                          next_valid,
+  input  logic                          next_left_avail,
+  input  logic                          next_above_avail,
+  input  logic                          next_right_avail,
+  input  logic [9:0]                    next_column_base,
+  input  logic [SLOT_BITS-1:0]          cur_slot,
+  input  logic [SLOT_BITS-1:0]          cur_left_slot,
+  input  logic                          cur_left_avail,
+  input  logic                          cur_above_avail,
+  input  logic                          cur_right_avail,
+  input  logic [9:0]                    cur_column_base,
+  output logic                          prep_done,
+  output logic [3:0][5:0]               line_modes,
 
   // Bank reads through the tile path, data three cycles after the grant
-  output logic              fetch_valid,
-  input  logic              fetch_grant,
-  output logic [1:0]        fetch_kind,
-  output logic [4:0]        fetch_slot,
-  output logic [3:0]        fetch_row,
-  output logic [1:0]        fetch_word,
-  output logic              fetch_source,
-  output logic              fetch_half,
-  input  logic [7:0][31:0]  rot_words,
-  input  logic              bottom_valid,
-  input  logic [1:0]        bottom_word,
-  input  logic [3:0][7:0]   bottom_bytes,
+  output logic                          fetch_valid,
+  input  logic                          fetch_grant,
+  output logic [1:0]                    fetch_kind,
+  output logic [SLOT_BITS-1:0]          fetch_slot,
+  output logic [3:0]                    fetch_row,
+  output logic [1:0]                    fetch_word,
+  output logic                          fetch_source,
+  output logic                          fetch_half,
+  input  logic [SOURCE_BANKS-1:0][31:0] rot_words,
+  input  logic                          bottom_valid,
+  input  logic [1:0]                    bottom_word,
+  input  logic [3:0][7:0]               bottom_bytes,
 
   // Line buffer
-  output logic              line_wr_en,
-  output logic [9:0]        line_wr_addr,
-  output logic [7:0]        line_wr_data,
-  output logic              line_rd_en,
-  output logic [9:0]        line_rd_addr,
-  input  logic [7:0]        line_rd_data,
+  output logic                          line_wr_en,
+  output logic [9:0]                    line_wr_addr,
+  output logic [7:0]                    line_wr_data,
+  output logic                          line_rd_en,
+  output logic [9:0]                    line_rd_addr,
+  input  logic [7:0]                    line_rd_data,
 
   // Best modes of map row 3
-  input  logic              map_done,
-  input  logic [3:0][5:0]   map_row3,
+  input  logic                          map_done,
+  input  logic [3:0][5:0]               map_row3,
 
-  output logic [64:0][7:0]  ref_a,
-  output logic [16:0][7:0]  ref_b,
-  output logic              busy
+  output logic [64:0][7:0]              ref_a,
+  output logic [16:0][7:0]              ref_b,
+  output logic                          busy
 );
 
   localparam logic [1:0] KIND_COL8   = 2'd0;
@@ -70,22 +75,30 @@ module rmd_ref_fetch
   localparam logic [1:0] KIND_ROW    = 2'd3;
 
   // Job actions, lowest pending first
-  localparam int ACT_A_ABOVE_LINE = 0;
-  localparam int ACT_A_ABOVE_BANK = 1;
-  localparam int ACT_A_CORNER     = 2;
-  localparam int ACT_A_LEFT_LOW   = 3;
-  localparam int ACT_A_LEFT_HIGH  = 4;
-  localparam int ACT_B_ABOVE_LINE = 5;
-  localparam int ACT_B_ABOVE_BANK = 6;
-  localparam int ACT_B_LEFT       = 7;
-  localparam int ACT_A_SOURCE     = 8;
-  localparam int ACT_B_SOURCE     = 9;
-  localparam int ACTIONS          = 10;
+  localparam int ACT_A_ABOVE_LINE     = 0;
+  localparam int ACT_A_ABOVE_BANK     = 1;
+  localparam int ACT_A_CORNER         = 2;
+  localparam int ACT_A_LEFT_LOW       = 3;
+  localparam int ACT_A_LEFT_HIGH      = 4;
+  localparam int ACT_B_ABOVE_LINE     = 5;
+  localparam int ACT_B_ABOVE_BANK     = 6;
+  localparam int ACT_B_LEFT           = 7;
+  localparam int ACT_A_SOURCE         = 8;
+  localparam int ACT_B_SOURCE         = 9;
+  localparam int ACT_A_LEFT_LOW_NEXT  = 10;
+  localparam int ACT_A_LEFT_HIGH_NEXT = 11;
+  localparam int ACTIONS              = (SATD_LANES == 1) ? 12 : 10;
 
   localparam logic [ACTIONS-1:0] LINE_ACTIONS = ACTIONS'((1 << ACT_A_ABOVE_LINE) | (1 << ACT_B_ABOVE_LINE));
   localparam logic [ACTIONS-1:0] BANK_ACTIONS = ~LINE_ACTIONS;
 
   localparam logic [7:0] FILL_NONE = 8'd128;
+
+  // Steps: the last, the last 4x4-block PU, and the 16x16 PU at (8, 0), which
+  // is the last to read the line registers
+  localparam logic [STEP_BITS-1:0] STEP_LAST = STEP_BITS'((SATD_LANES == 1) ? 20 : 14);
+  localparam logic [STEP_BITS-1:0] STEP_SMALL_LAST = STEP_BITS'((SATD_LANES == 1) ? 17 : 11);
+  localparam logic [STEP_BITS-1:0] STEP_LINE_LAST = STEP_BITS'((SATD_LANES == 1) ? 18 : 12);
 
   // ---------------------------------------------------------------------
   // Layout of the step being prepared: role A is the PU of half 0 (or the
@@ -103,29 +116,55 @@ module rmd_ref_fetch
     logic [1:0] b_v;
   } layout_t;
 
-  function automatic layout_t job_layout(input logic [3:0] step);
+  function automatic layout_t job_layout(input logic [STEP_BITS-1:0] step);
     layout_t layout;
     layout = '{refs: 1'b1, source: 1'b1, a_size: SIZE_4, a_u: 2'd0, a_v: 2'd0,
                b_valid: 1'b0, b_u: 2'd0, b_v: 2'd0};
-    case (step)
-      4'd0:    begin layout.source = 1'b0; layout.a_size = SIZE_16; end
-      4'd1:    begin layout.refs = 1'b0; layout.source = 1'b0; end
-      4'd2:    layout.refs = 1'b0;
-      4'd3:    begin layout.a_v = 2'd1; layout.b_valid = 1'b1; layout.b_u = 2'd1; end
-      4'd4:    begin layout.a_v = 2'd2; layout.b_valid = 1'b1; layout.b_u = 2'd1; layout.b_v = 2'd1; end
-      4'd5:    layout.a_u = 2'd2;
-      4'd6:    begin layout.a_v = 2'd3; layout.b_valid = 1'b1; layout.b_u = 2'd1; layout.b_v = 2'd2; end
-      4'd7:    begin layout.a_u = 2'd2; layout.a_v = 2'd1; layout.b_valid = 1'b1; layout.b_u = 2'd3; end
-      4'd8:    begin layout.a_u = 2'd1; layout.a_v = 2'd3; layout.b_valid = 1'b1; layout.b_u = 2'd2;
-                     layout.b_v = 2'd2; end
-      4'd9:    begin layout.a_u = 2'd3; layout.a_v = 2'd1; end
-      4'd10:   begin layout.a_u = 2'd2; layout.a_v = 2'd3; layout.b_valid = 1'b1; layout.b_u = 2'd3;
-                     layout.b_v = 2'd2; end
-      4'd11:   begin layout.a_u = 2'd3; layout.a_v = 2'd3; end
-      4'd12:   begin layout.source = 1'b0; layout.a_size = SIZE_8; layout.a_u = 2'd2; end
-      4'd13:   begin layout.source = 1'b0; layout.a_size = SIZE_8; layout.a_v = 2'd2; end
-      default: begin layout.source = 1'b0; layout.a_size = SIZE_8; layout.a_u = 2'd2; layout.a_v = 2'd2; end
-    endcase
+    if (SATD_LANES == 1) begin
+      case (5'(step))
+        0:       begin layout.source = 1'b0; layout.a_size = SIZE_16; end
+        1:       begin layout.refs = 1'b0; layout.source = 1'b0; end
+        2:       layout.refs = 1'b0;
+        3:       layout.a_u = 2'd1;
+        4:       layout.a_v = 2'd1;
+        5:       layout.a_u = 2'd2;
+        6:       begin layout.a_u = 2'd1; layout.a_v = 2'd1; end
+        7:       layout.a_v = 2'd2;
+        8:       layout.a_u = 2'd3;
+        9:       begin layout.a_u = 2'd2; layout.a_v = 2'd1; end
+        10:      begin layout.a_u = 2'd1; layout.a_v = 2'd2; end
+        11:      layout.a_v = 2'd3;
+        12:      begin layout.a_u = 2'd3; layout.a_v = 2'd1; end
+        13:      begin layout.a_u = 2'd2; layout.a_v = 2'd2; end
+        14:      begin layout.a_u = 2'd1; layout.a_v = 2'd3; end
+        15:      begin layout.a_u = 2'd3; layout.a_v = 2'd2; end
+        16:      begin layout.a_u = 2'd2; layout.a_v = 2'd3; end
+        17:      begin layout.a_u = 2'd3; layout.a_v = 2'd3; end
+        18:      begin layout.source = 1'b0; layout.a_size = SIZE_8; layout.a_u = 2'd2; end
+        19:      begin layout.source = 1'b0; layout.a_size = SIZE_8; layout.a_v = 2'd2; end
+        default: begin layout.source = 1'b0; layout.a_size = SIZE_8; layout.a_u = 2'd2; layout.a_v = 2'd2; end
+      endcase
+    end else begin
+      case (step)
+        0:       begin layout.source = 1'b0; layout.a_size = SIZE_16; end
+        1:       begin layout.refs = 1'b0; layout.source = 1'b0; end
+        2:       layout.refs = 1'b0;
+        3:       begin layout.a_v = 2'd1; layout.b_valid = 1'b1; layout.b_u = 2'd1; end
+        4:       begin layout.a_v = 2'd2; layout.b_valid = 1'b1; layout.b_u = 2'd1; layout.b_v = 2'd1; end
+        5:       layout.a_u = 2'd2;
+        6:       begin layout.a_v = 2'd3; layout.b_valid = 1'b1; layout.b_u = 2'd1; layout.b_v = 2'd2; end
+        7:       begin layout.a_u = 2'd2; layout.a_v = 2'd1; layout.b_valid = 1'b1; layout.b_u = 2'd3; end
+        8:       begin layout.a_u = 2'd1; layout.a_v = 2'd3; layout.b_valid = 1'b1; layout.b_u = 2'd2;
+                       layout.b_v = 2'd2; end
+        9:       begin layout.a_u = 2'd3; layout.a_v = 2'd1; end
+        10:      begin layout.a_u = 2'd2; layout.a_v = 2'd3; layout.b_valid = 1'b1; layout.b_u = 2'd3;
+                       layout.b_v = 2'd2; end
+        11:      begin layout.a_u = 2'd3; layout.a_v = 2'd3; end
+        12:      begin layout.source = 1'b0; layout.a_size = SIZE_8; layout.a_u = 2'd2; end
+        13:      begin layout.source = 1'b0; layout.a_size = SIZE_8; layout.a_v = 2'd2; end
+        default: begin layout.source = 1'b0; layout.a_size = SIZE_8; layout.a_u = 2'd2; layout.a_v = 2'd2; end
+      endcase
+    end
     return layout;
   endfunction
 
@@ -180,30 +219,30 @@ module rmd_ref_fetch
     JOB_DONE
   } job_state_t;
 
-  job_state_t          job_state;
-  logic [3:0]          job_step;
+  job_state_t           job_state;
+  logic [STEP_BITS-1:0] job_step;
   /* verilator lint_off UNUSEDSIGNAL */
-  layout_t             layout;      // source and b_valid only matter at the start
+  layout_t              layout;      // source and b_valid only matter at the start
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [ACTIONS-1:0]  pending;
-  logic                a_left, a_above, a_below_left, a_above_right;
-  logic                b_left, b_above, b_below_left, b_above_right;
+  logic [ACTIONS-1:0]   pending;
+  logic                 a_left, a_above, a_below_left, a_above_right;
+  logic                 b_left, b_above, b_below_left, b_above_right;
 
-  logic [3:0]          plan_step;
-  layout_t             plan_layout;
-  logic                plan_left_ctu, plan_above_ctu, plan_right_ctu;
-  logic [3:0]          plan_a_avail;
-  logic [3:0]          plan_b_avail;
-  logic [ACTIONS-1:0]  plan_pending;
+  logic [STEP_BITS-1:0] plan_step;
+  layout_t              plan_layout;
+  logic                 plan_left_ctu, plan_above_ctu, plan_right_ctu;
+  logic [3:0]           plan_a_avail;
+  logic [3:0]           plan_b_avail;
+  logic [ACTIONS-1:0]   plan_pending;
 
-  logic [3:0]          start_step;
-  layout_t             start_layout;
-  logic [3:0]          start_a_avail;
-  logic [3:0]          start_b_avail;
-  logic [ACTIONS-1:0]  start_pending;
-  logic [4:0]          start_head;
-  logic                start_ready;
-  logic                start;
+  logic [STEP_BITS-1:0] start_step;
+  layout_t              start_layout;
+  logic [3:0]           start_a_avail;
+  logic [3:0]           start_b_avail;
+  logic [ACTIONS-1:0]   start_pending;
+  logic [4:0]           start_head;
+  logic                 start_ready;
+  logic                 start;
 
   typedef struct packed {
     logic       valid;
@@ -226,12 +265,12 @@ module rmd_ref_fetch
   // The next job is planned a cycle ahead. Its target follows the
   // sequencer's target step, which holds steady for at least a cycle before
   // each advance, and the CTU flags it reads settle well before it starts.
-  assign plan_step = (job_state == JOB_WAIT) ? 4'd0
-                   : ((advance_step == 4'd14) ? 4'd0 : advance_step + 4'd1);
+  assign plan_step = (job_state == JOB_WAIT) ? '0
+                   : ((advance_step == STEP_LAST) ? '0 : advance_step + 1'b1);
 
   always_comb begin
     plan_layout = job_layout(plan_step);
-    if (plan_step == 4'd0) begin
+    if (plan_step == '0) begin
       plan_left_ctu  = next_left_avail;
       plan_above_ctu = next_above_avail;
       plan_right_ctu = next_right_avail;
@@ -244,27 +283,46 @@ module rmd_ref_fetch
                                 plan_left_ctu, plan_above_ctu, plan_right_ctu);
     plan_b_avail = availability(plan_layout.b_u, plan_layout.b_v, SIZE_4,
                                 plan_left_ctu, plan_above_ctu, plan_right_ctu);
+  end
 
-    plan_pending = '0;
-    plan_pending[ACT_A_ABOVE_LINE] = plan_layout.refs && (plan_layout.a_v == 2'd0);
-    plan_pending[ACT_A_ABOVE_BANK] = plan_layout.refs && (plan_layout.a_v != 2'd0);
-    plan_pending[ACT_A_CORNER]     = plan_layout.refs && (plan_layout.a_u == 2'd0)
-                                   && (plan_layout.a_v != 2'd0) && plan_left_ctu;
-    plan_pending[ACT_A_LEFT_LOW]   = plan_layout.refs && plan_a_avail[3];
-    plan_pending[ACT_A_LEFT_HIGH]  = plan_layout.refs && plan_a_avail[3]
-                                   && (plan_layout.a_size != SIZE_4) && (plan_layout.a_v == 2'd0);
-    plan_pending[ACT_B_ABOVE_LINE] = plan_layout.refs && plan_layout.b_valid
-                                   && (plan_layout.b_v == 2'd0);
-    plan_pending[ACT_B_ABOVE_BANK] = plan_layout.refs && plan_layout.b_valid
-                                   && (plan_layout.b_v != 2'd0);
-    plan_pending[ACT_B_LEFT]       = plan_layout.refs && plan_layout.b_valid && plan_b_avail[3];
-    plan_pending[ACT_A_SOURCE]     = plan_layout.source;
-    plan_pending[ACT_B_SOURCE]     = plan_layout.source && plan_layout.b_valid;
+  if (SATD_LANES == 1) begin : g_plan
+    // Left columns in blocks of four rows: entries 0-3, 4-7, 8-11, 12-15
+    always_comb begin
+      plan_pending = '0;
+      plan_pending[ACT_A_ABOVE_LINE]     = plan_layout.refs && (plan_layout.a_v == 2'd0);
+      plan_pending[ACT_A_ABOVE_BANK]     = plan_layout.refs && (plan_layout.a_v != 2'd0);
+      plan_pending[ACT_A_CORNER]         = plan_layout.refs && (plan_layout.a_u == 2'd0)
+                                         && (plan_layout.a_v != 2'd0) && plan_left_ctu;
+      plan_pending[ACT_A_LEFT_LOW]       = plan_layout.refs && plan_a_avail[3];
+      plan_pending[ACT_A_LEFT_LOW_NEXT]  = plan_layout.refs && plan_a_avail[3] && (plan_layout.a_v != 2'd3);
+      plan_pending[ACT_A_LEFT_HIGH]      = plan_layout.refs && plan_a_avail[3]
+                                         && (plan_layout.a_size != SIZE_4) && (plan_layout.a_v == 2'd0);
+      plan_pending[ACT_A_LEFT_HIGH_NEXT] = plan_pending[ACT_A_LEFT_HIGH];
+      plan_pending[ACT_A_SOURCE]         = plan_layout.source;
+    end
+  end else begin : g_plan
+    always_comb begin
+      plan_pending = '0;
+      plan_pending[ACT_A_ABOVE_LINE] = plan_layout.refs && (plan_layout.a_v == 2'd0);
+      plan_pending[ACT_A_ABOVE_BANK] = plan_layout.refs && (plan_layout.a_v != 2'd0);
+      plan_pending[ACT_A_CORNER]     = plan_layout.refs && (plan_layout.a_u == 2'd0)
+                                     && (plan_layout.a_v != 2'd0) && plan_left_ctu;
+      plan_pending[ACT_A_LEFT_LOW]   = plan_layout.refs && plan_a_avail[3];
+      plan_pending[ACT_A_LEFT_HIGH]  = plan_layout.refs && plan_a_avail[3]
+                                     && (plan_layout.a_size != SIZE_4) && (plan_layout.a_v == 2'd0);
+      plan_pending[ACT_B_ABOVE_LINE] = plan_layout.refs && plan_layout.b_valid
+                                     && (plan_layout.b_v == 2'd0);
+      plan_pending[ACT_B_ABOVE_BANK] = plan_layout.refs && plan_layout.b_valid
+                                     && (plan_layout.b_v != 2'd0);
+      plan_pending[ACT_B_LEFT]       = plan_layout.refs && plan_layout.b_valid && plan_b_avail[3];
+      plan_pending[ACT_A_SOURCE]     = plan_layout.source;
+      plan_pending[ACT_B_SOURCE]     = plan_layout.source && plan_layout.b_valid;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_step    <= 4'd0;
+      start_step    <= '0;
       start_layout  <= '0;
       start_a_avail <= '0;
       start_b_avail <= '0;
@@ -281,21 +339,21 @@ module rmd_ref_fetch
   end
 
   assign start_ready = next_valid && (line_state == LINE_LOADED);
-  assign start = (step_advance && ((start_step != 4'd0) || start_ready))
+  assign start = (step_advance && ((start_step != '0) || start_ready))
                || ((job_state == JOB_WAIT) && start_ready);
 
   // Issue: a bank read when the tile stream leaves the port free, otherwise
   // a line-register copy, which needs no port. The next bank read waits in
   // a register, so that the request leaves here straight from flops.
-  logic [ACTIONS-1:0] line_pending;
-  logic [ACTIONS-1:0] pending_left;
-  logic               head_valid;
-  logic [3:0]         head_action;
-  logic [3:0]         line_action;
-  logic               issue_bank;
-  logic               issue_line;
-  logic [3:0]         issue_action;
-  logic [4:0]         left_slot;
+  logic [ACTIONS-1:0]   line_pending;
+  logic [ACTIONS-1:0]   pending_left;
+  logic                 head_valid;
+  logic [3:0]           head_action;
+  logic [3:0]           line_action;
+  logic                 issue_bank;
+  logic                 issue_line;
+  logic [3:0]           issue_action;
+  logic [SLOT_BITS-1:0] left_slot;
 
   assign line_pending = pending & LINE_ACTIONS;
   assign line_action  = line_pending[ACT_A_ABOVE_LINE] ? 4'(ACT_A_ABOVE_LINE) : 4'(ACT_B_ABOVE_LINE);
@@ -304,60 +362,92 @@ module rmd_ref_fetch
   assign issue_bank   = fetch_valid && fetch_grant;
   assign issue_line   = (job_state == JOB_RUN) && !issue_bank && (line_pending != '0);
   assign issue_action = issue_bank ? head_action : line_action;
-  assign left_slot    = (job_step == 4'd0) ? cur_slot : cur_left_slot;
+  assign left_slot    = (job_step == '0) ? cur_slot : cur_left_slot;
 
   always_comb begin
     pending_left = pending;
     if (issue_bank || issue_line) pending_left[issue_action] = 1'b0;
   end
 
-  always_comb begin
-    fetch_kind   = KIND_ROW;
-    fetch_slot   = cur_slot;
-    fetch_row    = {layout.a_v, 2'b00} - 4'd1;
-    fetch_word   = 2'd0;
-    fetch_source = 1'b0;
-    fetch_half   = 1'b0;
-    case (head_action)
-      4'(ACT_A_CORNER): begin
-        fetch_slot = left_slot;
-      end
-      4'(ACT_A_LEFT_LOW), 4'(ACT_A_LEFT_HIGH): begin
-        fetch_kind = (layout.a_v == 2'd3) ? KIND_BLOCK4 : KIND_COL8;
-        fetch_slot = (layout.a_u == 2'd0) ? left_slot : cur_slot;
-        fetch_row  = {layout.a_v, 2'b00} + ((head_action == 4'(ACT_A_LEFT_HIGH)) ? 4'd8 : 4'd0);
-        fetch_word = layout.a_u - 2'd1;
-      end
-      4'(ACT_B_ABOVE_BANK): begin
-        fetch_row = {layout.b_v, 2'b00} - 4'd1;
-      end
-      4'(ACT_B_LEFT): begin
-        fetch_kind = (layout.b_v == 2'd3) ? KIND_BLOCK4 : KIND_COL8;
-        fetch_slot = (layout.b_u == 2'd0) ? left_slot : cur_slot;
-        fetch_row  = {layout.b_v, 2'b00};
-        fetch_word = layout.b_u - 2'd1;
-      end
-      4'(ACT_A_SOURCE): begin
-        fetch_kind   = KIND_BLOCK4;
-        fetch_row    = {layout.a_v, 2'b00};
-        fetch_word   = layout.a_u;
-        fetch_source = 1'b1;
-      end
-      4'(ACT_B_SOURCE): begin
-        fetch_kind   = KIND_BLOCK4;
-        fetch_row    = {layout.b_v, 2'b00};
-        fetch_word   = layout.b_u;
-        fetch_source = 1'b1;
-        fetch_half   = 1'b1;
-      end
-      default: ;
-    endcase
+  if (SATD_LANES == 1) begin : g_fetch
+    always_comb begin
+      fetch_kind   = KIND_ROW;
+      fetch_slot   = cur_slot;
+      fetch_row    = {layout.a_v, 2'b00} - 4'd1;
+      fetch_word   = 2'd0;
+      fetch_source = 1'b0;
+      fetch_half   = 1'b0;
+      case (head_action)
+        4'(ACT_A_CORNER): begin
+          fetch_slot = left_slot;
+        end
+        4'(ACT_A_LEFT_LOW), 4'(ACT_A_LEFT_LOW_NEXT), 4'(ACT_A_LEFT_HIGH), 4'(ACT_A_LEFT_HIGH_NEXT): begin
+          fetch_kind = KIND_BLOCK4;
+          fetch_slot = (layout.a_u == 2'd0) ? left_slot : cur_slot;
+          fetch_row  = {layout.a_v, 2'b00}
+                     + {(head_action == 4'(ACT_A_LEFT_HIGH)) || (head_action == 4'(ACT_A_LEFT_HIGH_NEXT)),
+                        (head_action == 4'(ACT_A_LEFT_LOW_NEXT)) || (head_action == 4'(ACT_A_LEFT_HIGH_NEXT)),
+                        2'b00};
+          fetch_word = layout.a_u - 2'd1;
+        end
+        4'(ACT_A_SOURCE): begin
+          fetch_kind   = KIND_BLOCK4;
+          fetch_row    = {layout.a_v, 2'b00};
+          fetch_word   = layout.a_u;
+          fetch_source = 1'b1;
+        end
+        default: ;
+      endcase
+    end
+  end else begin : g_fetch
+    always_comb begin
+      fetch_kind   = KIND_ROW;
+      fetch_slot   = cur_slot;
+      fetch_row    = {layout.a_v, 2'b00} - 4'd1;
+      fetch_word   = 2'd0;
+      fetch_source = 1'b0;
+      fetch_half   = 1'b0;
+      case (head_action)
+        4'(ACT_A_CORNER): begin
+          fetch_slot = left_slot;
+        end
+        4'(ACT_A_LEFT_LOW), 4'(ACT_A_LEFT_HIGH): begin
+          fetch_kind = (layout.a_v == 2'd3) ? KIND_BLOCK4 : KIND_COL8;
+          fetch_slot = (layout.a_u == 2'd0) ? left_slot : cur_slot;
+          fetch_row  = {layout.a_v, 2'b00} + ((head_action == 4'(ACT_A_LEFT_HIGH)) ? 4'd8 : 4'd0);
+          fetch_word = layout.a_u - 2'd1;
+        end
+        4'(ACT_B_ABOVE_BANK): begin
+          fetch_row = {layout.b_v, 2'b00} - 4'd1;
+        end
+        4'(ACT_B_LEFT): begin
+          fetch_kind = (layout.b_v == 2'd3) ? KIND_BLOCK4 : KIND_COL8;
+          fetch_slot = (layout.b_u == 2'd0) ? left_slot : cur_slot;
+          fetch_row  = {layout.b_v, 2'b00};
+          fetch_word = layout.b_u - 2'd1;
+        end
+        4'(ACT_A_SOURCE): begin
+          fetch_kind   = KIND_BLOCK4;
+          fetch_row    = {layout.a_v, 2'b00};
+          fetch_word   = layout.a_u;
+          fetch_source = 1'b1;
+        end
+        4'(ACT_B_SOURCE): begin
+          fetch_kind   = KIND_BLOCK4;
+          fetch_row    = {layout.b_v, 2'b00};
+          fetch_word   = layout.b_u;
+          fetch_source = 1'b1;
+          fetch_half   = 1'b1;
+        end
+        default: ;
+      endcase
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       job_state     <= JOB_WAIT;
-      job_step      <= 4'd0;
+      job_step      <= '0;
       layout        <= '0;
       pending       <= '0;
       head_valid    <= 1'b0;
@@ -380,7 +470,7 @@ module rmd_ref_fetch
       {b_left, b_above, b_below_left, b_above_right} <= start_b_avail;
     end else if (step_advance) begin
       job_state <= JOB_WAIT;
-      job_step  <= 4'd0;
+      job_step  <= '0;
     end else begin
       case (job_state)
         JOB_RUN: begin
@@ -435,15 +525,20 @@ module rmd_ref_fetch
 
   assign stage_action = job_stage3.action;
 
-  // A row read puts word w into rotated word 1, 5, 3 or 7
-  always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      case (k / 4)
-        0:       row_bank[k] = rot_words[1][8*(k%4) +: 8];
-        1:       row_bank[k] = rot_words[5][8*(k%4) +: 8];
-        2:       row_bank[k] = rot_words[3][8*(k%4) +: 8];
-        default: row_bank[k] = rot_words[7][8*(k%4) +: 8];
-      endcase
+  // A row read puts word w into rotated word w with four banks, and into
+  // rotated word 1, 5, 3 or 7 with eight
+  if (SATD_LANES == 1) begin : g_row
+    assign row_bank = rot_words;
+  end else begin : g_row
+    always_comb begin
+      for (int k = 0; k < 16; k++) begin
+        case (k / 4)
+          0:       row_bank[k] = rot_words[1][8*(k%4) +: 8];
+          1:       row_bank[k] = rot_words[5][8*(k%4) +: 8];
+          2:       row_bank[k] = rot_words[3][8*(k%4) +: 8];
+          default: row_bank[k] = rot_words[7][8*(k%4) +: 8];
+        endcase
+      end
     end
   end
 
@@ -469,17 +564,17 @@ module rmd_ref_fetch
   logic              write_corner_b;
   logic              write_left_low;
   logic              write_left_high;
+  logic [15:0]       write_left;
   logic [7:0][7:0]   above_low_data;
   logic [7:0][7:0]   above_high_data;
   logic [7:0]        corner_a_data;
   logic [7:0]        corner_b_data;
-  logic [7:0][7:0]   left_data;
+  logic [15:0][7:0]  left_data;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       above_low_data[k]  = row_value[5'd1 + {1'b0, layout.a_u, 2'b00} + 5'(k)];
       above_high_data[k] = row_value[5'd5 + {1'b0, high_shift, 2'b00} + 5'(k)];
-      left_data[k]       = rot_words[k][31:24];
     end
     corner_a_data = row_value[{layout.a_u, 2'b00}];
     corner_b_data = row_value[{layout.b_u, 2'b00}];
@@ -496,6 +591,32 @@ module rmd_ref_fetch
   assign write_left_low   = job_stage3.valid && (stage_action == 4'(ACT_A_LEFT_LOW));
   assign write_left_high  = job_stage3.valid
                           && ((stage_action == 4'(ACT_A_LEFT_HIGH)) || (stage_action == 4'(ACT_B_LEFT)));
+
+  // Left entries take the last sample of each rotated word: four rows a read
+  // with four banks, eight with eight
+  if (SATD_LANES == 1) begin : g_left
+    logic write_left_low_next;
+    logic write_left_high_next;
+
+    assign write_left_low_next  = job_stage3.valid && (stage_action == 4'(ACT_A_LEFT_LOW_NEXT));
+    assign write_left_high_next = job_stage3.valid && (stage_action == 4'(ACT_A_LEFT_HIGH_NEXT));
+    assign write_left = {{4{write_left_high_next}}, {4{write_left_high}},
+                         {4{write_left_low_next}}, {4{write_left_low}}};
+
+    always_comb begin
+      for (int k = 0; k < 16; k++) begin
+        left_data[k] = rot_words[k % 4][31:24];
+      end
+    end
+  end else begin : g_left
+    assign write_left = {{8{write_left_high}}, {8{write_left_low}}};
+
+    always_comb begin
+      for (int k = 0; k < 16; k++) begin
+        left_data[k] = rot_words[k % 8][31:24];
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------
   // Substitution
@@ -535,8 +656,8 @@ module rmd_ref_fetch
   logic       job_full;     // the 32x32 PU
   logic       job_pair;     // a wavefront slot
 
-  assign job_full = (job_step == 4'd0);
-  assign job_pair = (job_step >= 4'd2) && (job_step <= 4'd11);
+  assign job_full = (job_step == '0);
+  assign job_pair = (job_step >= STEP_BITS'(2)) && (job_step <= STEP_SMALL_LAST);
 
   always_comb begin
     case (layout.a_size)
@@ -622,9 +743,9 @@ module rmd_ref_fetch
       if (fixup && fix_group[3 + k/4])      shadow_above[8 + k] <= fill_group[3 + k/4];
       else if (write_above_high)            shadow_above[8 + k] <= above_high_data[k];
       if (fixup && fix_group[5 + k/4])      shadow_left[k] <= fill_group[5 + k/4];
-      else if (write_left_low)              shadow_left[k] <= left_data[k];
+      else if (write_left[k])               shadow_left[k] <= left_data[k];
       if (fixup && fix_group[7 + k/4])      shadow_left[8 + k] <= fill_group[7 + k/4];
-      else if (write_left_high)             shadow_left[8 + k] <= left_data[k];
+      else if (write_left[8 + k])           shadow_left[8 + k] <= left_data[8 + k];
     end
   end
 
@@ -641,7 +762,7 @@ module rmd_ref_fetch
   logic [15:0][7:0] active_left;
   logic [7:0]       active_corner_b;
 
-  assign copy = step_advance && ((advance_step == 4'd0) || (advance_step >= 4'd3));
+  assign copy = step_advance && ((advance_step == '0) || (advance_step >= STEP_BITS'(3)));
 
   always_ff @(posedge clk) begin
     if (copy) begin
@@ -662,10 +783,18 @@ module rmd_ref_fetch
       ref_a[33 + k] = active_left[k];
       ref_a[49 + k] = active_left[15];
     end
-    ref_b[0] = active_corner_b;
-    for (int k = 0; k < 8; k++) begin
-      ref_b[1 + k] = active_above[8 + k];
-      ref_b[9 + k] = active_left[8 + k];
+  end
+
+  // Only two lanes have a second PU
+  if (SATD_LANES == 1) begin : g_ref_b
+    assign ref_b = '0;
+  end else begin : g_ref_b
+    always_comb begin
+      ref_b[0] = active_corner_b;
+      for (int k = 0; k < 8; k++) begin
+        ref_b[1 + k] = active_above[8 + k];
+        ref_b[9 + k] = active_left[8 + k];
+      end
     end
   end
 
@@ -715,8 +844,8 @@ module rmd_ref_fetch
       burst_byte <= '0;
       words_done <= '0;
     end else begin
-      if (step_advance && (advance_step == 4'd0))       line_held <= 1'b1;
-      else if (step_advance && (advance_step == 4'd12)) line_held <= 1'b0;
+      if (step_advance && (advance_step == '0))                 line_held <= 1'b1;
+      else if (step_advance && (advance_step == STEP_LINE_LAST)) line_held <= 1'b0;
 
       if (map_done)                      map_seen <= 1'b1;
       else if (line_state == LINE_MODES) map_seen <= 1'b0;
@@ -734,7 +863,7 @@ module rmd_ref_fetch
         LINE_DRAIN:
           if (line_pipe_empty) line_state <= LINE_LOADED;
         LINE_LOADED:
-          if (step_advance && (advance_step == 4'd0)) begin
+          if (step_advance && (advance_step == '0)) begin
             line_state <= LINE_BOTTOM;
             words_done <= '0;
           end
