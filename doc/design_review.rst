@@ -422,3 +422,98 @@ The reading of release 1.1 found four more points.
      - minor
      - The release notes and the README name each release's commit.
      - :doc:`release`
+
+Review of the 720p30 part
+-------------------------
+
+The plan of the 720p30 part (`Parts` in :doc:`plan` and the sections on the
+part) was read against the requirements for faults in ordinary operation,
+limits and mode changes, and the budgets. The bank mapping, the macro area,
+the arrangement of the banks in two columns of two and the cycle count
+(1,736 issue cycles, about 1,850 with loads and fill, against 2,100) were
+worked through and hold. It found the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - With one 8x8 PU at a time, the gaps were planned after the diagonals
+       that hold a single PU. (3,3) reads candidate A from (2,3) and B from
+       (3,2), both on diagonal 5, so whatever that diagonal's order, (3,3)
+       directly follows a PU it reads. (2,3) ranks mode 34 in cycle T and
+       (3,3) ranks planar in T+1, where the entry has to be final by T-3.
+       The ranker's assertion fires in every CTU, and without it (3,3)
+       takes wrong mode bits. Mixed sweep directions add more such pairs,
+       for example (0,2) right after (0,1).
+     - serious
+     - Every diagonal is swept x descending, and four idle cycles go before
+       diagonal 1 and before diagonal 6. Every other PU then has a whole PU
+       (36 cycles) between it and any PU it reads.
+     - model unit tests ``test_schedule_keeps_the_mpm_order``,
+       ``test_worked_case_of_the_last_diagonal`` and
+       ``test_bad_schedules_are_caught`` (pass, and seen to fail on a
+       schedule with diagonal 2 swept the other way and on one without the
+       gap before diagonal 6); ``test_workload_shows_every_early_map_read``
+       (an early read changes words of ``workload`` for every pair); the
+       ranker's map-final assertion in every bench run of the part, the
+       locked cases' words on the part and the workload's cycle count: not
+       run yet
+   * - P2
+     - Chains must lie within 10% of each other, one clock domain per
+       chain. With the ring's 951 and 952 flops in two chains, every core
+       chain has to hold 866 to 1,046 flops, so four core chains take 3,464
+       to 4,184 flops and five 4,330 to 5,230. A count such as 4,250 fits
+       neither (1,063/951 = 1.118, 952/850 = 1.12). The plan also kept the
+       ring chains fixed while it offered to split them.
+     - serious
+     - The part's ring is stitched as three chains of 634, 634 and 635
+       flops, so each core chain holds 578 to 697 flops and every count
+       from 2,890 up fits. The chain count is taken from the first
+       synthesis before the first placement, and the scan port count
+       follows the same define. The count is pending that synthesis.
+     - chain lengths in the placed-design check in CI and the own scan
+       shift through every chain of the part: not run yet
+   * - P3
+     - A run-time option for the window depth with a default of 32 is wrong
+       for the part whenever a run leaves it out (an own harness or a make
+       target): the bench offers a 17th CTU and expects ``src_ready`` high,
+       or waits for a 32-slot fill that never comes. The scan port width
+       also differs between the parts, and any change to the bench breaks
+       its lock.
+     - serious
+     - The bench is compiled with the define that the design file gives the
+       RTL, and takes the window depth (16 per SATD lane) and the scan port
+       width (the package's chain count) from it, with no run-time default.
+       That is its only change. It leaves the lock for this change and is
+       locked again for all three configurations before the part's closure,
+       with the 720p60 part's runs repeated at that commit.
+     - a compile of the bench without the define, which stops at the
+       window depth (run); the 720p60 part's twelve runs on the changed
+       bench and the RTL of commit 8a44dff (run by hand, all pass, 964
+       cycles per CTU); the part's bench and gate-level runs and the
+       relock: not run yet
+   * - P4
+     - The four-bank mapping, the single ranker list and the 16-slot full
+       condition exist only in the part, so the 720p60 part's coverage
+       never measures them, and CI had no coverage run for the part.
+     - minor
+     - CI runs the part's coverage from its RTL freeze.
+     - model unit test ``test_source_banks`` of the four-bank mapping
+       (run); CI coverage of the part: not run yet
+   * - P5
+     - The 0.40 mm2 of cells and taps was scaled from the 720p60 part's
+       first estimate. Scaled from the placed cells of release 1.1 it is
+       about 0.50 mm2, a core near 2,416 x 1,611 um, so channel and pin
+       counts made on 2,346 x 1,564 um would come out short.
+     - minor
+     - The plan gives 0.40 to 0.50 mm2 and both cores, and channel and pin
+       counts take the larger. The outline is fixed from the measured area
+       at the part's RTL freeze.
+     - the part's first placement and its outline at the freeze: not run
+       yet
