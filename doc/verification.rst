@@ -29,6 +29,13 @@ finding O1, and the case files. Four deliberately faulty copies of the model
 rounding, wrong left map column) each change the expected words of a case, so
 the tests can fail.
 
+The model also holds what differs between the parts: the PU order of each
+part with the idle cycles before each step, the issue cycles that follow
+from it (first operation, first ranked cost and last operation of every PU),
+and the source bank mapping. None of these changes a result word, and the
+unit tests check them against :doc:`plan` (Processing schedule, Source
+window). See `The 720p30 part`_.
+
 Test cases
 ----------
 
@@ -276,6 +283,15 @@ four-state run                the RTL before its result markers had a reset
                               (``res_first`` and ``res_last`` unknown until
                               the first word), and a run without the ring load
 model unit tests              four faulty copies of the model
+schedule unit tests           the 720p30 part's schedule with diagonal 2
+                              swept ``x`` ascending, and without the gap
+                              before diagonal 6, each made the model's own
+                              (`The 720p30 part`_)
+bank mapping unit tests       four faulty mappings: bank from the row only,
+                              bank from the word column only, 17 words a
+                              slot, rows 8 apart on one address
+bench define                  the bench compiled without the design file's
+                              define stops at the window depth
 equivalence check             a placed netlist with one gate changed
 idle-power check              the release layout's workload SAIF without its
                               underscore names (42.2% of cell pins
@@ -300,6 +316,112 @@ failed both items, with the worst flops 1,284 um from a bank pin, 805 um from
 the line buffer and 370 um from the result buffer. Since the floorplan holds
 the capture flops in boxes over their pins (commit eeba435), both pass, with
 the worst flop 49.8 um from its pin.
+
+The 720p30 part
+---------------
+
+The 720p30 part has the function of the 720p60 part, so it runs the same
+bench on the same cases, and every result word must match. Its design file
+gives the same twelve runs. The bench left its lock for one change, which
+takes the window depth from the define that the design file gives both the
+RTL and the bench:
+
+.. code-block:: text
+
+  -  localparam int WINDOW_CTUS = 32;
+  +  // 32 CTU slots in the 720p60 part and 16 in the 720p30 part, from the design file's define
+  +  localparam int WINDOW_CTUS = 16 * `SATD_LANES;
+
+The scan ports of the bench were already declared with the package's
+``SCAN_CHAINS``, which now follows the same define, so their width changed
+without a change to the bench. There is no run-time default. A run that
+misses the define does not compile (the window depth is the first line to
+stop it), where a default of 32 would have offered the part a 17th CTU and
+expected ``src_ready`` high, or waited for a fill that never comes (review
+P3).
+
+Nothing else in the bench depends on the part. The window depth enters in
+two places, the check that ``src_ready`` never stays low while at most 14
+(or 30) slots can be in use, and the start of the long stall in ``stalls``,
+which waits until enough beats remain to fill the window. ``stalls`` (40
+CTUs) and ``config`` (40 CTUs in frame 0) fill a 16-slot window as they fill
+32 slots. ``withdrawn`` holds its results with at most 11 slots in use and
+``reset_update`` with at most 7, so neither depends on the depth. No check
+bounds the cycles per CTU, and the sign-off judges ``FIGURE ctu_cycles``
+against 2,100 for the part. The watchdog trips after 20,000 cycles without
+a transfer. The longest such stretch is set by the ring, not the core. In
+``limits`` three updates of 630 bits at 20 MHz follow frame 0's last word
+before frame 1's first beat, about 7,700 core cycles in either part. A CTU
+of the part leaves at most about 1,600 cycles between its result words and
+the next CTU's.
+
+We need no new case for the part. The locked cases have more CTUs than
+16 in ``workload``, ``stalls``, ``config``, ``limits``, ``withdrawn``,
+``reset_update`` and ``above_rows``, so every slot and every bank address is
+written and read, and the window fills in ``stalls`` and ``config``. The
+schedule is the part's real new hazard. A map entry read before it is final
+holds the previous CTU's mode at that position, and the unit test
+``test_workload_shows_every_early_map_read`` finds, for each of the 28
+pairs of PUs in which one reads the other's entry, at least 10 CTUs of
+``workload`` where that old mode changes the reader's MPMs and with them its
+header word. Over all locked cases each pair shows in 200 to 270 CTUs.
+
+The unit tests of the schedules check that every PU follows the PUs whose
+map entries it reads, that no PU directly follows one of them without a gap
+of ``DEP_GAP`` cycles, and that the margin of every entry is at least
+``DEP_GAP`` (five cycles in both parts at the tightest, (0, 0) before (1, 0)
+and (2, 3) before (3, 3) at one lane). Run on a copy of the model whose
+schedule sweeps diagonal 2 ``x`` ascending, two tests fail and 84 pass:
+
+.. code-block:: text
+
+  FAILED model/test_model.py::test_one_lane_order - assert [(0, 0), (1, ..., (2...
+  FAILED model/test_model.py::test_schedule_keeps_the_mpm_order[1] - AssertionE...
+  E         Left contains 4 more items, first extra item: 'PU 10 follows PU 9, whose map entry it reads, with a gap of 0'
+
+PU 9 is (2, 0), now last on its diagonal, and PU 10 is (3, 0), which reads
+it. The other three faults are (0, 2) right after (0, 1) and the margins of
+both pairs. On a copy without the gap before diagonal 6, five tests fail,
+among them:
+
+.. code-block:: text
+
+  FAILED model/test_model.py::test_schedule_keeps_the_mpm_order[1] - AssertionE...
+  E         Left contains 2 more items, first extra item: 'PU 20 follows PU 19, whose map entry it reads, with a gap of 0'
+
+PU 19 is (2, 3) and PU 20 is (3, 3). The same faulty schedules, and the
+other diagonals swept the other way one at a time, also stand as cases of
+``test_bad_schedules_are_caught``. The bank tests check both parts'
+mappings: every beat writes four different banks, every 4x4 block and its
+transposed view read four different banks at one lane, the 4-row by 8-sample
+and 8-row by 4-sample tiles read eight at two lanes, and no two words of the
+window share a bank and address, all inside 256 words.
+
+Results
+~~~~~~~
+
+================================  ===========================================
+check                             result
+================================  ===========================================
+model unit tests                  86 passed
+the 720p60 part's twelve runs     all pass on the changed bench and the
+                                  RTL of commit 8a44dff, ``FIGURE
+                                  ctu_cycles`` 964
+bench without the define          does not compile (``tb/rmd_tb.sv`` line
+                                  14, and the package)
+================================  ===========================================
+
+The twelve runs were built by hand with Verilator, the kit's cell models and
+``SATD_LANES`` = 2, as the sign-off builds the bench, but outside it. The
+lint of the bench without the define was also run with Verilator.
+
+Not run yet: the part's twelve runs, its gate-level runs, coverage and
+mutants, the idle check, the four-state run and the scan shift through the
+part's chains, all of which wait for the part's RTL. The twelve runs of
+the 720p60 part took about 9 s, and the part has about twice the cycles per
+CTU, so the sign-off's 40 s budget for all runs must be checked on the
+part's first run. The bench's relock for all three configurations follows
+the part's freeze.
 
 Release 2.0
 -----------
