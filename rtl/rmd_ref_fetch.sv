@@ -654,7 +654,7 @@ module rmd_ref_fetch
   logic [7:0] last_left_top_a;
   logic [7:0] last_above_left_a;
   logic       job_full;     // the 32x32 PU
-  logic       job_pair;     // a wavefront slot
+  logic       job_pair;     // a step of 4x4-block PUs
 
   assign job_full = (job_step == '0);
   assign job_pair = (job_step >= STEP_BITS'(2)) && (job_step <= STEP_SMALL_LAST);
@@ -704,17 +704,18 @@ module rmd_ref_fetch
       fill_group[7]   = fill_a.left_top;
       fill_group[8]   = fill_a.left_top;
     end else if (job_pair) begin
+      // With one lane, a 4x4 PU reads neither above 8 to 15 nor left 8 to 15
       fix_group[2]  = !a_above_right;
       fill_group[2] = fill_a.above_right;
-      fix_group[3]  = !b_above;
+      fix_group[3]  = (SATD_LANES == 2) && !b_above;
       fill_group[3] = fill_b.above_left;
-      fix_group[4]  = !b_above_right;
+      fix_group[4]  = (SATD_LANES == 2) && !b_above_right;
       fill_group[4] = fill_b.above_right;
       fix_group[6]  = !a_below_left;
       fill_group[6] = fill_a.below_left;
-      fix_group[7]  = !b_left;
+      fix_group[7]  = (SATD_LANES == 2) && !b_left;
       fill_group[7] = fill_b.left_top;
-      fix_group[8]  = !b_below_left;
+      fix_group[8]  = (SATD_LANES == 2) && !b_below_left;
       fill_group[8] = fill_b.below_left;
     end else begin
       fix_group[2]  = !a_above;
