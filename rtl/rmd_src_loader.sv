@@ -143,7 +143,9 @@ module rmd_src_loader
 
   if (SATD_LANES == 1) begin : g_bank_map
     // Word column c of row r goes to bank (r + c) mod 4 at slot*16 + r, so
-    // every beat writes all four banks and bank b takes column b - r.
+    // every beat writes all four banks and bank b takes column b - r. The
+    // address is the same for all four, but each bank keeps its own register,
+    // which is placed at that bank's pins.
     assign beat_banks = '1;
 
     logic [3:0][1:0] bank_column;
