@@ -461,9 +461,12 @@ worked through and hold. It found the faults below.
        schedule with diagonal 2 swept the other way and on one without the
        gap before diagonal 6); ``test_workload_shows_every_early_map_read``
        (an early read changes words of ``workload`` for every pair); the
-       ranker's map-final assertion in every bench run of the part, the
-       locked cases' words on the part and the workload's cycle count: not
-       run yet
+       part's twelve bench runs on the RTL of commit 25ba434, run by hand
+       (all pass with the ranker's map-final assertion on, 1,736 cycles per
+       CTU). On a scratch copy of that RTL without the gap before (3,3) the
+       assertion fires in all twelve runs, and with it compiled out
+       ``workload``, ``narrow`` and ``borders`` fail at the header of (3,3)
+       in their first or second CTU. The sign-off of the part: not run yet
    * - P2
      - Chains must lie within 10% of each other, one clock domain per
        chain. With the ring's 951 and 952 flops in two chains, every core
@@ -496,8 +499,9 @@ worked through and hold. It found the faults below.
      - a compile of the bench without the define, which stops at the
        window depth (run); the 720p60 part's twelve runs on the changed
        bench and the RTL of commit 8a44dff (run by hand, all pass, 964
-       cycles per CTU); the part's bench and gate-level runs and the
-       relock: not run yet
+       cycles per CTU); the part's twelve runs (run by hand on commit
+       25ba434, all pass); the part's gate-level runs and the relock: not
+       run yet
    * - P4
      - The four-bank mapping, the single ranker list and the 16-slot full
        condition exist only in the part, so the 720p60 part's coverage

@@ -108,6 +108,7 @@ macros                          10                  6
 scan ports (``scan_in``)        9                   10, provisional
 cycles per CTU required         1,200               2,100
 cycles per CTU scheduled        about 1,000         about 1,850
+cycles per CTU measured         964                 1,736
 core clock                      78 or 90 MHz        78 MHz
 ==============================  ==================  ==================
 
@@ -594,9 +595,10 @@ total                                                       1,850
 
 The 720p60 part issues 960 cycles per CTU and its workload run measures 964,
 so its reference loads and pipeline fill cost 4 cycles, well under the 40
-planned. The 720p30 part issues 1,736 cycles, and the 110 cycles on top are a
-planning margin, not a measurement. Even the planned 1,850 leaves 250 cycles
-to the required 2,100, and 2,888 are available at 720p30.
+planned. The 720p30 part issues 1,736 cycles, and its workload run measures
+exactly that (RTL of commit 25ba434), so the 110 cycles kept for loads and
+fill go unused. Even the planned 1,850 would leave 250 cycles to the
+required 2,100, and 2,888 are available at 720p30.
 
 The first 16x16 PU (z-index 0) needs no map entry of the current CTU, so it
 runs before the 8x8 PUs. The other three 16x16 PUs read map entries (1, 0),
@@ -948,9 +950,11 @@ planned here). At 45% utilization the core needs
 * (1.251 + 0.50) / 0.45 = 3.89 mm2, about 2,416 x 1,611 um.
 
 Channel and pin counts are taken on the larger core, so that a smaller
-measured area can only leave more room. The outline itself is fixed at the
-part's RTL freeze from the cell and tap area measured on its first routed
-layout, as it was for the 720p60 part, and the part's limits take it then.
+measured area can only leave more room. Until the freeze the floorplan uses
+that core, rounded up to ten sites and whole rows as in the 720p60 part, at
+2419.6 x 1612.96 um. The outline itself is fixed at the part's RTL freeze
+from the cell and tap area measured on its first routed layout, as it was
+for the 720p60 part, and the part's limits take it then.
 
 Four banks in one column stand about 1,650 um high with their channels,
 which neither core height reaches. The banks therefore stand in two columns

@@ -407,21 +407,46 @@ model unit tests                  86 passed
 the 720p60 part's twelve runs     all pass on the changed bench and the
                                   RTL of commit 8a44dff, ``FIGURE
                                   ctu_cycles`` 964
+the part's twelve runs            all pass on the RTL of commit 25ba434,
+                                  ``FIGURE ctu_cycles`` 1,736, about 10 s
+                                  together
+the part without the gap before   the map-final assertion fires in all
+(3, 3), a scratch copy            twelve runs, and with it compiled out
+                                  ``workload``, ``narrow`` and ``borders``
+                                  fail on the header of (3, 3)
 bench without the define          does not compile (``tb/rmd_tb.sv`` line
                                   14, and the package)
 ================================  ===========================================
 
-The twelve runs were built by hand with Verilator, the kit's cell models and
-``SATD_LANES`` = 2, as the sign-off builds the bench, but outside it. The
-lint of the bench without the define was also run with Verilator.
+The runs were built by hand with Verilator, the kit's cell models and the
+part's define, as the sign-off builds the bench, but outside the sign-off.
+The ranker's map-final assertion was on in every one of them. In ``stalls``
+the long result stall held ``src_ready`` low for 540 cycles with the 16
+slots full, and in ``config`` the update for frame 1 met a full window with
+16 CTUs not yet sent. The scratch copy takes the gap before step 17 out of
+the sequencer. With its assertion, every run stops at the first CTU:
 
-Not run yet: the part's twelve runs, its gate-level runs, coverage and
-mutants, the idle check, the four-state run and the scan shift through the
-part's chains, all of which wait for the part's RTL. The twelve runs of
-the 720p60 part took about 9 s, and the part has about twice the cycles per
-CTU, so the sign-off's 40 s budget for all runs must be checked on the
-part's first run. The bench's relock for all three configurations follows
-the part's freeze.
+.. code-block:: text
+
+  %Error: rmd_ranker.sv:595: Assertion failed in rmd_tb.dut.u_cost.u_ranker.unnamedblk18: PU 20 reads map entry 14 before it is final
+
+Built with the assertion left out, as in the netlists, the words show it:
+
+.. code-block:: text
+
+  mismatch: case workload CTU 1 PU 20 word 0 (result word 492): got be001410, expected be031400
+  mismatch: case borders CTU 0 PU 20 word 0 (result word 240): got bec07010, expected bee17000
+
+In ``workload`` MPM 0 of (3, 3), its candidate A from (2, 3), is planar
+where mode 3 is expected. Planar is the entry of (2, 3) in CTU 0, so the
+early read took the previous CTU's entry, as the unit test
+``test_workload_shows_every_early_map_read`` assumes. In ``borders`` the
+CTU is the first, and the read took the map's value from reset.
+
+Not run yet: the part's sign-off, and with it its gate-level runs,
+coverage and mutants, and the part's idle check, four-state run and scan
+shift through its chains. The bench's relock for all three configurations
+follows the part's freeze.
 
 Release 2.0
 -----------
