@@ -509,7 +509,8 @@ worked through and hold. It found the faults below.
      - minor
      - CI runs the part's coverage from its RTL freeze.
      - model unit test ``test_source_banks`` of the four-bank mapping
-       (run); CI coverage of the part: not run yet
+       (run); CI's function checks of the part, which take coverage once
+       the Makefile's ``P30_RTL_FROZEN`` is set at the freeze: not run yet
    * - P5
      - The 0.40 mm2 of cells and taps was scaled from the 720p60 part's
        first estimate. Scaled from the placed cells of release 1.1 it is
