@@ -59,7 +59,12 @@ export MACRO_PLACE_HALO = 2 2
 export SLEW_MARGIN = 10
 
 # Place
-# At 0.55 the datapath packed into the middle of the die and overflowed global routing there.
+# At 0.55 the datapath packed into the middle of the die and overflowed global routing there. The
+# 720p30 part keeps 0.40, since at 0.30 its datapath spread no further and global routing ended 6
+# tracks over.
+# Timing-driven placement stays on in both parts. Its buffer trees are about 3,000 cells in the
+# 720p30 part, but without it 133 endpoints missed 12.82 ns after placement (worst -1.15 ns), and
+# the repair after the tree then added 759 more cells than it saved.
 export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
