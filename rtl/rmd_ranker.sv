@@ -1,10 +1,9 @@
 // Ranker. The MPMs of a PU are derived from the best-mode map while its first
 // tag is in stage 2, and stage 3 picks each mode's rate term from them. When a
 // mode ends in stage 4, its cost is formed and inserted into the PU's sorted
-// list in the same cycle. A finished list moves to an output copy, which is
-// written to the result buffer as one 12-word record while the next PU ranks.
-// There is one list and one copy per SATD lane, so the 2-lane part ranks the
-// two PUs of a split operation side by side.
+// list in the same cycle. Each SATD lane has a list of its own, and a finished
+// list moves to an output copy, which is written to the result buffer as one
+// 12-word record while the next PU ranks.
 module rmd_ranker
   import rmd_pkg::*;
 (
