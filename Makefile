@@ -265,8 +265,11 @@ $(RESULTS)/6_final.gds: $(HASH_DIR)/finish.sha flow/gds_final.py $(KLAYOUT_TECH)
 gds: $(RESULTS)/6_final.gds
 
 # Pictures for the documents: the placement and the final layout drawn from their DEF, and the
-# global routes' use of each gcell from the router's guides
-IMAGES = doc/images
+# global routes' use of each gcell from the router's guides. The 720p30 part's go to a folder of
+# their own.
+IMAGES_p60 = doc/images
+IMAGES_p30 = doc/images/p30
+IMAGES = $(IMAGES_$(PART))
 IMAGE_CMD = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/images.tcl
 
 # Cells are drawn only from about 1,200 pixels across; the routed layout needs fewer
