@@ -4,7 +4,8 @@
 usage: cell_accounting.py DUMP_DIR [INSTANCE_POWER.tsv]
 
 DUMP_DIR holds one STAGE.cells file per database (scripts/cell_dump.tcl), named as the flow's
-results. INSTANCE_POWER.tsv is the sign-off's power/instances.tsv of the same build.
+results. INSTANCE_POWER.tsv is the sign-off's power/instances.tsv of the same build. Without it the power
+columns show a dash.
 """
 import collections
 import csv
@@ -64,6 +65,10 @@ def load(dump_dir, stage):
     return cells
 
 
+def milliwatts(power, value):
+    return f"{value:8.2f}" if power else f"{'-':>8s}"
+
+
 def main():
     dump_dir = sys.argv[1]
     power = {}
@@ -107,7 +112,7 @@ def main():
     print("\nAdded cells kept to the end, by stage of first appearance, origin and kind")
     print(f"{'stage':34s} {'origin':30s} {'kind':14s} {'cells':>7s} {'mW':>8s}")
     for key, count in sorted(table.items(), key=lambda item: -item[1]):
-        print(f"{key[0]:34s} {key[1]:30s} {key[2]:14s} {count:7d} {table_power[key]:8.2f}")
+        print(f"{key[0]:34s} {key[1]:30s} {key[2]:14s} {count:7d} {milliwatts(power, table_power[key])}")
 
     for title, index in (("origin", 1), ("kind", 2)):
         sums = collections.Counter()
@@ -117,7 +122,7 @@ def main():
             sums_power[key[index]] += table_power[key]
         print(f"\nAdded cells kept to the end, by {title}")
         for label, count in sums.most_common():
-            print(f"{label:34s} {count:7d} {sums_power[label]:8.2f} mW")
+            print(f"{label:34s} {count:7d} {milliwatts(power, sums_power[label])} mW")
 
     if power:
         total = sum(power.values())
