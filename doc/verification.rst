@@ -443,10 +443,106 @@ early read took the previous CTU's entry, as the unit test
 ``test_workload_shows_every_early_map_read`` assumes. In ``borders`` the
 CTU is the first, and the read took the map's value from reset.
 
-Not run yet: the part's sign-off, and with it its gate-level runs,
-coverage and mutants, and the part's idle check, four-state run and scan
-shift through its chains. The bench's relock for all three configurations
-follows the part's freeze.
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's lock, design, bench, coverage and mutant checks were run on
+the part at commit 4a327d1 (``signoff run signoff/rmd_p30.toml --only
+lock,design,bench,coverage,mutants``). All five pass, and the bench gives
+1,736 cycles per CTU. The coverage figures below are those of a second run
+of the coverage check with the part's two exclusions, on the same RTL.
+
+======================  ==========  ==========================================
+item                    bar         result
+======================  ==========  ==========================================
+mutants, all modules    26 of 30    28 of 30 caught, 2 set aside and redrawn,
+                                    2 survivors
+mutants, control logic  14 of 20    17 of 20 caught, 1 proved equivalent and
+                                    redrawn, 3 survivors
+lines                   90%         1,336 of 1,336 (100%), and 1,336 of
+                                    1,339 (99.8%) without the exclusions
+branches                90%         595 of 596 (99.8%), and 596 of 599
+                                    (99.5%) without the exclusions
+======================  ==========  ==========================================
+
+Five mutants survive, and none changes the ports. Four are the 2-lane
+part's known survivors (see `Coverage and mutants`_). The fifth is new
+with the part.
+
+=====  ========================================  ==============================
+no.    mutant                                    answer
+=====  ========================================  ==============================
+16     front end wake-up, reset term stuck at 1  idle check, front end root
+       (``rmd_front.sv`` line 65)                gate open while idle
+17     result RAM write select stuck on          idle check, result buffer
+       (``rmd_result_ram.sv`` line 23)           written while idle
+106    result port wake-up, ``issued`` term      idle check, result port root
+       stuck at 1 (``rmd_result_port.sv``        gate open while idle
+       line 74)
+107    sequencer ``active`` stuck at 1 after     idle check, front end root
+       the last step (``rmd_sequencer.sv``       gate open while idle
+       line 354)
+110    reference copy at every step advance      proof that the added copies
+       (``rmd_ref_fetch.sv`` line 766)           change nothing
+=====  ========================================  ==============================
+
+The part's idle check (``make PART=p30 own-idle``) passes all twelve runs.
+We put each of the first four faults into a scratch copy of the RTL by hand,
+and the check fails every one of the twelve runs on each of them. Faults 16,
+17 and 106 show at the first idle edge of each run, and fault 107 at the
+first idle edge after the last CTU.
+
+The reference fetch copies its shadow store into the active store when the
+sequencer advances to step 0 and to every step from 3 on. Steps 1 and 2 are
+the 16x16 PU and the 8x8 PU at the CTU origin, which take the references of
+the 32x32 PU, and their preparation jobs fetch no reference (step 2's job
+loads only its source block). The shadow store therefore still holds what
+was copied at step 0. Mutant 110 also copies at these two advances, so it
+loads the active store with the value it already holds. The sign-off's own
+analysis did not show this, so we wrote a proof.
+``tests/idle/reference_copy.sv`` connects the sequencer to the reference
+fetch as the front end does, leaves every other input free, and asserts at
+every advance without a copy that the two stores are equal. The mutant
+differs from the RTL only at those advances, so every state and every
+output of the mutant equals the RTL's. From the project's root,
+
+.. code-block:: text
+
+  sby -f -d WORK_DIR tests/idle/reference_copy.sby prove
+
+proves the assertion with PDR in 1 min 44 s, and the ``cover`` task reaches
+an advance to step 1 and one to step 2. The sequencer's mode and tile
+counters and the line engine's count are cut to free values, which only
+adds behaviour. Without the cuts, PDR was still working at frame 300 after
+eight minutes. On a scratch copy of the fetch that also skips the copy at
+step 3, the proof fails with a counterexample at the advance to step 3.
+
+The sign-off set two mutants aside by its own rule and drew others in
+their place. These are the capture enables of the line buffer (mutant 10)
+and of bank 0 (mutant 15) stuck at 1, each of which changes only reads
+that no output uses. The idle check also fails every run on each of them,
+with the capture gate open on an edge after no read. The draw proved one
+control mutant equivalent, the line engine's ``!line_held`` term stuck at 1
+(mutant 98).
+
+Two of the points that the runs leave uncovered are excluded in
+``signoff/rmd_p30.toml``, each with its reason:
+
+- the write of corner B in the reference fetch (``rmd_ref_fetch.sv`` line
+  739). With one lane no step has a second PU, so it is never written, and
+  its value reaches only ``ref_b``, which the part ties low.
+- the head of the sequencer's PU table (``rmd_sequencer.sv`` lines 81 and
+  82). The simulator folds the table on the part's parameter and its
+  counters stay at zero, although the table gives the PUs of every
+  operation (its first line counts 41,697 calls in ``workload``).
+
+The branch left open is the scan-mode arm of the reset synchronizer
+(``rmd_reset_sync.sv`` line 23), which no functional run takes. The 2-lane
+part leaves the same arm open.
+
+Not run yet: the rest of the part's sign-off, with its gate-level runs, and
+the part's four-state run and scan shift through its chains. The bench's
+relock for all three configurations follows the part's freeze.
 
 Release 2.0
 -----------
