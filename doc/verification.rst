@@ -449,8 +449,9 @@ Mutants and coverage
 The sign-off's lock, design, bench, coverage and mutant checks were run on
 the part at commit 4a327d1 (``signoff run signoff/rmd_p30.toml --only
 lock,design,bench,coverage,mutants``). All five pass, and the bench gives
-1,736 cycles per CTU. The coverage figures below are those of a second run
-of the coverage check with the part's two exclusions, on the same RTL.
+1,736 cycles per CTU. The coverage figures below are those with the part's
+two exclusions, from the same five checks repeated at commit a65b97e on the
+same RTL, which drew the same mutants with the same verdicts.
 
 ======================  ==========  ==========================================
 item                    bar         result
