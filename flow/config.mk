@@ -7,15 +7,6 @@ export PLATFORM = sky130hd
 export DESIGN_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(DESIGN_FLOW_DIR)/..)
 
-# Part
-# PART comes from the project Makefile: p60 for the 2-lane part, p30 for the 720p30 part. The
-# floorplan tells the parts apart by their banks, and the few settings that differ follow PART.
-# The 720p30 part has a single grade, so it is built at that grade's period.
-export PART ?= p60
-ifeq ($(PART),p30)
-export CORE_PERIOD = 12.82
-endif
-
 # Netlist and constraints
 # The netlist comes from synthesis through the project Makefile, which copies it into the
 # results folder as 1_2_yosys.v. FUNC_SDC keeps the path for the hook after the tree, where
