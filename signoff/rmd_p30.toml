@@ -1,7 +1,5 @@
 # Sign-off of the 720p30 part (one SATD lane, four source banks) at 78 MHz
-# The supply feed points are not included yet: signoff/power_sources_p30.toml is generated from the
-# part's final DEF (make PART=p30 power-sources), and joins the list once that layout exists.
-include = ["signoff/rmd_p30.limits.toml", "signoff/rmd_common.toml"]
+include = ["signoff/rmd_p30.limits.toml", "signoff/power_sources_p30.toml", "signoff/rmd_common.toml"]
 design = "design_p30.json"
 patience = 3
 
@@ -24,14 +22,3 @@ vars = { CORE_PERIOD = "12.82" }
 name = "shift"
 sdc = ["constraints/rmd_shift.sdc"]
 vars = { CORE_PERIOD = "12.82" }
-
-# Coverage points that the part never reaches for a known reason
-[[coverage.exclude]]
-module = "rmd_ref_fetch"
-text = ["else if (write_corner_b)"]
-reason = "With one lane no step has a second PU (job_layout gives b_valid 0 at every step), so no B action is planned and corner B is never written. Its value reaches only ref_b, which the part ties low."
-
-[[coverage.exclude]]
-module = "rmd_sequencer"
-text = ["if (SATD_LANES == 1) begin"]
-reason = "The simulator folds step_pus into a table on the part's parameter, so the counters of its first two lines stay at zero, although the table gives the PUs of every issued operation (its block line counts 41,697 calls in workload). The other arm is the 2-lane table."
