@@ -324,7 +324,7 @@ ci:
 	python3 -m pytest -q model/test_model.py
 	signoff run signoff/rmd90.toml -D build=$(PART_BUILD_DIR_p60) --only lock --out $(BUILD_p60)/signoff/ci-lock-rmd90 \
 	  -j $(NUM_CORES)
-	mkdir -p $(BUILD_p60) $(BUILD_p30)
+	mkdir -p $(BUILD_p60) $(BUILD_p30); \
 	status=0; \
 	$(MAKE) --no-print-directory ci-function > $(BUILD_p60)/ci-function.log 2>&1 & function=$$!; \
 	$(MAKE) --no-print-directory PART=p30 ci-layout > $(BUILD_p30)/ci-layout.log 2>&1 & part=$$!; \
