@@ -542,9 +542,10 @@ own-idle:
 # Idle against full-load power, with the workload's activity on the final netlist
 # The workload runs at the period of OWN_POWER_GRADE, and the power check reads the functional
 # SDC with the same CORE_PERIOD, so that the clock pins and the simulated activity run at one
-# rate. The check is made at the part's slowest grade, 78 MHz in both parts: leakage does not
-# follow the clock, so it is the largest share of full load, and the idle share the worst, at the
-# lowest clock. OWN_POWER_GRADE=rmd90 gives the fast grade's figures.
+# rate. The check is made at the standard grade, 78 MHz in both parts, the clock that the
+# requirements set. On the 2.0 layout the idle share is the same at both grades (4.7%, run 017):
+# idle power is almost all clock power ahead of the closed gates, and it follows the clock as the
+# load power does. OWN_POWER_GRADE=rmd90 gives the fast grade's figures.
 OWN_POWER_GRADE = $(firstword $(GRADES))
 OWN_POWER_PERIOD = $(GRADE_PERIOD_$(OWN_POWER_GRADE))
 
