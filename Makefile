@@ -563,8 +563,17 @@ own-capture: $(RESULTS)/6_final.odb
 	PLACED_DESIGN=$(RESULTS)/6_final.odb SCAN_CHAIN_REPORT=$(RESULTS)/reports/scan_chains.txt MAX_ROUTING_LAYER=met4 \
 	  $(ROUTER_CMD) scripts/check_placed.tcl 2>&1 | tee $(OWN)/capture.log
 
-OWN_CHECKS = own-rules own-clock own-scan own-xcheck own-idle own-power own-capture
-.PHONY: own-rules own-clock own-scan own-xcheck own-idle own-power own-capture own-checks
+# The 720p30 part's proof that the reference fetch loses nothing where it skips the store copy,
+# which answers a mutant that the bench cannot see (Verification notes, 720p30 part); both tasks,
+# the proof and the cover of the skipped advances, must pass
+own-proof:
+	mkdir -p $(OWN)
+	sby -f --prefix $(OWN)/reference_copy tests/idle/reference_copy.sby 2>&1 | tee $(OWN)/proof.log
+
+OWN_CHECKS_p60 = own-rules own-clock own-scan own-xcheck own-idle own-power own-capture
+OWN_CHECKS_p30 = $(OWN_CHECKS_p60) own-proof
+OWN_CHECKS = $(OWN_CHECKS_$(PART))
+.PHONY: own-rules own-clock own-scan own-xcheck own-idle own-power own-capture own-proof own-checks
 
 # Every own check runs, and the target fails if any failed. The views are built once, before the
 # checks, which then read them as built.

@@ -449,9 +449,10 @@ Mutants and coverage
 The sign-off's lock, design, bench, coverage and mutant checks were run on
 the part at commit 4a327d1 (``signoff run signoff/rmd_p30.toml --only
 lock,design,bench,coverage,mutants``). All five pass, and the bench gives
-1,736 cycles per CTU. The coverage figures below are those with the part's
-two exclusions, from the same five checks repeated at commit a65b97e on the
-same RTL, which drew the same mutants with the same verdicts.
+1,736 cycles per CTU. The same five checks repeated at commit a65b97e on the
+same RTL drew the same mutants with the same verdicts. The coverage figures
+below are those of a coverage run with the part's one exclusion (see
+below).
 
 ======================  ==========  ==========================================
 item                    bar         result
@@ -460,10 +461,8 @@ mutants, all modules    26 of 30    28 of 30 caught, 2 set aside and redrawn,
                                     2 survivors
 mutants, control logic  14 of 20    17 of 20 caught, 1 proved equivalent and
                                     redrawn, 3 survivors
-lines                   90%         1,336 of 1,336 (100%), and 1,336 of
-                                    1,339 (99.8%) without the exclusions
-branches                90%         595 of 596 (99.8%), and 596 of 599
-                                    (99.5%) without the exclusions
+lines                   90%         1,336 of 1,338 (99.9%)
+branches                90%         595 of 597 (99.7%)
 ======================  ==========  ==========================================
 
 Five mutants survive, and none changes the ports. Four are the 2-lane
@@ -511,7 +510,9 @@ output of the mutant equals the RTL's. From the project's root,
 
   sby -f -d WORK_DIR tests/idle/reference_copy.sby prove
 
-proves the assertion with PDR in 1 min 44 s, and the ``cover`` task reaches
+proves the assertion with PDR in 1 min 44 s (``make PART=p30 own-proof``
+runs both tasks as one of the part's own checks, 3 min 44 s at commit
+8aa8896), and the ``cover`` task reaches
 an advance to step 1 and one to step 2. The sequencer's mode and tile
 counters and the line engine's count are cut to free values, which only
 adds behaviour. Without the cuts, PDR was still working at frame 300 after
@@ -526,16 +527,19 @@ with the capture gate open on an edge after no read. The draw proved one
 control mutant equivalent, the line engine's ``!line_held`` term stuck at 1
 (mutant 98).
 
-Two of the points that the runs leave uncovered are excluded in
-``signoff/rmd_p30.toml``, each with its reason:
+One of the points that the runs leave uncovered is excluded in
+``signoff/rmd_p30.toml``, with its reason: the write of corner B in the
+reference fetch (``rmd_ref_fetch.sv`` line 739). With one lane no step has a
+second PU, so it is never written, and its value reaches only ``ref_b``,
+which the part ties low.
 
-- the write of corner B in the reference fetch (``rmd_ref_fetch.sv`` line
-  739). With one lane no step has a second PU, so it is never written, and
-  its value reaches only ``ref_b``, which the part ties low.
-- the head of the sequencer's PU table (``rmd_sequencer.sv`` lines 81 and
-  82). The simulator folds the table on the part's parameter and its
-  counters stay at zero, although the table gives the PUs of every
-  operation (its first line counts 41,697 calls in ``workload``).
+Two lines stay uncovered although they run: the head of the sequencer's PU
+table (``rmd_sequencer.sv`` lines 81 and 82). The simulator folds the table
+on the part's parameter and its line counters stay at zero, although the
+table gives the PUs of every operation (its first line counts 41,697 calls
+in ``workload``). They are counted as uncovered rather than excluded, since
+they do run. The coverage figures in the table come from a coverage run at
+commit 8aa8896 with the one exclusion (the RTL of 4a327d1).
 
 The branch left open is the scan-mode arm of the reset synchronizer
 (``rmd_reset_sync.sv`` line 23), which no functional run takes. The 2-lane

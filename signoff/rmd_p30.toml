@@ -28,8 +28,3 @@ vars = { CORE_PERIOD = "12.82" }
 module = "rmd_ref_fetch"
 text = ["else if (write_corner_b)"]
 reason = "With one lane no step has a second PU (job_layout gives b_valid 0 at every step), so no B action is planned and corner B is never written. Its value reaches only ref_b, which the part ties low."
-
-[[coverage.exclude]]
-module = "rmd_sequencer"
-text = ["if (SATD_LANES == 1) begin"]
-reason = "The simulator folds step_pus into a table on the part's parameter, so the counters of its first two lines stay at zero, although the table gives the PUs of every issued operation (its block line counts 41,697 calls in workload). The other arm is the 2-lane table."
