@@ -74,22 +74,24 @@ module rmd_ref_fetch
   localparam logic [1:0] KIND_BLOCK4 = 2'd1;
   localparam logic [1:0] KIND_ROW    = 2'd3;
 
-  // Job actions, lowest pending first
+  // Job actions, lowest pending first. With one lane the second PU's actions are numbered past
+  // the pending vector, so that it holds no flop that could never be set.
+  localparam bit ONE_LANE             = (SATD_LANES == 1);
   localparam int ACT_A_ABOVE_LINE     = 0;
   localparam int ACT_A_ABOVE_BANK     = 1;
   localparam int ACT_A_CORNER         = 2;
   localparam int ACT_A_LEFT_LOW       = 3;
   localparam int ACT_A_LEFT_HIGH      = 4;
-  localparam int ACT_B_ABOVE_LINE     = 5;
-  localparam int ACT_B_ABOVE_BANK     = 6;
-  localparam int ACT_B_LEFT           = 7;
-  localparam int ACT_A_SOURCE         = 8;
-  localparam int ACT_B_SOURCE         = 9;
-  localparam int ACT_A_LEFT_LOW_NEXT  = 10;
-  localparam int ACT_A_LEFT_HIGH_NEXT = 11;
-  localparam int ACTIONS              = (SATD_LANES == 1) ? 12 : 10;
+  localparam int ACT_B_ABOVE_LINE     = ONE_LANE ? 8 : 5;
+  localparam int ACT_B_ABOVE_BANK     = ONE_LANE ? 9 : 6;
+  localparam int ACT_B_LEFT           = ONE_LANE ? 10 : 7;
+  localparam int ACT_A_SOURCE         = ONE_LANE ? 5 : 8;
+  localparam int ACT_B_SOURCE         = ONE_LANE ? 11 : 9;
+  localparam int ACT_A_LEFT_LOW_NEXT  = ONE_LANE ? 6 : 10;
+  localparam int ACT_A_LEFT_HIGH_NEXT = ONE_LANE ? 7 : 11;
+  localparam int ACTIONS              = ONE_LANE ? 8 : 10;
 
-  localparam logic [ACTIONS-1:0] LINE_ACTIONS = ACTIONS'((1 << ACT_A_ABOVE_LINE) | (1 << ACT_B_ABOVE_LINE));
+  localparam logic [ACTIONS-1:0] LINE_ACTIONS = ACTIONS'((1 << ACT_A_ABOVE_LINE) | (ONE_LANE ? 0 : (1 << ACT_B_ABOVE_LINE)));
   localparam logic [ACTIONS-1:0] BANK_ACTIONS = ~LINE_ACTIONS;
 
   localparam logic [7:0] FILL_NONE = 8'd128;
