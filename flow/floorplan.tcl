@@ -158,14 +158,15 @@ if {[llength [$block getRows]] == 0} {
   set core_width 3022.20
   set core_height 2015.52
 
-  # Outline of the 720p30 part, until its RTL freeze
-  # The larger estimate of cells and taps, 0.50 mm2, with 1,250,661 um2 of macros (four banks, the
-  # line and result buffers) gives 0.45 core = 500,000 + 1,250,661, so a core of 3.890 mm2 or
-  # 2415.7 x 1610.5 um at 1.5:1, rounded up as above. The freeze replaces it with the measured
-  # area.
+  # Outline of the 720p30 part, fixed at its RTL freeze
+  # Sized from the routed layout of the freeze RTL (run 018, on the working core of 2419.6 x
+  # 1612.96 um): 345,740 um2 of cells, 44,341 um2 of taps (1.691% of the row area) and
+  # 1,250,662 um2 of macros, with 30,632 um2 of halos and row ends beside the macros, so that
+  #   0.45 core = 345,740 + 1,250,662 + 0.01691 (core - 1,250,662 - 30,632)
+  # and the core takes 3.636 mm2, or 2335.4 x 1556.9 um at 1.5:1, rounded up as above.
   if {[llength $banks] == 4} {
-    set core_width 2419.60
-    set core_height 1612.96
+    set core_width 2336.80
+    set core_height 1558.56
   }
   if {$core_height < $stack_height} {
     utl::error FLW 903 [format "The bank stack of %.1f um does not fit the core height of %.1f um." $stack_height $core_height]

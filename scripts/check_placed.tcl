@@ -9,11 +9,11 @@ set result_master sky130_sram_2kbyte_1rw1r_32x512_8
 set chain_spread 0.10
 
 # Banks, scan chains and die of each part
-# The 720p30 part's die follows the plan's estimate until its RTL freeze, and its chain count is
-# that of its first synthesis.
+# The 720p30 part's die is the outline fixed at its RTL freeze, and its chain count is that of its
+# first synthesis.
 set parts {
   p60 {banks 8 chains 9 die {3040.60 2031.84}}
-  p30 {banks 4 chains 10 die {2438.00 1629.28}}
+  p30 {banks 4 chains 10 die {2355.20 1574.88}}
 }
 set part [expr { [info exists ::env(PART)] ? $::env(PART) : "p60" }]
 if { ![dict exists $parts $part] } {
