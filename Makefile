@@ -314,9 +314,8 @@ check-placed: $(RESULTS)/3_place.odb
 SIGNOFF_OUT = $(BUILD)/signoff
 .PHONY: ci-function ci-layout ci-early
 
-# Coverage of the 720p30 part counts from its RTL freeze. Set P30_RTL_FROZEN = yes at that freeze to
-# add the part's coverage to CI.
-P30_RTL_FROZEN = no
+# Coverage of the 720p30 part counts from its RTL freeze (commit 7693a1c), so CI takes it
+P30_RTL_FROZEN = yes
 CI_FUNCTION_CHECKS_p60 = lock,design,bench,coverage,mutants
 CI_FUNCTION_CHECKS_p30 = lock,design,bench,mutants$(if $(filter yes,$(P30_RTL_FROZEN)),$(comma)coverage)
 

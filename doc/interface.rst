@@ -55,8 +55,8 @@ item                        720p60 part       720p30 part
 ==========================  ================  ==============================
 ``src_ready`` low while     32 slots are in   16 slots are in use
                             use
-``scan_in``, ``scan_out``   9 chains          10 chains, provisional until
-width                                         the part's first synthesis
+``scan_in``, ``scan_out``   9 chains          10 chains
+width
 ==========================  ================  ==============================
 
 Nothing else at the ports differs. For the same beats and configurations
@@ -146,7 +146,7 @@ synchronizer is bypassed (``core_rst_n`` acts directly), and the macros are
 deselected. With ``scan_en`` high each chain shifts from ``scan_in[i]`` to
 ``scan_out[i]`` on its own clock. Each chain holds flops of one clock domain.
 The 720p60 part has seven ``core_clk`` chains and two ``ring_clk`` chains.
-The 720p30 part has three ``ring_clk`` chains, and the number of its
-``core_clk`` chains is fixed from its first synthesis (seven until then).
+The 720p30 part has seven ``core_clk`` chains and three ``ring_clk``
+chains.
 The chains are stitched after placement, and until then ``scan_out`` is tied
 low.

@@ -105,7 +105,7 @@ ranker lists                    2                   1
 source banks                    8                   4
 CTU slots in the window         32                  16
 macros                          10                  6
-scan ports (``scan_in``)        9                   10, provisional
+scan ports (``scan_in``)        9                   10
 cycles per CTU required         1,200               2,100
 cycles per CTU scheduled        about 1,000         about 1,850
 cycles per CTU measured         964                 1,736
@@ -808,10 +808,13 @@ first synthesis, before its first placement. ``F`` is split evenly over the
 fewest chains that fit, ``ceil(F / 697)``, and the part has three more scan
 ports than core chains.
 
-The part's chain count is pending, because its first synthesis has not been
-run. Until it is fixed the part declares ten scan ports (seven core chains,
-for 4,046 to 4,879 flops). The count follows the same define as the rest of
-the part, so the RTL and the testbench cannot disagree on it.
+The part's first synthesis gave 4,221 ``core_clk`` flops, so ``ceil(4,221 /
+697)`` = 7 core chains of 603 flops. The freeze RTL (see `RTL freeze`_) has
+4,213, which the layout stitches as seven core chains of 601 or 602 flops
+and three ring chains of 634, 634 and 635, ten chains and ten scan ports in
+all. The longest chain is 1.057 times the shortest. The count follows the
+same define as the rest of the part, so the RTL and the testbench cannot
+disagree on it.
 
 Idle core
 ~~~~~~~~~
@@ -867,8 +870,16 @@ is pending, and during a ring reset.
 RTL freeze
 ----------
 
-The 720p30 part is not frozen yet. Its freeze fixes the scan chain count (see
-`Scan chains`_) and the part's outline (see `Floorplan of the 720p30 part`_).
+The RTL of the 720p30 part is frozen as of commit 7693a1c. Its first full
+pass (run 018) met 12.82 ns at ss after placement, after the clock tree and
+after routing, and called for one RTL change only: with one lane, the
+reference fetch's pending vector had four bits for the second PU's actions
+that could never be set, which synthesis kept as eight constant flops. They
+were numbered out of the vector in 7693a1c. The freeze fixes the scan chain
+count (see `Scan chains`_) and the part's outline (see `Floorplan of the
+720p30 part`_). The 720p60 part's elaboration of the same RTL is proven equal
+to the 2.0 freeze (1b400ad), and its synthesized netlist is byte for byte
+that of release 2.0.
 
 Release 2.0 keeps the RTL of release 1.1, with the rounded rate term folded
 into ``rtl/`` as of commit 1b400ad, which is the RTL freeze of 2.0. The 90 MHz
@@ -949,12 +960,24 @@ planned here). At 45% utilization the core needs
 * (1.251 + 0.40) / 0.45 = 3.67 mm2, about 2,346 x 1,564 um at 1.5:1, or
 * (1.251 + 0.50) / 0.45 = 3.89 mm2, about 2,416 x 1,611 um.
 
-Channel and pin counts are taken on the larger core, so that a smaller
-measured area can only leave more room. Until the freeze the floorplan uses
-that core, rounded up to ten sites and whole rows as in the 720p60 part, at
-2419.6 x 1612.96 um. The outline itself is fixed at the part's RTL freeze
-from the cell and tap area measured on its first routed layout, as it was
-for the 720p60 part, and the part's limits take it then.
+Channel and pin counts were taken on the larger core, so that a smaller
+measured area could only leave more room. Until the freeze the floorplan
+used that core, rounded up to ten sites and whole rows as in the 720p60 part,
+at 2419.6 x 1612.96 um.
+
+The outline was fixed at the part's RTL freeze from the freeze RTL routed on
+that working core (run 018), in the same way as for the 720p60 part. That
+layout has 345,740 um2 of cells and 44,341 um2 of taps (1.691% of the row
+area), and rows cover the core but for the 1,250,662 um2 of macros and
+30,632 um2 of halos and row ends beside them. At 45% utilization
+
+  0.45 core = 345,740 + 1,250,662 + 0.01691 (core - 1,250,662 - 30,632),
+
+so the core takes 3.636 mm2, 2335.4 x 1556.9 um at 1.5:1. Rounded up to ten
+sites and whole rows, the core is 2336.8 x 1558.56 um, and with the pin
+margins (9.2 um at the sides and 8.16 um at the top and bottom) the die is
+2355.2 x 1574.88 um, 3,709,157 um2. The freeze RTL routed on that outline
+reads 45.1%.
 
 Four banks in one column stand about 1,650 um high with their channels,
 which neither core height reaches. The banks therefore stand in two columns
