@@ -21,7 +21,13 @@ report, 015 to 016 from the sign-off of both grades (the standard grade read
 +1.745 ns at 12.82 ns in run 015 and +1.929 ns in run 016). Run 016a was
 stopped after its antenna failure, 016r signed off the figures' checks only
 (``--record --only``), and 016 is release 2.0, SIGNOFF PASS for both grades. Overflow from run 014 on counts gcell edges over their
-derated capacity after global routing.
+derated capacity after global routing. Run 017 measured the 2.0 layout again
+(the idle share at 78 MHz, and the 90 MHz setup after the tree and global
+routing of rebuilt clock-tree stages, whose global-route figure it shows).
+Runs 018a to 018 are of the 720p30 part at 12.82 ns: 018a and 018b on the
+working core (the flow's layout checks of the sign-off, and a whole
+sign-off), 018c the freeze RTL on the working core with the flow's own
+report, and 018 the freeze layout with its whole sign-off.
 
 =====  =======  ==================  =========  ========  =========  ========  =====  ==========  ==================================
 run    commit   stage reached       WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC    area (um2)  record
@@ -49,4 +55,9 @@ run    commit   stage reached       WNS (ns)   TNS (ns)  hold (ns)  overflow  DR
 016a   597d195  GDS, sign-off       +0.220     0         +0.109     2         n/a    n/a         `016-release-2.0.rst`
 016r   f8d239e  GDS, record         +0.220     0         +0.109     2         n/a    538,008     `016-release-2.0.rst`
 016    9b83ee4  GDS, SIGNOFF PASS   +0.220     0         +0.109     2         0      538,008     `016-release-2.0.rst`
+017    9b83ee4  CTS, power (2.0)    +0.158 GR  0         n/a        n/a       n/a    n/a         `017-2.0-idle-and-setup.rst`
+018a   4a327d1  GDS, layout checks  +0.604     0         +0.134     0         0      n/a         `018-p30-first-pass.rst`
+018b   17d343a  GDS, sign-off       +0.604     0         +0.134     n/a       0      354,008     `018-p30-first-pass.rst`
+018c   7693a1c  GDS (scratch)       +0.36      0         n/a        n/a       0      345,740     `018-p30-first-pass.rst`
+018    c1cc170  GDS, SIGNOFF PASS   +0.452     0         +0.133     2         0      352,975     `018-p30-first-pass.rst`
 =====  =======  ==================  =========  ========  =========  ========  =====  ==========  ==================================
