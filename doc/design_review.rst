@@ -423,6 +423,60 @@ The reading of release 1.1 found four more points.
      - The release notes and the README name each release's commit.
      - :doc:`release`
 
+The reading of release 2.0 found four more points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R10
+     - The own power check ran at 90 MHz only, so the standard grade's idle
+       share, a target of the requirements, was not measured on the 2.0
+       layout, and the reason given for the choice (switching power is
+       largest at 90 MHz) did not say which grade is worst.
+     - minor
+     - The idle share was measured at 78 MHz on the 2.0 layout: 4.7%
+       (2.10 mW against 45.1 mW), the same as at 90 MHz, since idle power
+       is almost all clock power and follows the clock. The check now runs
+       at the standard grade in both parts, with that reason.
+     - run 017; own power check of the 720p30 part at 78 MHz (run 018)
+   * - R11
+     - Setup at 90 MHz fell from +0.437 to +0.220 ns when the capture-flop
+       boxes came off before the clock tree, and the cause was not traced.
+       The 720p30 part uses the same capture scheme.
+     - minor
+     - Traced to the timing repair after the tree, not the tree or the
+       flops: without the boxes its buffering left 123 endpoints failing
+       and its logic restructuring was taken back. Taking the boxes off
+       after that repair gave +0.433 ns on a scratch layout. The released
+       flow is unchanged, and the 720p30 part at 78 MHz was not rebuilt
+       that way.
+     - run 017
+   * - R12
+     - The 2.0 congestion map has three hot spots in the datapath, with the
+       logic packed into the middle of the die and its north-east empty.
+     - minor
+     - The 720p30 part's floorplan places the units from the data flow, and
+       its first congestion map was read before detailed routing. It shows
+       the same packing (two hot spots, the north-east empty) but routes
+       without a violation. Spreading the datapath is left to the part's
+       closure.
+     - run 018 (``doc/images/p30/congestion.png``)
+   * - R13
+     - The 2.0 layout adds 10,656 cells to synthesis, 7,017 of them buffer
+       trees of repair, without saying which are needed.
+     - minor
+     - The 720p30 part adds about 5,550 cells. Without timing-driven
+       placement it placed 1,629 fewer but missed 12.82 ns at 133 endpoints
+       and the repair after the tree added 759 more than were saved; the
+       slew margins added 367 buffers. Each class is kept, with that reason.
+     - runs 018a and 018 (``make PART=p30 cell-accounting``)
+
 Review of the 720p30 part
 -------------------------
 
@@ -466,7 +520,9 @@ worked through and hold. It found the faults below.
        CTU). On a scratch copy of that RTL without the gap before (3,3) the
        assertion fires in all twelve runs, and with it compiled out
        ``workload``, ``narrow`` and ``borders`` fail at the header of (3,3)
-       in their first or second CTU. The sign-off of the part: not run yet
+       in their first or second CTU. The part's sign-off at its freeze
+       (run 018): bench, gate-level runs and mutants pass, 1,736 cycles per
+       CTU
    * - P2
      - Chains must lie within 10% of each other, one clock domain per
        chain. With the ring's 951 and 952 flops in two chains, every core
@@ -479,9 +535,12 @@ worked through and hold. It found the faults below.
        flops, so each core chain holds 578 to 697 flops and every count
        from 2,890 up fits. The chain count is taken from the first
        synthesis before the first placement, and the scan port count
-       follows the same define. The count is pending that synthesis.
-     - chain lengths in the placed-design check in CI and the own scan
-       shift through every chain of the part: not run yet
+       follows the same define. The first synthesis gave 4,221 core
+       flops, so seven core chains, ten scan ports.
+     - chain lengths in the placed-design check in CI (run 018: ten
+       chains of 601 to 635 flops, pass; it fails on a stand-in with
+       chains of 726 and 634) and the own scan shift through every chain
+       of the part (run 018b: 10 of 10 chains)
    * - P3
      - A run-time option for the window depth with a default of 32 is wrong
        for the part whenever a run leaves it out (an own harness or a make
@@ -500,8 +559,9 @@ worked through and hold. It found the faults below.
        window depth (run); the 720p60 part's twelve runs on the changed
        bench and the RTL of commit 8a44dff (run by hand, all pass, 964
        cycles per CTU); the part's twelve runs (run by hand on commit
-       25ba434, all pass); the part's gate-level runs and the relock: not
-       run yet
+       25ba434, all pass); the part's gate-level runs in its sign-off
+       (run 018, pass); the relock for all three configurations: not run
+       yet
    * - P4
      - The four-bank mapping, the single ranker list and the 16-slot full
        condition exist only in the part, so the 720p60 part's coverage
@@ -509,8 +569,9 @@ worked through and hold. It found the faults below.
      - minor
      - CI runs the part's coverage from its RTL freeze.
      - model unit test ``test_source_banks`` of the four-bank mapping
-       (run); CI's function checks of the part, which take coverage once
-       the Makefile's ``P30_RTL_FROZEN`` is set at the freeze: not run yet
+       (run); CI's function checks of the part, with coverage from the
+       freeze on (``P30_RTL_FROZEN`` set at dbdc381; 1,336 of 1,338 lines
+       and 595 of 597 branches at 7693a1c)
    * - P5
      - The 0.40 mm2 of cells and taps was scaled from the 720p60 part's
        first estimate. Scaled from the placed cells of release 1.1 it is
@@ -520,5 +581,7 @@ worked through and hold. It found the faults below.
      - The plan gives 0.40 to 0.50 mm2 and both cores, and channel and pin
        counts take the larger. The outline is fixed from the measured area
        at the part's RTL freeze.
-     - the part's first placement and its outline at the freeze: not run
-       yet
+     - the part's first placement on the working core of 2419.6 x
+       1612.96 um (run 018a, 42.3%) and its outline at the freeze from the
+       measured area, a core of 2336.8 x 1558.56 um (run 018c), which the
+       layout fills to 45.1% (run 018)

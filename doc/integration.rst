@@ -6,6 +6,13 @@ encoder SoC. Port behaviour is specified in :doc:`interface` and
 :doc:`plan`. Figures in this page name the run that produced them in
 ``runs/``.
 
+The notes describe the 720p60 part (release 2.0). The 720p30 part has the
+same ports but for ten scan chains in place of nine (:doc:`interface`), and
+``make PART=p30 views`` writes its views with the same names into
+``build/p30/views/rmd_p30/``, with one grade whose SDCs are named
+``rmd_p30_*.sdc``. Its die is 2355.2 x 1574.88 um. The part is not released
+yet, and the generated tables below are those of the 720p60 part.
+
 Hand-off views
 --------------
 

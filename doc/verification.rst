@@ -545,9 +545,12 @@ The branch left open is the scan-mode arm of the reset synchronizer
 (``rmd_reset_sync.sv`` line 23), which no functional run takes. The 2-lane
 part leaves the same arm open.
 
-Not run yet: the rest of the part's sign-off, with its gate-level runs, and
-the part's four-state run and scan shift through its chains. The bench's
-relock for all three configurations follows the part's freeze.
+The whole sign-off of the part, with its gate-level runs, and its own
+checks (four-state run, scan shift through its ten chains, idle check and
+the others) ran on its layout at the freeze outline in run 018, and all
+passed; at the freeze RTL (7693a1c) the mutant check drew the same mutants
+with the same verdicts. Not run yet: the bench's relock for all three
+configurations, which follows the part's freeze.
 
 Release 2.0
 -----------
