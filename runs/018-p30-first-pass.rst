@@ -150,6 +150,10 @@ The whole sign-off ran on this layout with the figures recorded
   drop/VDD 0.26444 % (at most 3), 4.76 mV at g_bank[2].u_ram.u_macro
   power 74.94 mW on the run test=workload, mode func, corner tt_025C_1v80
 
+A later partial run on the same build at the commit that holds those
+figures (``--only bench,size,power,slack,record``) passed its record check,
+9 of 9 items within 2% of ``runs/signoff.csv``.
+
 The worst setup path is the DC sum, as in the 720p60 part. The mutant check
 drew the same mutants as at 4a327d1 (28 of 30 and 17 of 20 caught, the same
 five survivors, see the verification notes), and coverage reached 1,336 of
