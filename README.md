@@ -64,26 +64,26 @@ at 9b83ee4 unless the row says otherwise.
 The figures of the 720p30 part come from run 018 at commit c1cc170, its
 layout at the freeze outline, unless the row says otherwise.
 
-| target | limit | 720p30 part, 78 MHz | from |
-|---|---|---|---|
-| setup slack, ss 1.60 V 100 C, 5% OCV | 0 | +0.452 ns (DC sum, `active_left[0]` to `dc_part[9]`) | sign-off |
-| hold slack, ff -40 C 1.95 V | 0 | +0.133 ns | sign-off |
-| cycles per CTU, sustained | 2,100 | 1,736 | bench `workload`, in the sign-off |
-| power, workload at tt | | 74.9 mW | sign-off |
-| static IR drop per rail, fed at both ends of every met5 strap | 3% | 0.26% (4.76 mV) | sign-off |
-| clock skew, core_clk at ss | 0.6 ns | 0.213 ns | own clock check |
-| insertion delay, core_clk at ss | 3.5 ns | 2.574 ns | own clock check |
-| die area (outline fixed at the part's RTL freeze) | not yet a locked goal | 3,709,157 um2 (2355.2 x 1574.88 um) | sign-off figure; run 018c derives it |
-| utilization (cells, taps and macros over the core) | 45% at the freeze | 45.1% | own clock check's utilization item |
-| flops behind clock gates | 90% | 99.8% (6,102 of 6,116) | own power check |
-| idle standard-cell power against full load | 15% | 4.2% (1.18 mW against 27.9 mW) | own power check, workload at 12.82 ns |
-| scan chains within 10%, shift through every chain | 10% | 601 to 635 flops, 10 of 10 chains shift | own scan test |
-| no unknown control output after reset | none | none in 2,654 cycles | own four-state run |
-| SRAM read pin to capture flop | 100 um | 48.1 um | placed-design check |
-| manufacturability rules, routed | 0 | 0, 0, 0 | own rules check |
-| DRC, LVS, antennas, router violations | 0 | 0 | sign-off |
-| cells, synthesized (buffers and ties aside) and placed (no fill or taps) | 60,000 | 21,181 and 27,190 | sign-off; placed count from the final database |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (with `--record`, so `record` not applicable) | sign-off |
+| target | limit | 720p30 part, 78 MHz | run, commit | from |
+|---|---|---|---|---|
+| setup slack, ss 1.60 V 100 C, 5% OCV | 0 | +0.452 ns (DC sum, `active_left[0]` to `dc_part[9]`) | 018, c1cc170 | sign-off |
+| hold slack, ff -40 C 1.95 V | 0 | +0.133 ns | 018, c1cc170 | sign-off |
+| cycles per CTU, sustained | 2,100 | 1,736 | 018, c1cc170 | bench `workload`, in the sign-off |
+| power, workload at tt | | 74.9 mW | 018, c1cc170 | sign-off |
+| static IR drop per rail, fed at both ends of every met5 strap | 3% | 0.26% (4.76 mV) | 018, c1cc170 | sign-off |
+| clock skew, core_clk at ss | 0.6 ns | 0.213 ns | 018, c1cc170 | own clock check |
+| insertion delay, core_clk at ss | 3.5 ns | 2.574 ns | 018, c1cc170 | own clock check |
+| die area (outline fixed at the part's RTL freeze) | not yet a locked goal | 3,709,157 um2 (2355.2 x 1574.88 um) | 018c, 7693a1c; 018, c1cc170 | sign-off figure; run 018c derives it |
+| utilization (cells, taps and macros over the core) | 45% at the freeze | 45.1% | 018, c1cc170 | own clock check's utilization item |
+| flops behind clock gates | 90% | 99.8% (6,102 of 6,116) | 018, c1cc170 | own power check |
+| idle standard-cell power against full load | 15% | 4.2% (1.18 mW against 27.9 mW) | 018, c1cc170 | own power check, workload at 12.82 ns |
+| scan chains within 10%, shift through every chain | 10% | 601 to 635 flops, 10 of 10 chains shift | 018, c1cc170 | own scan test |
+| no unknown control output after reset | none | none in 2,654 cycles | 018, c1cc170 | own four-state run |
+| SRAM read pin to capture flop | 100 um | 48.1 um | 018, c1cc170 | placed-design check |
+| manufacturability rules, routed | 0 | 0, 0, 0 | 018, c1cc170 | own rules check |
+| DRC, LVS, antennas, router violations | 0 | 0 | 018, c1cc170 | sign-off |
+| cells, synthesized (buffers and ties aside) and placed (no fill or taps) | 60,000 | 21,181 and 27,190 | 018, c1cc170 | sign-off; placed count from the final database |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (with `--record`, so `record` not applicable) | 018, c1cc170 | sign-off |
 
 Open and weak points, as far as they are known:
 
