@@ -1,6 +1,7 @@
 # Sign-off limits of the 720p30 part of the intra rough-mode-decision block (one SATD lane, four
-# source banks). Every limit is the specification's for the standard grade except the cell ceiling
-# and the cycles per CTU. The outline joins at the part's RTL freeze.
+# source banks). Every limit is the specification's for the standard grade, except the cell
+# ceiling, the cycles per CTU and the outline, which are the part's own (the outline is the one
+# that the part's RTL freeze fixed).
 
 kind = "block"
 kit = "sky130hd"
@@ -85,3 +86,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_ctu_cycles"
 max = 2100
+
+# Outline fixed at the part's RTL freeze: 45% utilization at 1.5:1, die 2355.2 x 1574.88 um
+[[goal]]
+figure = "die_area_um2"
+min = 3704000
+max = 3714000
