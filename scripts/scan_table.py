@@ -9,8 +9,6 @@ import tomllib
 
 from layout_shapes import LayoutError, lef_pins, table, write_generated
 
-CHAINS = 9
-
 
 def main(argv):
     if len(argv) != 6:
@@ -31,8 +29,11 @@ def main(argv):
         if len(words) < 3 or not words[0].isdigit() or not words[2].isdigit():
             sys.exit(f"scan_table: {report_path}: cannot read '{line}'")
         chains.append((int(words[0]), words[1], int(words[2])))
-    if sorted(chain for chain, _, _ in chains) != list(range(CHAINS)):
-        sys.exit(f"scan_table: {report_path} lists chains {[chain for chain, _, _ in chains]}, expected 0 to {CHAINS - 1}")
+    # One chain for each scan input of the abstract (nine in the 2-lane part, ten in the 720p30 part)
+    count = sum(1 for pin in pins if pin["name"].startswith("scan_in["))
+    if not count or sorted(chain for chain, _, _ in chains) != list(range(count)):
+        sys.exit(f"scan_table: {report_path} lists chains {[chain for chain, _, _ in chains]}, "
+                 f"expected 0 to {count - 1} from the scan inputs of {lef_path}")
 
     shift_periods = {name: clock["period_ns"] for clock in limits.get("timing", {}).get("clock", [])
                      if "shift" in clock.get("modes", []) for name in clock["name"]}
