@@ -71,12 +71,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(DESIGN_FLOW_DIR)/before_cts.tcl
 export POST_CTS_TCL = $(DESIGN_FLOW_DIR)/cts.tcl
 # Hold is repaired at the fast corner to this margin over the SDC's 50 ps uncertainty. The
-# 720p30 part's margin covers the widest gap seen between the flow's estimate after global
-# routing, its last repair, and the sign-off's slack in either mode: 0.054 ns on run 018's
-# endpoints within 0.3 ns of failing. We add 0.02 ns, the tail of that gap beyond its 99th
-# percentile, for the paths that a new layout routes differently.
+# 720p30 part's margin covers the widest gap seen between the flow's hold after global routing,
+# its last repair, and the sign-off's in either mode: 0.054 ns on run 018's endpoints under
+# 0.3 ns. We add 0.02 ns for the paths that a new layout routes differently and round up to
+# 10 ps. At 0.075 ns the rule ECO left one clock trunk off its layers.
 ifeq ($(PART),p30)
-export HOLD_SLACK_MARGIN = 0.075
+export HOLD_SLACK_MARGIN = 0.08
 else
 export HOLD_SLACK_MARGIN = 0.15
 endif
