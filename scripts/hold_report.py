@@ -95,6 +95,9 @@ def main():
                     power[row["instance"]] = 1000.0 * float(row["total_w"])
     stages["final"] = final_slacks
 
+    def microwatts(milliwatts):
+        return f"{milliwatts * 1000:.2f}" if power else "-"
+
     # Classes of the hold buffers
     classes = collections.defaultdict(lambda: [0, 0.0, 0.0])
     by_stage = collections.defaultdict(lambda: [0, 0.0, 0.0])
@@ -113,18 +116,18 @@ def main():
             entry[1] += area
             entry[2] += power.get(name, 0.0)
     total = [sum(entry[index] for entry in classes.values()) for index in range(3)]
-    rows = [(kind, clock, mode, stage, count, f"{area:.0f}", f"{milliwatts * 1000:.2f}")
+    rows = [(kind, clock, mode, stage, count, f"{area:.0f}", microwatts(milliwatts))
             for (kind, clock, mode, stage), (count, area, milliwatts) in sorted(classes.items(), key=lambda item: -item[1][0])]
-    rows.append(("all", "", "", "", total[0], f"{total[1]:.0f}", f"{total[2] * 1000:.2f}"))
+    rows.append(("all", "", "", "", total[0], f"{total[1]:.0f}", microwatts(total[2])))
     table("Hold buffers by the endpoints they serve and the stage that added them", rows,
           ("endpoint pins", "capture clock", "mode", "stage", "buffers", "area um2", "power uW"))
     by_mode = collections.defaultdict(lambda: [0, 0.0, 0.0])
     for key, entry in classes.items():
         for index in range(3):
             by_mode[key[2]][index] += entry[index]
-    rows = [(mode, count, f"{area:.0f}", f"{milliwatts * 1000:.2f}") for mode, (count, area, milliwatts) in sorted(by_mode.items())]
+    rows = [(mode, count, f"{area:.0f}", microwatts(milliwatts)) for mode, (count, area, milliwatts) in sorted(by_mode.items())]
     table("Hold buffers by mode", rows, ("mode", "buffers", "area um2", "power uW"))
-    rows = [(stage, count, f"{area:.0f}", f"{milliwatts * 1000:.2f}")
+    rows = [(stage, count, f"{area:.0f}", microwatts(milliwatts))
             for stage, (count, area, milliwatts) in sorted(by_stage.items())]
     table("Hold buffers by the stage that added them", rows, ("stage", "buffers", "area um2", "power uW"))
 
