@@ -63,6 +63,15 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(DESIGN_FLOW_DIR)/rules.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_FLOW_DIR)/rules.tcl
 
+# The 720p30 part's two hot spots (the reference fetch's active arrays, the projection's slope
+# network) are short of met2 alone. Their small AOI and mux cells carry about twice the pins per
+# um2 of the datapath, which the placer's area-based density does not see. One site of room on
+# each side in global placement lowers their pin density most, and took the gcells over their
+# derated tracks from 236 to 76 and the worst placed setup from +0.293 to +0.549 ns (run 019a).
+ifeq ($(PART),p30)
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+endif
+
 # Clock tree
 # The SRAM clock pins are taken off the clock net before the tree is built and get a tree of
 # their own in the hook after it. Timing repair runs in that hook too, once the port budgets
@@ -74,7 +83,8 @@ export POST_CTS_TCL = $(DESIGN_FLOW_DIR)/cts.tcl
 # 720p30 part's margin covers the widest gap seen between the flow's hold after global routing,
 # its last repair, and the sign-off's in either mode: 0.054 ns on run 018's endpoints under
 # 0.3 ns. We add 0.02 ns for the paths that a new layout routes differently and round up to
-# 10 ps. At 0.075 ns the rule ECO left one clock trunk off its layers.
+# 10 ps. At 0.15 ns the part had 1,065 hold buffers, 1,049 of them on the ring's staging chain,
+# whose hops at 20 MHz read 0.10 to 0.16 ns unbuffered (run 019e).
 ifeq ($(PART),p30)
 export HOLD_SLACK_MARGIN = 0.08
 else

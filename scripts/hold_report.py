@@ -5,7 +5,7 @@ import csv
 import re
 import sys
 
-STAGES = ["3_place", "4_1_cts", "5_1_grt", "5_2_route", "6_final"]
+STAGES = ["3_4_place_resized", "4_1_cts", "5_1_grt", "5_2_route", "6_final"]
 CORNER = "ff_n40C_1v95"
 MODES = ["func", "shift"]
 
@@ -53,7 +53,7 @@ def first_stage(dump_dir):
                     if re.match(r"hold\d+$", name):
                         born.setdefault(name, stage)
         except FileNotFoundError:
-            pass
+            sys.exit(f"hold_report: {dump_dir}/{stage}.cells is missing, so the stage of each buffer is unknown")
     return born
 
 
