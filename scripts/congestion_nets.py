@@ -60,7 +60,8 @@ def read_lef_outputs(paths):
     outputs = collections.defaultdict(set)
     for path in paths:
         text = open(path).read()
-        for macro, body in re.findall(r"^MACRO (\S+)\n(.*?)^END \1", text, re.S | re.M):
+        for macro, body in re.findall(r"^MACRO (\S+)\s*\n(.*?)^END\s+\1\b", text, re.S | re.M):
+            outputs[macro] = outputs[macro]
             for pin, direction in re.findall(r"PIN (\S+)\s.*?DIRECTION (\w+)", body, re.S):
                 if direction == "OUTPUT":
                     outputs[macro].add(pin)
@@ -200,6 +201,10 @@ def main():
 
     dbu, die, cells, nets = read_def(args.def_file)
     outputs = read_lef_outputs(args.lefs)
+    missing = sorted(set(cells.values()) - set(outputs))
+    if missing:
+        sys.exit(f"congestion_nets: no LEF given for {len(missing)} masters of the DEF, such as {missing[0]}; "
+                 "name the cell library's LEF as well")
     label = label_cells(cells, nets)
     groups = net_groups(cells, nets, outputs, label)
     guides = read_guides(args.guide, dbu)
