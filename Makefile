@@ -582,17 +582,21 @@ own-checks: views
 	exit $$status
 
 # Sign-off of both parts
-# The layouts of both parts are built to GDS with their views, side by side, and then five jobs run
-# side by side: the sign-off of the 2-lane part's standard grade (signoff/rmd.toml, into
-# $(BUILD_p60)/signoff/rmd), that of its fast grade (signoff/rmd90.toml), that of the 720p30 part
-# (signoff/rmd_p30.toml, into $(BUILD_p30)/signoff/rmd_p30), and the project's own checks of each
-# layout. Every job gets this call's NUM_CORES, which is part of the stages' hashes. Each job
-# writes its log to PART_BUILD/JOB.log, and the target prints the verdict lines of each and fails
-# if any job failed. SIGNOFF_FLAGS goes to every sign-off run: --record renews runs/signoff.csv,
-# and a release (--release) compares with it.
+# The layouts of both parts are built to GDS with their views, side by side. The project's own
+# checks of each layout then start in the background, and the three sign-off configurations run
+# one after another beside them: the 720p30 part (signoff/rmd_p30.toml, into
+# $(BUILD_p30)/signoff/rmd_p30), the 2-lane part's standard grade (signoff/rmd.toml, into
+# $(BUILD_p60)/signoff/rmd) and its fast grade (signoff/rmd90.toml). One sign-off of the 2-lane
+# part alone peaked at 23.3 GB with four jobs (run 020a), so three at once could pass the
+# machine's 47 GB, and a run ended by memory is a failed run. Every job gets this call's NUM_CORES, which
+# is part of the stages' hashes. Each job writes its log to PART_BUILD/JOB.log, and the target
+# prints the verdict lines of each and fails if any job failed. SIGNOFF_FLAGS goes to every
+# sign-off run: --record renews runs/signoff.csv, and a release (--release) compares with it.
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUNS = $(addprefix signoff-,$(SIGNOFF_CONFIGS))
-SIGNOFF_JOBS = p60:signoff-rmd p60:signoff-rmd90 p30:signoff-rmd_p30 p60:own-checks p30:own-checks
+SIGNOFF_SEQUENCE = p30:signoff-rmd_p30 p60:signoff-rmd p60:signoff-rmd90
+OWN_CHECK_JOBS = p60:own-checks p30:own-checks
+SIGNOFF_JOBS = $(SIGNOFF_SEQUENCE) $(OWN_CHECK_JOBS)
 PART_MAKE = $(MAKE) --no-print-directory NUM_CORES=$(NUM_CORES)
 .PHONY: signoff signoff-rmd signoff-rmd90 signoff-rmd_p30
 
@@ -608,10 +612,15 @@ signoff:
 	if [ $$status -ne 0 ]; then tail -n 20 $(BUILD_p60)/views.log $(BUILD_p30)/views.log; exit 1; fi
 	status=0; \
 	pids=; \
-	for job in $(SIGNOFF_JOBS); do \
+	for job in $(OWN_CHECK_JOBS); do \
 	  part=$${job%%:*}; target=$${job##*:}; \
 	  build=$(BUILD_p60); [ $$part = p60 ] || build=$(BUILD_p30); \
 	  $(PART_MAKE) PART=$$part -o views $$target > $$build/$$target.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for job in $(SIGNOFF_SEQUENCE); do \
+	  part=$${job%%:*}; target=$${job##*:}; \
+	  build=$(BUILD_p60); [ $$part = p60 ] || build=$(BUILD_p30); \
+	  $(PART_MAKE) PART=$$part -o views $$target > $$build/$$target.log 2>&1 || status=1; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for job in $(SIGNOFF_JOBS); do \

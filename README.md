@@ -157,7 +157,7 @@ freeze. `PART=p30` selects the 720p30 part for every target below (builds in
 | `make views` | hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, and each grade's SDCs |
 | `make handoff-read` | the hand-off views read one corner at a time for each grade, and the Liberty model's port slacks against the netlist's |
 | `make compliance` | the report of the three manufacturability rules on the final layout, in the hand-off folder |
-| `make signoff` | both parts' layouts and views, then the sign-off of all three configurations and both parts' own checks side by side |
+| `make signoff` | both parts' layouts and views, then the sign-off of the three configurations one after another, with both parts' own checks beside them |
 | `make own-checks` | the part's own checks alone (rules, clock, scan shift, four-state run, idle check, idle power, capture distance, and for the 720p30 part the reference-copy proof) |
 | `make cell-accounting` | the cells that the layout adds, by stage, origin and kind, with their power |
 | `make power-sources` | the supply feed points of the drop analysis, from the final DEF |
