@@ -34,16 +34,16 @@ rmd90,wire_length_um,3.32368e+06
 rmd_p30,bench_ctu_cycles,1736
 rmd_p30,bench_steady_end_ns,545485
 rmd_p30,bench_steady_start_ns,122630
-rmd_p30,cell_area_um2,352975
+rmd_p30,cell_area_um2,345108
 rmd_p30,core_area_um2,3.64204e+06
 rmd_p30,die_area_um2,3.70916e+06
-rmd_p30,excepted_endpoints,1006
+rmd_p30,excepted_endpoints,1008
 rmd_p30,exceptions,24
-rmd_p30,hold_slack_ns,0.133
+rmd_p30,hold_slack_ns,0.070458
 rmd_p30,max_delays_ns,12.82
 rmd_p30,period_ns,12.82
-rmd_p30,power_mw,74.9371
-rmd_p30,setup_slack_ns,0.451677
+rmd_p30,power_mw,75.3763
+rmd_p30,setup_slack_ns,0.862761
 rmd_p30,synth_cells,21193
 rmd_p30,timed_endpoints,33141
-rmd_p30,wire_length_um,1.83741e+06
+rmd_p30,wire_length_um,1.98174e+06
