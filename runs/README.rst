@@ -28,6 +28,10 @@ Runs 018a to 018 are of the 720p30 part at 12.82 ns: 018a and 018b on the
 working core (the flow's layout checks of the sign-off, and a whole
 sign-off), 018c the freeze RTL on the working core with the flow's own
 report, and 018 the freeze layout with its whole sign-off.
+Runs 019a to 019c are placement attempts of the 720p30 part judged at global
+routing, with the flow's setup and hold after global routing; 019d and 019e
+set its hold margin, with a partial sign-off (``--only slack``); 019 is its
+closed layout with a whole sign-off whose figures were recorded.
 
 =====  =======  ==================  =========  ========  =========  ========  =====  ==========  ==================================
 run    commit   stage reached       WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC    area (um2)  record
@@ -60,4 +64,10 @@ run    commit   stage reached       WNS (ns)   TNS (ns)  hold (ns)  overflow  DR
 018b   17d343a  GDS, sign-off       +0.604     0         +0.134     n/a       0      354,008     `018-p30-first-pass.rst`
 018c   7693a1c  GDS (scratch)       +0.36      0         n/a        n/a       0      345,740     `018-p30-first-pass.rst`
 018    c1cc170  GDS, SIGNOFF PASS   +0.452     0         +0.133     2         0      352,975     `018-p30-first-pass.rst`
+019a   42c3875  global routing      +0.612     0         +0.144     0         n/a    n/a         `019-p30-closure.rst`
+019b   42c3875  global routing      +0.272     0         +0.149     0         n/a    n/a         `019-p30-closure.rst`
+019c   42c3875  global routing      +0.418     0         +0.145     3         n/a    n/a         `019-p30-closure.rst`
+019d   444e2b1  GDS, partial        +0.405     0         +0.091     2         0      348,648     `019-p30-closure.rst`
+019e   ea0a05a  GDS, partial        +0.396     0         +0.086     3         0      348,683     `019-p30-closure.rst`
+019    7f68192  GDS, SIGNOFF PASS   +0.863     0         +0.070     2         0      345,108     `019-p30-closure.rst`
 =====  =======  ==================  =========  ========  =========  ========  =====  ==========  ==================================
