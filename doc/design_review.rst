@@ -560,8 +560,9 @@ worked through and hold. It found the faults below.
        bench and the RTL of commit 8a44dff (run by hand, all pass, 964
        cycles per CTU); the part's twelve runs (run by hand on commit
        25ba434, all pass); the part's gate-level runs in its sign-off
-       (run 018, pass); the relock for all three configurations: not run
-       yet
+       (run 018, pass); the relock for all three configurations, with the
+       bench equal to this one (the lock compares 64 files), and the bench
+       of all three configurations in the release sign-off (run 020)
    * - P4
      - The four-bank mapping, the single ranker list and the 16-slot full
        condition exist only in the part, so the 720p60 part's coverage
@@ -585,3 +586,57 @@ worked through and hold. It found the faults below.
        1612.96 um (run 018a, 42.3%) and its outline at the freeze from the
        measured area, a core of 2336.8 x 1558.56 um (run 018c), which the
        layout fills to 45.1% (run 018)
+
+A reading of the 720p30 part at its first full pass (692e99c) found four
+more points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R14
+     - The part's datapath lies as one mass with two congestion hot spots
+       (the router's tightest area at 113%, 236 gcells above their derated
+       tracks), while the north-east, the pocket under bank column 0 and a
+       hole inside the mass stay empty.
+     - minor
+     - Both spots are short of met2 alone, for the pins of small AOI and
+       mux cells in the reference fetch and the projection's slope network,
+       which the placer's area-based density does not see. The empty areas
+       hold no blockage, and no net draws logic into them. The part's
+       global placement gives every cell one site of room on each side.
+     - runs 019a to 019c (three attempts, one kept) and 019 (67 gcells
+       above 100%, tightest area 106%, worst placed setup +0.549 ns)
+   * - R15
+     - The part had 1,065 hold buffers, one for every four ``core_clk``
+       flops, repaired to a 0.15 ns margin of which the sign-off still read
+       +0.133 ns.
+     - minor
+     - 1,049 of them were on the ring's staging chain, which no failing
+       path needed. The part's margin is set from the measured gap between
+       the flow's hold after global routing and the sign-off's (0.054 ns,
+       plus 0.02 ns), at 0.08 ns.
+     - runs 019d, 019e and 019 (3 hold buffers, sign-off hold +0.070 ns
+       at ff in both modes)
+   * - R16
+     - ``make signoff`` started three whole sign-offs and two own-check
+       runs at once. One sign-off of the 720p60 part alone peaked at 23.3
+       GB with four jobs, so the three together could pass the machine's
+       47 GB, and a release run could end by memory.
+     - moderate
+     - The sign-offs run one after another, with the own checks beside
+       them. The release run records its peak memory.
+     - runs 020a and 020
+   * - R17
+     - Run 017 found that taking the capture-flop boxes off after the timing
+       repair, not before the tree, gives back about 0.2 ns of setup at
+       90 MHz, and neither part's flow does so.
+     - minor
+     - None in release 3.0, which keeps the 720p60 part's layout of 2.0.
+       The point stays open in the README for both parts.
+     - not run
