@@ -6,12 +6,11 @@ encoder SoC. Port behaviour is specified in :doc:`interface` and
 :doc:`plan`. Figures in this page name the run that produced them in
 ``runs/``.
 
-The notes describe the 720p60 part (release 2.0). The 720p30 part has the
-same ports but for ten scan chains in place of nine (:doc:`interface`), and
-``make PART=p30 views`` writes its views with the same names into
-``build/p30/views/rmd_p30/``, with one grade whose SDCs are named
-``rmd_p30_*.sdc``. Its die is 2355.2 x 1574.88 um. The part is not released
-yet, and the generated tables below are those of the 720p60 part.
+The block comes in two parts from the same sources (:doc:`plan`, Parts): the
+720p60 part, with two SATD lanes and ten SRAM macros, and the 720p30 part,
+with one SATD lane and six macros. The sections below describe the 720p60
+part, and `The 720p30 part`_ at the end gives what differs for the other one,
+with its own generated tables.
 
 Hand-off views
 --------------
@@ -278,6 +277,43 @@ ports           clock        budget outside the block
 ``scan_*``      per chain    40% of the period
 ==============  ===========  ===============================================
 
+Timing exceptions
+-----------------
+
+Both parts use the same two SDCs (``constraints/rmd_func.sdc`` and
+``constraints/rmd_shift.sdc``), and the hand-off SDCs keep their exceptions.
+Every exception crosses between the two clocks or starts at an asynchronous
+input, and none lies inside one clock. Each latency-free bound is paired with
+a false path for hold only, so the data path keeps a setup bound of one core
+period.
+
+=============================  ===========================  ======================================
+from                           to                           reason
+=============================  ===========================  ======================================
+``core_rst_n``                 every pin it reaches         asserted asynchronously and released
+                                                            through a two-flop synchronizer (in
+                                                            scan mode it reaches the flops
+                                                            directly), so it has no hold relation
+                                                            to either clock
+``ring_clk`` registers         first synchronizer stages    the ring's update request, taken into
+                               of ``u_config``              ``core_clk`` through two flops
+``core_clk`` registers         first synchronizer stages    the core's acknowledge, taken into
+                               of ``u_config``              ``ring_clk`` through two flops
+live lambda table and frame    ``core_clk`` registers       the core reads the table only when it
+width (``u_config.live_*``)                                 starts a CTU and never while it
+                                                            acknowledges an update, so the table
+                                                            is still while it is captured
+scan inputs                    ``ring_clk`` registers       functional mode only: the scan ports
+                                                            are timed on ``core_clk``, and the
+                                                            ring's chains and clock gates are a
+                                                            crossing
+``ring_clk`` registers         scan outputs                 functional mode only, as above
+=============================  ===========================  ======================================
+
+``scan_mode`` is held by case analysis in both modes (low in the functional
+mode, high in shift), and ``scan_en`` likewise. The layout flow alone leaves
+``scan_en`` free, so that its repair sees the shift paths too.
+
 Pins
 ----
 
@@ -416,3 +452,115 @@ measured on the tree's own cells and wires and takes from the SRAM view only
 the pins' capacitance.
 
 .. include:: generated/sram_paths.rst
+
+The 720p30 part
+---------------
+
+The 720p30 part is built and handed off in the same way as the 720p60 part.
+``make PART=p30 views`` writes its views under the same file names into
+``build/p30/views/rmd_p30/``, and ``make PART=p30 compliance`` adds its
+compliance report there. The part has one grade, ``rmd_p30`` at 78 MHz
+(12.82 ns), whose SDCs are ``rmd_p30_func.sdc``, ``rmd_p30_shift.sdc`` and
+one ``rmd_p30_func_CORNER.sdc`` for each Liberty model, resolved as described
+under Hand-off constraints. Its die is 2355.2 x 1574.88 um. The tables in this
+section are generated from the release build of 12550d7 (run 020).
+
+Ports
+~~~~~
+
+The part has the same ports, budgets, timing exceptions and drive and load as
+the 720p60 part, with two differences:
+
+==========================  ==========================  ==========================
+item                        720p60 part                 720p30 part
+==========================  ==========================  ==========================
+source window               32 CTUs in eight banks      16 CTUs in four banks, so
+                                                        ``src_ready`` falls with 16
+                                                        slots in use
+scan chains                 9 (``scan_in[8:0]``,        10 (``scan_in[9:0]``,
+                            ``scan_out[8:0]``), seven   ``scan_out[9:0]``), seven
+                            on ``core_clk`` and two on  on ``core_clk`` and three on
+                            ``ring_clk``                ``ring_clk``
+==========================  ==========================  ==========================
+
+The result words, their order and the programming sequence are the same in
+both parts. The part takes about twice as many cycles per CTU (1,736 against
+964 in the bench's sustained run), so a source sees ``src_ready`` low for
+longer stretches.
+
+Pins follow the same sides and layers as in the 720p60 part: source pins on
+the west edge, result pins on the east, ring, clock and reset pins on the
+north and scan pins on the south.
+
+.. include:: generated/p30/pins.rst
+
+.. include:: generated/p30/keepout.rst
+
+Macros
+~~~~~~
+
+=====================================  =====  =================  ====================
+macro                                  count  size (um)          use
+=====================================  =====  =================  ====================
+``sky130_sram_1kbyte_1rw1r_32x256_8``  4      479.78 x 397.5     source banks
+``sky130_sram_1kbyte_1rw1r_8x1024_8``  1      455.3 x 446.46     line buffer
+``sky130_sram_2kbyte_1rw1r_32x512_8``  1      683.1 x 416.54     result buffer
+=====================================  =====  =================  ====================
+
+The banks stand in two columns of two near the west edge, with the line
+buffer south of the east column and the result buffer at the east edge. Each
+macro lies inside the block's grid, with its met4 ring joined to the met5
+straps over it.
+
+Clocks
+~~~~~~
+
+.. include:: generated/p30/clocks.rst
+
+Power
+~~~~~
+
+The grid and the supply pins are those of the 720p60 part: horizontal met5
+straps from the west edge to the east edge, fed by the chip at both ends.
+
+.. include:: generated/p30/supply.rst
+
+The sign-off's drop analysis has a source 0.8 um inside both ends of every
+strap and no others (``signoff/power_sources_p30.toml``, written by ``make
+PART=p30 power-sources``). The SRAMs are taken at the limits' estimates of 5 mW for each bank and
+the result buffer and 3 mW for the line buffer. In the release run (run 020,
+commit 12550d7) the part draws 75.4 mW at tt in the bench's sustained
+workload, and the worst static drop is 0.26% (4.76 mV) on VDD and 0.24%
+(4.32 mV) on VSS, at the pins of bank 2, against 3% per rail.
+
+Reserved met4 tracks
+~~~~~~~~~~~~~~~~~~~~
+
+.. include:: generated/p30/tracks.rst
+
+Scan
+~~~~
+
+The test sequence given under Scan above holds for the part.
+
+.. include:: generated/p30/scan.rst
+
+Timing figures on typical SRAM views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: generated/p30/sram_paths.rst
+
+Hand-off read
+~~~~~~~~~~~~~
+
+``make PART=p30 handoff-read`` reads the part's views at ss, tt and ff as for
+the 720p60 part. In the release build of 12550d7 (run 020) the netlist SDCs
+take ``u_front.u_sequencer.op[10]$_DFFE_PP0P_/CLK`` as the reference
+register of ``core_clk`` (2.420 and 2.675 ns early and late at ss) and
+``u_config.live_lambda[338]$_DFF_P_/CLK`` as that of ``ring_clk`` (2.214 and
+2.447 ns at ss). Every file read cleanly at all three corners, and no port
+check reads more than 2 ps better in the model than in the netlist. Outputs
+read up to 0.17 ns worse in the model (the scan outputs at ss), for the
+reconvergence credit that only the netlist takes, as in the 720p60 part.
+The compliance report of the three rules (``rmd_compliance.txt``) reads no
+violation.
