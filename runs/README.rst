@@ -31,7 +31,10 @@ report, and 018 the freeze layout with its whole sign-off.
 Runs 019a to 019c are placement attempts of the 720p30 part judged at global
 routing, with the flow's setup and hold after global routing; 019d and 019e
 set its hold margin, with a partial sign-off (``--only slack``); 019 is its
-closed layout with a whole sign-off whose figures were recorded.
+closed layout with a whole sign-off whose figures were recorded. Run 020a
+is one sign-off of ``rmd`` alone, for its memory, on the 2.0 layout (WNS at
+78 MHz), and 020 is release 3.0, SIGNOFF PASS for ``rmd_p30``, ``rmd`` and
+``rmd90``, with the 720p30 part's figures in its row.
 
 =====  =======  ==================  =========  ========  =========  ========  =====  ==========  ==================================
 run    commit   stage reached       WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC    area (um2)  record
@@ -70,4 +73,6 @@ run    commit   stage reached       WNS (ns)   TNS (ns)  hold (ns)  overflow  DR
 019d   444e2b1  GDS, partial        +0.405     0         +0.091     2         0      348,648     `019-p30-closure.rst`
 019e   ea0a05a  GDS, partial        +0.396     0         +0.086     3         0      348,683     `019-p30-closure.rst`
 019    7f68192  GDS, SIGNOFF PASS   +0.863     0         +0.070     2         0      345,108     `019-p30-closure.rst`
+020a   92a2977  GDS, SIGNOFF PASS   +1.929 78  0         +0.109     2         0      538,008     `020-release-3.0.rst`
+020    12550d7  GDS, SIGNOFF PASS   +0.863     0         +0.070     2         0      345,108     `020-release-3.0.rst`
 =====  =======  ==================  =========  ========  =========  ========  =====  ==========  ==================================
