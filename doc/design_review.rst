@@ -631,7 +631,8 @@ more points.
      - moderate
      - The sign-offs run one after another, with the own checks beside
        them. The release run records its peak memory.
-     - runs 020a and 020
+     - runs 020a and 020 (the release run peaked at 23.2 GB, and no run
+       was ended by memory)
    * - R17
      - Run 017 found that taking the capture-flop boxes off after the timing
        repair, not before the tree, gives back about 0.2 ns of setup at

@@ -1,3 +1,87 @@
+Release 3.0
+===========
+
+Release 3.0 adds the 720p30 part to the block: the same sources built with
+one SATD lane, 16 interpolation lanes, four source banks and six macros, for a
+720p30 camera at 78 MHz (``rmd_p30``). It takes up to 2,100 cycles for a CTU
+(1,736 in the bench's sustained run) where the 720p60 part takes 1,200 (964).
+The 720p60 part is that of release 2.0, unchanged in function and layout, and
+is signed off again as its two grades, ``rmd`` (78 MHz) and ``rmd90``
+(90 MHz).
+
+Release 3.0 is commit 12550d7. It was signed off on a clone of the
+repository by ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` (run 020,
+record ``runs/020-release-3.0.rst``), which gave SIGNOFF PASS for
+``rmd_p30``, ``rmd`` and ``rmd90``, 30 checks passed each, with the release
+bars and the record check against the figures recorded from the same
+layouts. The project's own checks of both parts passed on the same builds.
+The 720p60 part's final DEF is that of release 2.0 to the byte, and a second
+clone built the 720p30 part's layout to the same final DEF.
+
+Contents
+--------
+
+The 720p60 part's hand-off set is that of release 2.0. The 720p30 part's has
+the same kinds of file in ``build/p30/views/rmd_p30/``, with the SDCs named
+after its one grade (``rmd_p30_func.sdc``, ``rmd_p30_shift.sdc`` and
+``rmd_p30_func_CORNER.sdc``) and its compliance report
+(:doc:`integration`, The 720p30 part).
+
+The 720p30 part
+---------------
+
+=======================================  ==========================================
+item                                     720p30 part (run 020)
+=======================================  ==========================================
+die                                      2355.2 x 1574.88 um (3,709,157 um2),
+                                         fixed at its RTL freeze
+utilization                              44.9%
+cells, synthesized and placed            21,193 synthesized (buffers and ties aside),
+                                         26,893 placed (no fill or taps)
+setup at ss, hold at ff                  +0.863 ns setup at ss, +0.070 ns hold at
+                                         ff
+power at tt, sustained workload          75.4 mW
+static drop per rail                     0.26% (4.76 mV) on VDD, 0.24% on VSS
+cycles per CTU, sustained                1,736 (limit 2,100)
+=======================================  ==========================================
+
+At the ports the part differs from the 720p60 part in two points only. Its
+window holds 16 CTUs, so ``src_ready`` falls with 16 slots in use, and it has
+ten scan chains, seven on ``core_clk`` and three on ``ring_clk``, so
+``scan_in`` and ``scan_out`` are ten bits wide (:doc:`interface`, Parts).
+
+Changes since release 2.0
+-------------------------
+
+* The RTL, the model and the bench take the lane count from the define
+  ``SATD_LANES`` of each design file. The 720p60 part's synthesized netlist
+  is byte for byte that of release 2.0, and its elaboration is proven equal
+  to the 2.0 freeze in CI.
+* The bench's window depth follows the define, and the bench is locked again
+  for all three configurations.
+* The 720p30 part's layout gives every cell one site of room in global
+  placement and repairs hold to 0.08 ns, where the 720p60 part keeps no room
+  and 0.15 ns (run 019).
+* ``make signoff`` runs the three sign-offs one after another, since three
+  at once could pass the machine's memory (run 020).
+
+Open points of both parts stand in the README. The 720p30 part's layout
+settings of run 019 may help the 720p60 part as well (its 2.0 layout has
+1,010 hold buffers at the 0.15 ns margin), but they are left to a later
+release, which would lose the 2.0 layout.
+
+Rebuilding
+----------
+
+From a clone of 12550d7 with ``build/`` empty::
+
+  make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release
+  make compliance handoff-read NUM_CORES=8
+  make PART=p30 compliance handoff-read NUM_CORES=8
+
+At eight threads both layouts repeat exactly. Releases before 3.0 are rebuilt
+from their own commits and signed off against the lock of their own release.
+
 Release 2.0
 ===========
 

@@ -549,8 +549,54 @@ The whole sign-off of the part, with its gate-level runs, and its own
 checks (four-state run, scan shift through its ten chains, idle check and
 the others) ran on its layout at the freeze outline in run 018, and all
 passed; at the freeze RTL (7693a1c) the mutant check drew the same mutants
-with the same verdicts. Not run yet: the bench's relock for all three
-configurations, which follows the part's freeze.
+with the same verdicts. The bench is now locked again for all three
+configurations (the lock compares 64 files), equal to the one described
+here.
+
+Release 3.0
+-----------
+
+Release 3.0 adds the 720p30 part, whose function, bench and cases are those
+described above, and keeps the 720p60 part of release 2.0 with the same RTL
+and bench. The bench is locked for all three configurations. The release
+run (run 020, commit 12550d7) signed off each configuration with the release
+bars on a fresh clone.
+
+Results
+~~~~~~~
+
+================================  =========================  =========================
+check                             720p60 part                720p30 part
+================================  =========================  =========================
+model unit tests                  86 passed (CI at 11ff965)  the same run
+design and bench                  both pass, 12 runs,        both pass, 12 runs,
+                                  ``bench_ctu_cycles`` 964   ``bench_ctu_cycles`` 1,736
+mutants, all modules              27 of 30 caught (1 proved  28 of 30 caught (2 set
+                                  equivalent, 1 set aside)   aside)
+mutants, control logic            19 of 20 caught (2 proved  17 of 20 caught (1 proved
+                                  equivalent)                equivalent)
+coverage, lines                   1,406 of 1,410 (99.7%)     1,336 of 1,338 (99.9%)
+coverage, branches                630 of 635 (99.2%)         595 of 597 (99.7%)
+gate simulation                   every run, synthesized     every run, synthesized
+                                  and final netlists         and final netlists
+================================  =========================  =========================
+
+The two lines and one branch that the 720p30 part leaves uncovered are
+those named above (the sequencer's folded PU table), and its other open
+branch is the scan-mode arm of the reset synchronizer.
+
+The 720p60 part's coverage is lower than at release 2.0 (1,386 of 1,386
+lines), because the RTL now holds both parts' tables. Four lines are
+counted zero although every CTU passes them (steps 0 and 1, and the gap
+test of every step), as with the 720p30 part's two lines: the first entries
+of the 2-lane step tables in the sequencer (``rmd_sequencer.sv`` lines 105,
+106, 132 and 133), whose functions the simulator folds on the parameter,
+with the 2-lane branches at lines 81 and 130. Two branches are not taken by the twelve
+runs: the conditional arms for a B PU at the left edge or the bottom row in
+the reference fetch's left fetch (``rmd_ref_fetch.sv`` lines 426 and 427).
+They were not traced further. The fifth is the reset synchronizer's
+scan-mode arm. The check passes (at least 90%), and no exclusion was added
+for them.
 
 Release 2.0
 -----------
