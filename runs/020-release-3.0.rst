@@ -37,9 +37,8 @@ linked to an empty folder, and there::
 The call exited 0 after 3 hours 8 minutes (08:58:50 to 12:06:57). The
 layouts and views of both parts took about 10 minutes side by side, the own
 checks of both parts then ran beside the sign-offs and had ended before the
-third sign-off began, and the sign-offs took 42
-minutes (``rmd_p30``), 69 minutes (``rmd``) and 67 minutes (``rmd90``), one
-after another. Each sign-off of the 720p60 part spends about an hour in its
+third sign-off began, and the sign-offs took 42 minutes (``rmd_p30``), 69
+minutes (``rmd``) and 67 minutes (``rmd90``), one after another. Each sign-off of the 720p60 part spends about an hour in its
 DRC, which runs on two threads whatever the jobs.
 
 Both layouts were built side by side from the empty folder, and both final
@@ -55,8 +54,8 @@ layout                             final DEF (SHA-256)     compared with
 =================================  ======================  =====================================
 
 The 720p30 part's layout inputs are the same at 7f68192 and 12550d7, which
-add only the record of run 019, the pictures and the sign-off sequence of the
-Makefile.
+add only the sign-off figures of run 019 (``runs/signoff.csv``), the
+pictures and the sign-off sequence of the Makefile.
 
 Sign-off verdict lines of ``rmd_p30``:
 
