@@ -142,8 +142,15 @@ def main():
     worst = set()
     for mode in MODES:
         worst |= {pin for pin, _ in sorted(signoff[mode].items(), key=lambda item: item[1])[:100]}
+    # The SRAM input pins stand apart: flow and sign-off read the same typical-only SRAM view, and the
+    # flow may repair them to a margin of their own
+    def sram(pin):
+        return pin_kind(pin) == "SRAM pin"
+
     groups = [("repaired endpoints", lambda stage: served), ("100 worst at sign-off", lambda stage: worst),
-              ("flow slack under 0.3 ns", lambda stage: {pin for pin, value in stages[stage].items() if value[0] < 0.3})]
+              ("flow slack under 0.3 ns", lambda stage: {pin for pin, value in stages[stage].items()
+                                                         if value[0] < 0.3 and not sram(pin)}),
+              ("SRAM input pins", lambda stage: {pin for pin in stages[stage] if sram(pin)})]
     rows = []
     for label, pins in groups:
         for stage in [stage for stage in ("cts", "grt", "final") if stage in stages]:
@@ -165,6 +172,19 @@ def main():
             flows = [stages[stage].get(pin, (float("nan"),))[0] for stage in ("cts", "grt", "final") if stage in stages]
             rows.append((mode, pin, f"{value:.3f}", *[f"{flow:.3f}" for flow in flows]))
     table("Worst sign-off hold endpoints (ns)", rows,
+          ("mode", "endpoint", "sign-off", *[stage for stage in ("cts", "grt", "final") if stage in stages]))
+
+    # SRAM input pins, an estimate on the typical view
+    rows = []
+    for mode in MODES:
+        pins = sorted((value, pin) for pin, value in signoff[mode].items() if sram(pin))
+        if not pins:
+            sys.exit(f"hold_report: the sign-off's {mode} mode times no SRAM input pin")
+        for value, pin in pins[:5]:
+            flows = [stages[stage].get(pin, (float("nan"),))[0] for stage in ("cts", "grt", "final") if stage in stages]
+            rows.append((mode, pin, f"{value:.3f}", *[f"{flow:.3f}" for flow in flows]))
+        rows.append((mode, f"{len(pins)} SRAM input pins", "", *["" for stage in ("cts", "grt", "final") if stage in stages]))
+    table("Worst SRAM input pins at sign-off, an estimate on the typical SRAM view (ns)", rows,
           ("mode", "endpoint", "sign-off", *[stage for stage in ("cts", "grt", "final") if stage in stages]))
 
 
