@@ -85,10 +85,35 @@ export POST_CTS_TCL = $(DESIGN_FLOW_DIR)/cts.tcl
 # 0.3 ns. We add 0.02 ns for the paths that a new layout routes differently and round up to
 # 10 ps. At 0.15 ns the part had 1,065 hold buffers, 1,049 of them on the ring's staging chain,
 # whose hops at 20 MHz read 0.10 to 0.16 ns unbuffered (run 019e).
+# The 2-lane part's widest gap on release 2.0's layout was 0.067 ns (run 021). The 720p30 part's
+# gap grew by 0.016 ns on its new layout, so the allowance is twice that, and the margin is
+# 0.10 ns. The SRAM input pins keep 2.0's 0.15 ns (sram_hold.tcl), since flow and sign-off read
+# the same typical-only SRAM view there.
 ifeq ($(PART),p30)
 export HOLD_SLACK_MARGIN = 0.08
 else
-export HOLD_SLACK_MARGIN = 0.15
+export HOLD_SLACK_MARGIN = 0.10
+export SRAM_HOLD_MARGIN = 0.15
+endif
+
+# Repairs of the 2-lane part
+# Setup is repaired to +0.40 ns, the part's goal at 90 MHz, plus the widest gap between the
+# flow's setup after global routing and the sign-off's on 2.0's layout (0.069 ns, run 021) and
+# an allowance, 0.50 ns in all. The repairs size, swap pins and buffer, but rebuild no logic:
+# the rebuilt cones decompose complex gates into two-input ones, and they added 2,400 to 3,300
+# cells where they ran (run 022). The repair after global routing keeps 40% of each
+# slew limit in hand, since the extracted slews of 2.0's layout came out at most 1.6 times its
+# global-route estimates (run 021). The clock trees are built of inverters, whose leaves take a
+# quarter to a third of the internal power of the buffers they replace, and aim at 0.22 ns at
+# the registers at ss, 0.12 ns at tt against the 0.15 ns limit there, which leaves each leaf
+# more registers (run 022).
+ifeq ($(PART),p60)
+export SETUP_SLACK_MARGIN = 0.50
+export SETUP_MOVE_SEQUENCE = unbuffer,size,swap,buffer
+export GRT_SLEW_MARGIN = 40
+CLOCK_INVERTERS = clkinv_1 clkinv_2 clkinv_4 clkinv_8 clkinv_16 inv_2 inv_4 inv_6 inv_8 inv_12 inv_16
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 0.22 \
+  -buf_list "$(addprefix sky130_fd_sc_hd__,$(CLOCK_INVERTERS))"
 endif
 
 # Route

@@ -174,6 +174,7 @@ dict for {source_name iterms} $sram_pins {
 # Constraints again, with port budgets against the built tree
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
+source $::env(DESIGN_FLOW_DIR)/sram_hold.tcl
 estimate_parasitics -placement
 
 # Trunk rule and padding

@@ -12,3 +12,8 @@ set_global_routing_layer_adjustment met2 0.1
 # of 30% still left slews of 0.51 ns against the 0.5 ns limit.
 set ::env(SLEW_MARGIN) 50
 set ::env(CAP_MARGIN) 30
+
+# The 2-lane part sets a slew margin of its own (config.mk)
+if {[info exists ::env(GRT_SLEW_MARGIN)]} {
+  set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
+}
