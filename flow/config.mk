@@ -106,14 +106,17 @@ endif
 # global-route estimates (run 021). The clock trees are built of inverters, whose leaves take a
 # quarter to a third of the internal power of the buffers they replace, and aim at 0.22 ns at
 # the registers at ss, 0.12 ns at tt against the 0.15 ns limit there, which leaves each leaf
-# more registers (run 022).
+# more registers. Two sizes of delay buffer serve the short branches: of inverters alone, the
+# builder balanced ring_clk's status branch with a chain of clkinv_1 whose hops routed on met2
+# and broke the trunk rule (run 022).
 ifeq ($(PART),p60)
 export SETUP_SLACK_MARGIN = 0.50
 export SETUP_MOVE_SEQUENCE = unbuffer,size,swap,buffer
 export GRT_SLEW_MARGIN = 40
-CLOCK_INVERTERS = clkinv_1 clkinv_2 clkinv_4 clkinv_8 clkinv_16 inv_2 inv_4 inv_6 inv_8 inv_12 inv_16
+CLOCK_TREE_CELLS = clkinv_1 clkinv_2 clkinv_4 clkinv_8 clkinv_16 inv_2 inv_4 inv_6 inv_8 inv_12 inv_16 \
+  bufbuf_8 bufbuf_16
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 0.22 \
-  -buf_list "$(addprefix sky130_fd_sc_hd__,$(CLOCK_INVERTERS))"
+  -buf_list "$(addprefix sky130_fd_sc_hd__,$(CLOCK_TREE_CELLS))"
 endif
 
 # Route
