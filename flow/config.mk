@@ -106,8 +106,8 @@ endif
 # global-route estimates (run 021). The clock trees are built of inverters, whose leaves take a
 # quarter to a third of the internal power of the buffers they replace, and aim at 0.22 ns at
 # the registers at ss, 0.12 ns at tt against the 0.15 ns limit there, which leaves each leaf
-# more registers. Two sizes of delay buffer serve the short branches: of inverters alone, the
-# builder balanced ring_clk's status branch with a chain of clkinv_1 whose hops routed on met2
+# more registers. Two sizes of delay buffer join them for delay: of inverters alone, the builder
+# delayed the root of ring_clk's tree with a chain of clkinv_1 cells whose hops routed on met2
 # and broke the trunk rule (run 022).
 ifeq ($(PART),p60)
 export SETUP_SLACK_MARGIN = 0.50
