@@ -99,7 +99,10 @@ endif
 # Repairs of the 2-lane part
 # Setup is repaired to +0.40 ns, the part's goal at 90 MHz, plus the widest gap between the
 # flow's setup after global routing and the sign-off's on 2.0's layout (0.069 ns, run 021) and
-# an allowance, 0.50 ns in all. The repairs size, swap pins and buffer, but rebuild no logic:
+# an allowance, 0.50 ns in all. The margin and the moves hold for the repairs after the tree and
+# after global routing (cts.tcl, global_route.tcl), not for the one before placement, so that
+# the placement and the pins stay release 2.0's. The repairs size, swap pins and buffer, but
+# rebuild no logic:
 # the rebuilt cones decompose complex gates into two-input ones, and they added 2,400 to 3,300
 # cells where they ran (run 022). The repair after global routing keeps 40% of each
 # slew limit in hand, since the extracted slews of 2.0's layout came out at most 1.6 times its
@@ -110,8 +113,8 @@ endif
 # delayed the root of ring_clk's tree with a chain of clkinv_1 cells whose hops routed on met2
 # and broke the trunk rule (run 022).
 ifeq ($(PART),p60)
-export SETUP_SLACK_MARGIN = 0.50
-export SETUP_MOVE_SEQUENCE = unbuffer,size,swap,buffer
+export REPAIR_SETUP_MARGIN = 0.50
+export REPAIR_SETUP_MOVES = unbuffer,size,swap,buffer
 export GRT_SLEW_MARGIN = 40
 CLOCK_TREE_CELLS = clkinv_1 clkinv_2 clkinv_4 clkinv_8 clkinv_16 inv_2 inv_4 inv_6 inv_8 inv_12 inv_16 \
   bufbuf_8 bufbuf_16

@@ -181,6 +181,7 @@ estimate_parasitics -placement
 source $::env(DESIGN_FLOW_DIR)/rules.tcl
 
 # Repair with the built tree
+source $::env(DESIGN_FLOW_DIR)/repair_settings.tcl
 repair_timing_helper
 source $::env(DESIGN_FLOW_DIR)/macro_diodes.tcl
 detailed_placement

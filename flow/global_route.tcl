@@ -13,7 +13,8 @@ set_global_routing_layer_adjustment met2 0.1
 set ::env(SLEW_MARGIN) 50
 set ::env(CAP_MARGIN) 30
 
-# The 2-lane part sets a slew margin of its own (config.mk)
+# The 2-lane part sets a slew margin of its own, and its setup margin and moves (config.mk)
 if {[info exists ::env(GRT_SLEW_MARGIN)]} {
   set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
 }
+source $::env(DESIGN_FLOW_DIR)/repair_settings.tcl
