@@ -2,35 +2,35 @@ name,figure,value
 rmd,bench_ctu_cycles,964
 rmd,bench_steady_end_ns,317981
 rmd,bench_steady_start_ns,83067
-rmd,cell_area_um2,529180
+rmd,cell_area_um2,536110
 rmd,core_area_um2,6.0913e+06
 rmd,die_area_um2,6.17801e+06
 rmd,excepted_endpoints,1094
 rmd,exceptions,24
-rmd,hold_slack_ns,0.105128
+rmd,hold_slack_ns,0.107338
 rmd,max_delays_ns,12.82
 rmd,period_ns,12.82
-rmd,power_mw,121.905
-rmd,setup_slack_ns,2.02802
+rmd,power_mw,122.335
+rmd,setup_slack_ns,2.11412
 rmd,synth_cells,34652
 rmd,timed_endpoints,46193
-rmd,wire_length_um,3.20144e+06
+rmd,wire_length_um,3.32144e+06
 rmd90,bench_ctu_cycles,964
 rmd90,bench_steady_end_ns,317981
 rmd90,bench_steady_start_ns,83067
-rmd90,cell_area_um2,529180
+rmd90,cell_area_um2,536110
 rmd90,core_area_um2,6.0913e+06
 rmd90,die_area_um2,6.17801e+06
 rmd90,excepted_endpoints,1094
 rmd90,exceptions,24
-rmd90,hold_slack_ns,0.105128
+rmd90,hold_slack_ns,0.107338
 rmd90,max_delays_ns,11.11
 rmd90,period_ns,11.11
-rmd90,power_mw,140.262
-rmd90,setup_slack_ns,0.318026
+rmd90,power_mw,140.747
+rmd90,setup_slack_ns,0.40412
 rmd90,synth_cells,34652
 rmd90,timed_endpoints,46193
-rmd90,wire_length_um,3.20144e+06
+rmd90,wire_length_um,3.32144e+06
 rmd_p30,bench_ctu_cycles,1736
 rmd_p30,bench_steady_end_ns,545485
 rmd_p30,bench_steady_start_ns,122630
