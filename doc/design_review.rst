@@ -639,5 +639,83 @@ more points.
        90 MHz, and neither part's flow does so.
      - minor
      - None in release 3.0, which keeps the 720p60 part's layout of 2.0.
-       The point stays open in the README for both parts.
-     - not run
+       Release 4.0 tried the order again on the 720p60 part's new hold
+       margin, where the repair took another course and lost setup both
+       times, so the boxes still go before the tree.
+     - runs 022c and 022h (setup after the tree +0.337 against +0.363 ns,
+       and -0.065 ns after global routing)
+
+The plan of release 4.0, the recovery of the 720p60 part's layout, was read
+before any change, and six points were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - The +0.40 ns goal is at sign-off, but the levers and the area
+       recovery aim at the flow's timing after global routing. Recovery
+       that brings paths down to +0.40 ns in the flow would leave many
+       under it once detailed routing, extraction and the diodes add a gap
+       like hold's.
+     - serious
+     - The setup gap at 90 MHz is measured endpoint by endpoint on the 2.0
+       layout (0.069 ns), and the repairs and the recovery aim at 0.50 ns.
+       Levers go in the plan's order, recovery last, and each kept lever
+       is confirmed by a partial sign-off of setup and hold at 90 MHz.
+     - setup gap report on the 2.0 layout (run 021); partial sign-offs of
+       every kept lever (run 022); the ``rmd90`` sign-off of the release
+       (run 023)
+   * - R4-2
+     - The clock tree lever was guarded only by setup. Skew on
+       ``ring_clk`` and on short core paths is not limited by setup, and a
+       rise would bring back hold buffers that the repair after the tree
+       adds without charging them to the tree.
+     - serious
+     - Each tree is judged after the hold repair that follows it, by its
+       power and cells with the hold buffers it brings back, by clock
+       domain, and ``ring_clk``'s skew stays at or below 2.0's.
+     - hold buffers by domain for every tree tried, and the clock check of
+       022n, 022o and 022p (run 022; on the release layout ``ring_clk`` 0.200
+       and 0.064 ns at ss and ff against 0.203 and 0.074 ns); the own clock
+       check of the release (run 023)
+   * - R4-3
+     - A release that misses a target would still sign off, a lowered hold
+       margin could leave one endpoint failing with no layout named to
+       ship, and a layout worse than 2.0 on some figure could replace it.
+     - serious
+     - Sign-off bars and recovery goals are split. The new layout replaces
+       2.0's only if it passes every bar and is no worse than 2.0 on any
+       goal. Otherwise release 4.0 ships 2.0's layout.
+     - the release run (run 023); the README and the release notes name the
+       layout that ships and give both layouts' figures
+   * - R4-4
+     - A lower hold margin also lowers it on the SRAM input pins, where flow
+       and sign-off read the same typical-only view, so the measured gap
+       cannot show the view's error at ff.
+     - minor
+     - The SRAM input pins keep 2.0's 0.15 ns in the flow
+       (``flow/sram_hold.tcl``), and their hold is reported apart as an
+       estimate.
+     - the hold report's SRAM group on both layouts (runs 021 and 023)
+   * - R4-5
+     - The plan's list of added cells did not close on the placed count.
+     - minor
+     - Cells added and removed per cause are given for 2.0 and 4.0, each
+       closing on its placed count.
+     - cell accounting of both layouts (runs 021 and 023)
+   * - R4-6
+     - 5% below 45.145 mW is 42.88 mW, and the plan's "at most 42.9 mW"
+       accepted less. Its estimate of about 77 mW of standard cells did not
+       agree with the own check's 45.1 mW.
+     - minor
+     - The goal is 42.88 mW. The own check's figure is reconciled with the
+       sign-off's total and its annotated share before the layout is held
+       to it.
+     - power reconciliation on the 2.0 layout (run 021: 44.71 mW of
+       standard cells and 79.36 mW of SRAMs in the sign-off's 124.06 mW)

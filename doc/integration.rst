@@ -105,6 +105,10 @@ The release 2.0 views (9b83ee4, run 016) take
 ``u_config.staging[138]$_DFF_P_/CLK`` for ``ring_clk``, with the arrivals of
 each corner written into that corner's model SDCs of both grades.
 
+The release 4.0 views, of the 720p60 part's new layout (run 023), take
+``u_front.u_tile_path.stage3[2]$_DFF_PP0_/CLK`` for ``core_clk`` and
+``u_config.live_lambda[23]$_DFF_P_/CLK`` for ``ring_clk``.
+
 The Liberty model needs SDCs of its own because it has no pin for the
 reference register. It times its registers from the clock pin through clock
 tree arcs, so with propagated clocks it sees the same capture edge as the

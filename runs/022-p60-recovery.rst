@@ -36,7 +36,8 @@ run   change                                                             cells  
 022l  022k, inverters of size 8 and up                                   44,830  109        770          +0.552    +0.056   125.19    no
 022m  022g, inverters of size 4 and up                                   43,728  83         569          \-        \-       \-        no
 022n  022g, inverters aimed at 0.22 ns                                   43,839  1          750          +0.404    +0.108   122.58    no
-022o  022n, with bufbuf_8 and bufbuf_16                                  43,369  46         517          +0.318    +0.105   121.91    yes
+022o  022n, with bufbuf_8 and bufbuf_16                                  43,369  46         517          +0.318    +0.105   121.91    no
+022p  022o, margin and moves after the tree only                         44,171  6          746          +0.404    +0.107   122.33    yes
 ====  =================================================================  ======  =========  ===========  ========  =======  ========  ====
 
 022a was made on 2.0's settings and taken to the tree only. Its cells are
@@ -151,9 +152,29 @@ same command at 0.55 ns resized 5,572 cells, 3,925 of them down, for 0.4% of
 the cell area. Recovery at a threshold below 0.50 ns was not tried, since the
 threshold is the design review's.
 
+Pins and placement
+------------------
+
+The integration tables of 022o showed every port moved along its side,
+``scan_in[5]`` by 1,480 um. The stock repair before placement reads the same
+setup margin and moves as the later repairs, so from 022d on it changed the
+netlist that global placement and pin placement start from, and the pins,
+which are placed with the cells on their fixed sides, followed. The figures
+of 022d to 022o are therefore of placements that differ from 2.0's. The
+outline, pins and macro placement must stay release 2.0's. 022p applies the
+margin and the moves only from the repair after the tree on
+(``flow/repair_settings.tcl``). The pins of its final DEF equal 2.0's, and
+its placed DEF is the same file as 022b's, whose settings up to the tree are
+2.0's. On 2.0's placement the trees of 022o have
+746 cells, the rules ECO leaves no fault, ``ring_clk``'s skew is 0.200 ns at
+ss and 0.064 ns at ff (0.203 and 0.074 in 2.0), ``core_clk``'s is 0.316 ns,
+and setup at 90 MHz is +0.404 ns at sign-off. It is the release layout.
+
+
 Not run
 -------
 
-Only 022o was taken through the own checks and a full sign-off (run 023).
-The other attempts had the partial sign-offs named in the table or none, and
-no own checks except the rules and clock checks of 022n and 022o.
+Only 022p was taken through the own checks and a full sign-off (run 023).
+022o had all own checks but the idle power, and the other attempts had the
+partial sign-offs named in the table or none, and no own checks except the
+rules and clock checks of 022n.
