@@ -1,3 +1,75 @@
+Release 4.0
+===========
+
+Release 4.0 gives the 720p60 part a new layout with the same function,
+outline, pins, macros, placement, grid, scan plan and limits, closed at
+90 MHz and signed off as ``rmd`` (78 MHz) and ``rmd90`` (90 MHz). It replaces
+release 2.0's layout, which shipped in releases 2.0 and 3.0, since it passes
+every bar and is no worse than 2.0 on any goal of the recovery. The RTL, the
+synthesized netlist, the constraints and the bench are those of release 3.0,
+and the 720p30 part is that of release 3.0, its final DEF unchanged to the
+byte.
+
+Release 4.0 is commit 9d7368d. It was signed off on a clone of the
+repository by the sign-off targets of the Makefile with the release bars
+(run 023, record ``runs/023-release-4.0.rst``).
+
+The 720p60 part, 2.0 and 4.0
+----------------------------
+
+==============================================  ================  ================  ===============
+goal (720p60 part)                              release 2.0       release 4.0       4.0 goal
+==============================================  ================  ================  ===============
+setup at ss, 90 MHz, sign-off                   +0.220 ns         +0.404 ns         +0.40 ns
+placed cells (no fill or taps), sign-off        45,308            44,161            42,300
+standard-cell power at tt, 78 MHz, own check    45.145 mW         43.407 mW         42.88 mW
+same at 90 MHz, own check                       51.345 mW         49.367 mW
+sign-off power, 78 and 90 MHz                   124.1, 142.7 mW   122.3, 140.7 mW
+clock trees, power at 78 MHz and cells          12.1 mW, 986      10.1 mW, 746      lower
+hold buffers                                    1,010             6                 as needed
+gcells over their derated tracks, map peak      479, 133%         414, 128%         lower
+global-route overflow at the end                2 edges           2 edges           none
+hold at ff, sign-off                            +0.109 ns         +0.107 ns
+``core_clk`` skew at ss, own check              0.310 ns          0.316 ns
+``ring_clk`` skew at ss and ff, own check       0.203, 0.074 ns   0.200, 0.064 ns   at most 2.0's
+==============================================  ================  ================  ===============
+
+Three goals are missed. The placed cells are mostly buffer trees that keep
+slew and capacitance limits on long and wide nets (7,911, most of them from
+global placement, which keeps 2.0's placement), and 641 are antenna diodes.
+Of the standard-cell power, 21.5 mW is the flip-flops', which the layout
+does not change, and the clock trees and the slew repair gave the rest of
+the 3.8%. Global routing still ends 2 gcell edges over their derated
+capacity, each with free tracks, on the reference fetch's met2 hot spot.
+Release 2.0's figures are those of runs 016, 017 and 021, and 4.0's those
+of run 023.
+
+Changes since release 3.0
+-------------------------
+
+* The 720p60 part repairs hold to 0.10 ns, set from the measured gap between
+  the flow's hold after global routing and the sign-off's (0.067 ns on 2.0's
+  layout), with its SRAM input pins kept at 0.15 ns. Its 1,000 hold buffers
+  on the configuration ring are gone.
+* From the repair after the tree on, its repairs aim at +0.50 ns of setup and
+  rebuild no logic, and the repair after global routing keeps 40% of each
+  slew limit in hand, not 50%. The repair before placement is 2.0's, so the
+  placement and the pins are too.
+* Its clock trees are built of inverters and two sizes of delay buffer,
+  aimed at 0.22 ns at the registers at ss.
+* Reports of the layout: the setup gap, the clock trees by level and the
+  buffer trees by net (``scripts/README.rst``).
+
+Rebuilding
+----------
+
+From a clone of 9d7368d with ``build/`` empty::
+
+  make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release
+
+At eight threads both layouts repeat exactly. Release 2.0's layout of the
+720p60 part is rebuilt from commit 9b83ee4 or 12550d7.
+
 Release 3.0
 ===========
 

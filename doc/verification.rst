@@ -553,6 +553,23 @@ with the same verdicts. The bench is now locked again for all three
 configurations (the lock compares 64 files), equal to the one described
 here.
 
+Release 4.0
+-----------
+
+Release 4.0 keeps the RTL, the bench, the cases and the 720p60 part's
+synthesized netlist of release 3.0, and gives the 720p60 part a new layout.
+The release run (run 023, commit 9d7368d) signed off all three
+configurations with the release bars on a fresh clone. On the new layout the
+bench passed on the final netlist from three random starts and from all ones
+(``gatesim``, 24 items for ``rmd``), the final netlist was proven equal to
+the synthesized one (``equiv``) and matched the RTL (``rtl``), and the
+mutant check drew the same mutants with the same verdicts as in release 3.0,
+since it runs on the RTL. The project's own checks of both parts passed on
+the same builds: the scan shift through all nine chains of the new netlist,
+the four-state run (1,878 cycles) and the idle check. CI's checks, among them
+the equivalence of the placed netlist with the RTL, passed on a fresh clone
+of f6d9a24 with an empty HOME in 13 minutes 46 seconds.
+
 Release 3.0
 -----------
 

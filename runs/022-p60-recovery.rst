@@ -138,7 +138,11 @@ took the gcells above their derated tracks from 384 to 170 and the peak from
 128% to 123%, and left 2 gcell edges over at the end of global routing
 against 6. Its worst placed register group fell from +0.189 to +0.156 ns,
 it added 1,037 cells, and on 022l it cost 1.0 mW of logic power, so it is
-not kept. 022o ends global routing with 2 edges over by 2 tracks, as 2.0,
+not kept. A second attempt routed every net again after the repairs. Run on
+022g's database after global routing in a session of its own, it ended with
+1 edge over. In the flow's hook after global routing it changed nothing (6
+edges over, and a warning that the route kept the earlier one), and it was
+not taken further. 022o ends global routing with 2 edges over by 2 tracks, as 2.0,
 with 290 gcells above 100% and a peak of 123% (479 and 133% in 2.0).
 
 Area recovery
