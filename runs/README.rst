@@ -34,7 +34,14 @@ set its hold margin, with a partial sign-off (``--only slack``); 019 is its
 closed layout with a whole sign-off whose figures were recorded. Run 020a
 is one sign-off of ``rmd`` alone, for its memory, on the 2.0 layout (WNS at
 78 MHz), and 020 is release 3.0, SIGNOFF PASS for ``rmd_p30``, ``rmd`` and
-``rmd90``, with the 720p30 part's figures in its row.
+``rmd90``, with the 720p30 part's figures in its row. Run 021 is release
+2.0's 720p60 layout rebuilt and read whole, with a partial sign-off. Runs
+022b to 022o are layouts of the 720p60 part's recovery made in scratch work
+trees of 6f9412b (022o of 98eac19), with partial sign-offs (``--only slack,placement``). The
+settings of 022n and 022o were then committed (98eac19 and 13a903f), and the
+main builds of those commits gave the same final DEFs. 022o, on the main
+build, and 022p were recorded (``--record --only``). Run 023 is release 4.0,
+with the 720p60 part's figures in its row.
 
 =====  =======  ==================  =========  ========  =========  ========  =====  ==========  ==================================
 run    commit   stage reached       WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC    area (um2)  record
@@ -75,4 +82,16 @@ run    commit   stage reached       WNS (ns)   TNS (ns)  hold (ns)  overflow  DR
 019    7f68192  GDS, SIGNOFF PASS   +0.863     0         +0.070     2         0      345,108     `019-p30-closure.rst`
 020a   92a2977  GDS, SIGNOFF PASS   +1.929 78  0         +0.109     2         0      538,008     `020-release-3.0.rst`
 020    12550d7  GDS, SIGNOFF PASS   +0.863     0         +0.070     2         0      345,108     `020-release-3.0.rst`
+021    6f9412b  GDS, partial        +0.220     0         +0.109     2         n/a    538,008     `021-2.0-diagnosis.rst`
+022b   6f9412b  GDS, partial        +0.603     0         +0.092     1         n/a    558,780     `022-p60-recovery.rst`
+022c   6f9412b  GDS, partial        +0.341     0         +0.087     2         n/a    537,140     `022-p60-recovery.rst`
+022e   6f9412b  GDS, partial        +0.997     0         +0.102     3         n/a    554,420     `022-p60-recovery.rst`
+022f   6f9412b  GDS, partial        +0.375     0         +0.095     5         n/a    541,320     `022-p60-recovery.rst`
+022g   6f9412b  GDS, partial        +0.364     0         +0.092     6         n/a    535,720     `022-p60-recovery.rst`
+022k   6f9412b  GDS, partial        +0.381     0         +0.074     2         n/a    544,060     `022-p60-recovery.rst`
+022l   6f9412b  GDS, partial        +0.552     0         +0.056     2         n/a    543,490     `022-p60-recovery.rst`
+022n   98eac19  GDS, partial        +0.404     0         +0.108     1         n/a    532,080     `022-p60-recovery.rst`
+022o   13a903f  GDS, record         +0.318     0         +0.105     2         n/a    529,180     `022-p60-recovery.rst`
+022p   fed97f4  GDS, record         +0.404     0         +0.107     2         n/a    536,110     `022-p60-recovery.rst`
+023    9d7368d  GDS, SIGNOFF PASS   +0.404     0         +0.107     2         0      536,110     `023-release-4.0.rst`
 =====  =======  ==================  =========  ========  =========  ========  =====  ==========  ==================================
