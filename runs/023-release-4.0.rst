@@ -181,5 +181,8 @@ Not run
 -------
 
 ``make signoff`` itself was not run, since it would take the three sign-offs
-one after another. The hand-off read and compliance targets were not run on
-the release clone.
+one after another. After the run, ``make compliance handoff-read`` on the
+720p60 part of the release clone gave RULES PASS (0, 0 and 0 violations),
+every read of the hand-off views clean at ss, tt and ff for both grades, and
+no port that the Liberty model reads more than 2 ps better than the netlist.
+The 720p30 part's hand-off set is 3.0's layout and was not read again.
