@@ -177,6 +177,15 @@ best figures on a layout that passed the bars are those of this release,
 but for 022o's 43,369 cells and 121.91 mW at sign-off, on a placement whose
 pins had moved.
 
+The three missed goals stand in ``tb/pending`` as rows of the project's own
+(``recovery:placed_cells``, ``recovery:stdcell_power`` and
+``recovery:grt_overflow``), each with its figure and cause, under the locked
+row that lets the project list its own open items. No check reads them. They
+were added after the release run; with them in place, ``signoff lock`` gave
+LOCK PASS and a second release sign-off of ``rmd_p30`` on the release clone
+(20:04 to 20:23) gave SIGNOFF PASS with 30 checks again. ``rmd`` and ``rmd90``
+were not signed off again with the rows.
+
 Not run
 -------
 

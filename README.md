@@ -31,24 +31,26 @@ is no worse than 2.0 on any goal of the recovery. Its final DEF (SHA-256
 in a second clone. The 720p60 part's synthesized netlist is still that of
 release 2.0, and its elaboration of the present RTL is proven equal to the
 2.0 RTL freeze (`make equiv-freeze`, in CI). The 720p30 part is that of
-release 3.0, and its final DEF (SHA-256 ae0ad2e6...) is 3.0's. No item is
-pending.
+release 3.0, and its final DEF (SHA-256 ae0ad2e6...) is 3.0's. No sign-off
+item is pending; the three recovery goals that release 4.0 misses stand in
+`tb/pending` as the project's own rows, which no check reads.
 
-| goal (720p60 part) | release 2.0 and 3.0 | release 4.0 | 4.0 goal | from |
-|---|---|---|---|---|
-| setup at ss, 90 MHz | +0.220 ns | +0.404 ns | +0.40 ns, met | sign-off |
-| placed cells (no fill or taps) | 45,308 | 44,161 | 42,300, missed | sign-off |
-| standard-cell power, workload at tt, 78 MHz | 45.145 mW | 43.407 mW | 42.88 mW, missed | own power check |
-| same at 90 MHz | 51.345 mW | 49.367 mW | | own power check |
-| clock trees, power at 78 MHz and cells | 12.1 mW, 986 | 10.1 mW, 746 | lower | cell accounting |
-| hold buffers | 1,010 (1,000 on `ring_clk`) | 6 (on `core_clk`: 3 SRAM pins, 3 scan inputs) | as the margin calls for | hold report |
-| gcells over their derated tracks, map peak | 479, 133% | 414, 128% | lower | `flow/congestion_map.py` |
-| global-route overflow at the end | 2 edges, 2 tracks | 2 edges, 2 tracks | none, missed | router log |
+| goal (720p60 part) | release 2.0 and 3.0 | run, commit | release 4.0 | run, commit | 4.0 goal | from |
+|---|---|---|---|---|---|---|
+| setup at ss, 90 MHz | +0.220 ns | 016, 9b83ee4 (again 020, 021) | +0.404 ns | 023, 9d7368d | +0.40 ns, met | sign-off |
+| placed cells (no fill or taps) | 45,308 | 016, 9b83ee4 (again 020, 021) | 44,161 | 023, 9d7368d | 42,300, missed | sign-off |
+| standard-cell power, workload at tt, 78 MHz | 45.145 mW | 017, 9b83ee4; 021, 6f9412b | 43.407 mW | 023, 9d7368d | 42.88 mW, missed | own power check |
+| same at 90 MHz | 51.345 mW | 016, 9b83ee4 | 49.367 mW | 023, main build of fed97f4 (same final DEF) | | own power check |
+| clock trees, power at 78 MHz and cells | 12.1 mW, 986 | 021, 6f9412b | 10.1 mW, 746 | 023, main build of fed97f4 | lower | cell accounting |
+| hold buffers | 1,010 (1,000 on `ring_clk`) | 021, 6f9412b | 6 (on `core_clk`: 3 SRAM pins, 3 scan inputs) | 023, main build of fed97f4 | as the margin calls for | hold report |
+| gcells over their derated tracks, map peak | 479, 133% | 021, 6f9412b | 414, 128% | 023, main build of fed97f4 | lower | `scripts/congestion_nets.py` |
+| global-route overflow at the end | 2 edges, 2 tracks | 016, 9b83ee4; 021, 6f9412b | 2 edges, 2 tracks | 023, 9d7368d | none, missed | router log |
 
 Three goals are missed after the attempts of run 022: the placed cells, the
 standard-cell power (43.407 mW at 78 MHz, 3.8% under 2.0's, where the goal
-is 5%) and the overflow after global routing. The placed cells are mostly buffer trees that keep slew and capacitance limits on long
-and wide nets (7,911, most of them from global placement, which 2.0's
+is 5%) and the overflow after global routing. Each stands in `tb/pending`
+with its figure. The placed cells are mostly buffer trees that keep slew and
+capacitance limits on long and wide nets (7,911, most of them from global placement, which 2.0's
 placement keeps) and antenna diodes (641). Of the standard-cell power,
 21.5 mW is the flip-flops', which the layout does not change. Global routing
 ends 2 gcell edges over, each with free tracks, on the met2 hot spots of the
@@ -71,7 +73,7 @@ says otherwise.
 | die area (outline fixed at RTL freeze) | 6,170,000 to 6,185,000 um2 | 6,178,013 um2 | same | 023, 9d7368d | sign-off goal |
 | utilization (cells, taps and macros over the core) | 45% at the freeze | 43.0% | same | 023, 9d7368d | own clock check's utilization item |
 | flops behind clock gates | 90% | 99.8% (8,301 of 8,319) | same | 023, 9d7368d | own power check |
-| idle standard-cell power against full load | 15% | 4.5% (1.96 mW against 43.4 mW) | 4.6% (2.26 mW against 49.4 mW) | 023, 9d7368d | own power check, workload at 12.82 and 11.11 ns |
+| idle standard-cell power against full load | 15% | 4.5% (1.96 mW against 43.4 mW) | 4.6% (2.26 mW against 49.4 mW) | 023, 9d7368d; 90 MHz on the main build of fed97f4 (same final DEF) | own power check, workload at 12.82 and 11.11 ns |
 | scan chains within 10%, shift through every chain | 10% | 916 to 952 flops, 9 of 9 chains shift | same | 023, 9d7368d | own scan test |
 | no unknown control output after reset | none | none in 1,878 cycles | same | 023, 9d7368d | own four-state run |
 | SRAM read pin to capture flop | 100 um | 49.8 um | same | 023, 9d7368d | placed-design check |
