@@ -42,6 +42,11 @@ module rmd_config (
   logic       refused;
   logic [6:0] applied;
   logic       request;
+  logic       request_held;
+  logic       request_aged;
+  logic       deferred;
+  logic       copy;
+  logic       request_line;
   logic       ack_seen;
 
   // Edge actions in priority order
@@ -49,13 +54,11 @@ module rmd_config (
   logic shift;
   logic width_ok;
   logic accept;
-  logic copy;
 
   assign update   = ring_update & ~ring_capture;
   assign shift    = ring_shift & ~ring_capture & ~ring_update;
   assign width_ok = (chain[WIDTH_LSB +: 6] != 6'd0) && (chain[WIDTH_LSB +: 6] <= WIDTH_MAX);
   assign accept   = update & ~pending & width_ok;
-  assign copy     = request & ack_seen;
 
   // Root clock gate. The enable comes straight from the controls, so the
   // first edge after a ring reset release acts. The gate is also open in
@@ -63,7 +66,7 @@ module rmd_config (
   logic ring_gated_clk;
   logic ring_awake;
 
-  assign ring_awake = ring_shift | ring_capture | ring_update | pending | ~ring_rst_n;
+  assign ring_awake = ring_shift | ring_capture | ring_update | pending | copy | ~ring_rst_n;
 
   rmd_clock_gate u_root_gate (
     .clk         (ring_clk),
@@ -136,17 +139,23 @@ module rmd_config (
   // Update control
   always_ff @(posedge ring_gated_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      pending <= 1'b0;
-      ignored <= 1'b0;
-      refused <= 1'b0;
-      applied <= 7'd0;
-      request <= 1'b0;
+      pending      <= 1'b0;
+      ignored      <= 1'b0;
+      refused      <= 1'b0;
+      applied      <= 7'd0;
+      request      <= 1'b0;
+      request_held <= 1'b0;
+      request_aged <= 1'b0;
+      deferred     <= 1'b0;
     end else begin
+      request_held <= request;
+      request_aged <= request_held;
+      deferred     <= accept & copy;
       if (accept) begin
         pending <= 1'b1;
         ignored <= 1'b0;
         refused <= 1'b0;
-        request <= 1'b1;
+        request <= ~copy;
       end else begin
         if (update && pending) begin
           ignored <= 1'b1;
@@ -154,28 +163,43 @@ module rmd_config (
         if (update && !pending && !width_ok) begin
           refused <= 1'b1;
         end
-        if (copy) begin
+        if (deferred) begin
+          request <= 1'b1;
+        end
+        if (copy && request) begin
           request <= 1'b0;
           applied <= applied + 7'd1;
         end
-        if (pending && !request && !ack_seen) begin
+        if (pending && !request && !deferred && !copy && !ack_seen) begin
           pending <= 1'b0;
         end
       end
     end
   end
 
-  // Handshake synchronizers
+  // Copy into the live table on the next edge. A ring reset can withdraw the
+  // request at any time, so this flop has no reset: a copy once decided is made
+  // whole on its edge, and the line to the core stays high until then. An
+  // acknowledge counts only from a sample taken a ring_clk cycle after the
+  // request rose, by which time one left over from a withdrawn request is gone.
+  always_ff @(posedge ring_gated_clk) begin
+    copy <= request & request_aged & ack_seen & ~copy;
+  end
+
+  assign request_line = request | copy;
+
+  // Handshake synchronizers. The acknowledge is not cleared by a ring reset,
+  // so that the ring sees the core's acknowledge as it is.
   rmd_sync u_request_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
-    .d     (request),
+    .d     (request_line),
     .q     (cfg_req)
   );
 
   rmd_sync u_ack_sync (
     .clk   (ring_clk),
-    .rst_n (ring_rst_n),
+    .rst_n (1'b1),
     .d     (cfg_ack),
     .q     (ack_seen)
   );
