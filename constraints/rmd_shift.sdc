@@ -30,10 +30,12 @@ set_load 0.020 [get_ports *]
 
 # Slew limits
 # Nets may reach a tenth of the core period, inside the library's characterized range (1.5 ns).
-# The SRAM inputs are held to 0.5 ns, the macros' own limit, by the run-time copies of their
-# Liberty, which set it on every input pin in place of the 0.04 ns on address and mask pins that
-# no cell meets. No clock-path limit is set: the tree builder would aim its leaves at it and
-# leave register clock pins slower than the sign-off's 150 ps at tt.
+# No clock-path limit is set: the tree builder would aim its leaves at it and leave register
+# clock pins slower than the sign-off's 150 ps at tt. The SRAMs' Liberty limits their address
+# and mask pins to 0.04 ns, which no cell meets, and an SDC cannot set a limit on a pin. The flow
+# holds every SRAM input to 0.5 ns, the SRAM library's default, through run-time copies of the
+# Liberty that set it on each input pin. Sign-off reads the kit's Liberty and holds the address
+# and mask pins, listed as macro pins, to the limit below.
 set_max_transition [expr {$core_period / 10.0}] [current_design]
 
 # On-chip variation
@@ -65,7 +67,11 @@ set_output_delay {*}$core_outside -max 5.8 $result_outputs
 set_output_delay {*}$core_outside -min 0.0 $result_outputs
 
 # Configuration ring (ring_clk)
-# ring_rst_n is released synchronously by the ring master, so it is timed as a ring input.
+# ring_rst_n is asserted asynchronously and released synchronously by the ring master. Its
+# release is timed here as a ring input. Its assertion clears the ring's control flops and opens
+# the ring's root clock gate at any time. The live table's gate takes its enable from a flop that
+# no reset clears, and that flop also holds the root gate open, so an assertion never cuts the
+# clock of a copy short.
 set ring_outside [at_mean_arrival ring_clk]
 set ring_inputs [get_ports {ring_in ring_shift ring_capture ring_update ring_rst_n}]
 set_input_delay {*}$ring_outside -max 20.0 $ring_inputs
