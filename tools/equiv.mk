@@ -81,18 +81,21 @@ equiv: $(RESULTS)/3_place.odb
 	$(ROUTER_CMD) $(PLACED_NETLIST_SCRIPT)
 	$(call run_equiv,$(EQUIV_DIR)/place,$(EQUIV_DIR)/placed.v,$(SCAN_OUTPUTS),$(RTL_FILES),$(DESIGN_DEFINES))
 
-# 2-lane netlist against the RTL frozen for release 2.0
-# The frozen sources are taken from git into the build folder, in the order of their own design
-# file, which predates the defines. The hints of the head's synthesis name the head's RTL, but
-# they only guide the search.
-FREEZE_COMMIT = 1b400ad
+# 2-lane netlist against the frozen RTL
+# The RTL was frozen again at the configuration ring's mend, from which both parts were laid out
+# anew. The frozen sources are taken from git into the build folder and read in the order and
+# with the defines of their own design file. The hints of the head's synthesis name the head's
+# RTL, but they only guide the search.
+FREEZE_COMMIT = 262a7ae
 FREEZE_RTL = $(EQUIV_DIR)/freeze_rtl
 FREEZE_FILES = $$(python3 -c 'import json, sys; print(*[sys.argv[2] + "/" + path for path in json.load(open(sys.argv[1]))["files"]])' \
   $(FREEZE_RTL)/design.json $(FREEZE_RTL))
+FREEZE_DEFINES := $(shell git show $(FREEZE_COMMIT):design.json | python3 -c 'import json, sys; \
+  print(*[f"{name}={value}" for name, value in (json.load(sys.stdin).get("defines") or {}).items()])')
 
 equiv-freeze: $(SYNTH_DIR)/rmd.v
-	test $(PART) = p60 || { echo "equiv-freeze: the RTL frozen for release 2.0 is that of the 2-lane part"; exit 1; }
+	test $(PART) = p60 || { echo "equiv-freeze: the frozen RTL is compared as the 2-lane part"; exit 1; }
 	rm -rf $(FREEZE_RTL)
 	mkdir -p $(FREEZE_RTL)
 	git archive $(FREEZE_COMMIT) design.json rtl | tar -x -C $(FREEZE_RTL)
-	$(call run_equiv,$(EQUIV_DIR)/freeze,$(shell readlink -f $<),,$(FREEZE_FILES),)
+	$(call run_equiv,$(EQUIV_DIR)/freeze,$(shell readlink -f $<),,$(FREEZE_FILES),$(FREEZE_DEFINES))
