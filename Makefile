@@ -94,9 +94,11 @@ define update_hash
 endef
 
 # Run-time views of the SRAMs
-# Liberty with a 0.5 ns slew limit on every input pin, the macros' default, in place of the
-# 0.04 ns on address and mask pins that no cell meets. LEF with an antenna gate area on every
-# input pin, which the kit's LEF leaves out, and with the met3 obstruction along the pin edges
+# The Liberty copies are the flow's. They set a 0.5 ns slew limit on every input pin, the
+# macros' default, in place of the 0.04 ns on address and mask pins that no cell meets. Sign-off
+# reads the kit's Liberty instead, lists the address and mask pins as macro pins and holds them
+# to the SDC's limit. The LEF copies, which sign-off reads too, have an antenna gate area on
+# every input pin, which the kit's LEF leaves out, and the met3 obstruction along the pin edges
 # taken from the macro's GDS, where the kit's abstract blocks more than the layout holds.
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8
@@ -301,11 +303,17 @@ check-placed: $(RESULTS)/3_place.odb
 	PLACED_DESIGN=$(RESULTS)/3_place.odb SCAN_CHAIN_REPORT=$(RESULTS)/reports/scan_chains.txt MAX_ROUTING_LAYER=met4 \
 	  $(ROUTER_CMD) scripts/check_placed.tcl 2>&1 | tee $(BUILD)/check_placed.log
 
+# No path from ring_rst_n to the enables of the live table's clock gate in the synthesized netlist
+.PHONY: check-ring-reset
+check-ring-reset: $(SYNTH_DIR)/rmd.v
+	CHECK_NETLIST=$(SYNTH_DIR)/rmd.v $(ROUTER_CMD) scripts/check_ring_reset.tcl 2>&1 | tee $(BUILD)/check_ring_reset.log
+
 # Continuous integration: model tests, then for each part the bench with mutants (and coverage for
 # the 2-lane part), the lock of every configuration, the flow through placement with its checks
 # (for the 2-lane part at the constraints' default period, the fast grade's), equivalence of the
-# placed netlist, and the early sign-off of each configuration on the placed DEF, each into a
-# folder of its own; and the 2-lane netlist's equivalence with the RTL frozen for release 2.0. The
+# placed netlist, the paths from ring_rst_n to the live table's clock gate in the synthesized
+# netlist, and the early sign-off of each configuration on the placed DEF, each into a
+# folder of its own; and the 2-lane netlist's equivalence with the frozen RTL. The
 # function checks are the same in both grades of the 2-lane part, so they run once, in the
 # standard grade's configuration.
 # CI aims at 20 minutes. The function checks read only the RTL and the bench, so they run beside
@@ -350,7 +358,7 @@ ci-function-part:
 	  --out $(SIGNOFF_OUT)/ci-function -j $(NUM_CORES)
 
 ci-layout:
-	$(MAKE) --no-print-directory place check check-placed
+	$(MAKE) --no-print-directory place check check-placed check-ring-reset
 	$(MAKE) --no-print-directory equiv
 	$(if $(filter p60,$(PART)),$(MAKE) --no-print-directory equiv-freeze)
 	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$(RESULTS)/3_place.def $(WRITE_DEF) > $(BUILD)/write_def_ci.log
@@ -524,6 +532,14 @@ own-clock: views
 	ROUTED_DESIGN=$(RESULTS)/6_final.odb SRAM_LIB_FILES="$(SRAM_LIBS)" \
 	  SLOW_SPEF=$(VIEWS)/rmd_ss_100C_1v60.spef FAST_SPEF=$(VIEWS)/rmd_ff_n40C_1v95.spef \
 	  $(ROUTER_CMD) scripts/check_clock.tcl 2>&1 | tee $(OWN)/clock.log
+
+# Worst slew at the SRAM pins by group, at ss and ff
+.PHONY: sram-slew
+sram-slew: views
+	mkdir -p $(OWN)
+	ROUTED_DESIGN=$(RESULTS)/6_final.odb SRAM_LIB_FILES="$(SRAM_LIBS)" \
+	  SLOW_SPEF=$(VIEWS)/rmd_ss_100C_1v60.spef FAST_SPEF=$(VIEWS)/rmd_ff_n40C_1v95.spef \
+	  $(ROUTER_CMD) scripts/sram_slew.tcl 2>&1 | tee $(OWN)/sram_slew.log
 
 own-scan: views
 	mkdir -p $(OWN)
