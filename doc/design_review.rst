@@ -176,8 +176,10 @@ Budgets
        no macro at the core edge. Address and mask pins are driven by strong
        cells at the pin, and pins that no cell can meet are listed as macro
        pins with the reason.
-     - placed-design check in CI (keep-outs); sign-off slew items, run 003
-       (the 203 address and mask pins listed as macro pins)
+     - placed-design check in CI (keep-outs); sign-off slew items on the
+       kit's SRAM Liberty, with the address and mask pins listed under the
+       sign-off's macro-pin entry (203 pins in the 720p60 part, 123 in the
+       720p30 part), first in run 003
    * - B4
      - All 952 bank signal pins and the 137 source pins crossed the east bank
        column to reach the datapath, on met1 and met3 only. The five channels

@@ -228,9 +228,10 @@ Clocks and resets
 ``core_clk`` (78 MHz) and ``ring_clk`` (20 MHz) are asynchronous to each
 other. The block has its own clock trees from the two clock pins on the north
 edge. ``core_rst_n`` may be asserted at any time and is released inside the
-block through a two-flop synchronizer. ``ring_rst_n`` must be released by the
-ring master synchronously to ``ring_clk``, within the ring's 20 ns input
-budget, because the ring acts on the first edge after release.
+block through a two-flop synchronizer. ``ring_rst_n`` may also be asserted at
+any time, but the ring master must release it synchronously to ``ring_clk``,
+within the ring's 20 ns input budget after a rising edge, because the ring
+acts on the first edge after release.
 
 The chip balances its own tree against the block's insertion delay, which is
 given below for each corner. The SRAM clock pins hang on a tree of their own,
@@ -252,7 +253,10 @@ The update takes effect at the first frame whose ``src_sof`` beat the block
 accepts more than three ``core_clk`` cycles after the ``ring_update`` edge.
 Before the next update, the master reads status (``ring_capture`` and 16
 shifts) until ``pending`` is 0. A width outside 1 to 51 is refused and sets
-``refused``.
+``refused``. A ring reset during an update loses it unless the ring has
+already decided the copy, and status then reads ``pending`` 0 and count 0
+either way. After such a reset the master reads the live width to see whether
+the update took effect, or programs the block again.
 
 Source stream
 -------------
@@ -303,10 +307,13 @@ from                           to                           reason
                                of ``u_config``              ``core_clk`` through two flops
 ``core_clk`` registers         first synchronizer stages    the core's acknowledge, taken into
                                of ``u_config``              ``ring_clk`` through two flops
-live lambda table and frame    ``core_clk`` registers       the core reads the table only when it
-width (``u_config.live_*``)                                 starts a CTU and never while it
-                                                            acknowledges an update, so the table
-                                                            is still while it is captured
+live lambda table and frame    ``core_clk`` registers       the table changes only while the core
+width (``u_config.live_*``)                                 acknowledges an update, whatever the
+                                                            timing of a ring reset, and the core
+                                                            reads it only when it starts a CTU
+                                                            and never while it acknowledges, so
+                                                            the table is still while it is
+                                                            captured
 scan inputs                    ``ring_clk`` registers       functional mode only: the scan ports
                                                             are timed on ``core_clk``, and the
                                                             ring's chains and clock gates are a
@@ -392,11 +399,15 @@ Every fifth met4 track, at ``x = 0.46 + 4.6*m`` um from the west edge, is
 kept free of block routing across the outline, so the chip can route its
 feed-through buses over the block on met4. The block's own met4 straps sit
 midway between two reserved tracks. A track that crosses an SRAM is
-interrupted over the SRAM's height, because the macro's own met4 lies there,
-and a bus on such a track has to jog to a clear track around it. The table
-groups the tracks by the SRAMs that they cross. A track that crosses none runs
-unbroken from the south edge to the north edge, unless the sentence under the
-table names other block metal on it.
+interrupted over the SRAM's height, because the macro's own met4 lies there.
+A bus cannot jog around the SRAM inside the outline, because the abstract
+obstructs met4 everywhere but on the open strips of the reserved tracks
+outside the SRAMs, and met1 to met3 and met5 are closed too (see Keep-out).
+A chip bus therefore crosses the block only on a track that meets no SRAM,
+206 of the 661 tracks of the 720p60 part and 156 of the 512 of the 720p30
+part. The table groups the tracks by the SRAMs that they cross. A track that
+crosses none runs unbroken from the south edge to the north edge, unless the
+sentence under the table names other block metal on it.
 
 .. include:: generated/tracks.rst
 
@@ -479,8 +490,9 @@ the 720p60 part, with two differences:
 item                        720p60 part                 720p30 part
 ==========================  ==========================  ==========================
 source window               32 CTUs in eight banks      16 CTUs in four banks, so
-                                                        ``src_ready`` falls with 16
-                                                        slots in use
+                                                        ``src_ready`` falls before a
+                                                        CTU's first beat while 16
+                                                        slots are in use
 scan chains                 9 (``scan_in[8:0]``,        10 (``scan_in[9:0]``,
                             ``scan_out[8:0]``), seven   ``scan_out[9:0]``), seven
                             on ``core_clk`` and two on  on ``core_clk`` and three on

@@ -50,14 +50,12 @@ Parts
 The 720p60 part and the 720p30 part have the same ports with the same
 timing and behaviour but for two points:
 
-==========================  ================  ==============================
-item                        720p60 part       720p30 part
-==========================  ================  ==============================
-``src_ready`` low while     32 slots are in   16 slots are in use
-                            use
-``scan_in``, ``scan_out``   9 chains          10 chains
-width
-==========================  ================  ==============================
+=================================================  ===================  ===================
+item                                               720p60 part          720p30 part
+=================================================  ===================  ===================
+``src_ready`` low before a CTU's first beat while  32 slots are in use  16 slots are in use
+``scan_in``, ``scan_out`` width                    9 chains             10 chains
+=================================================  ===================  ===================
 
 Nothing else at the ports differs. For the same beats and configurations
 both parts give the same result words in the same order, with the same
@@ -71,12 +69,12 @@ Source port
 A beat transfers on a rising edge of ``core_clk`` with ``src_valid`` and
 ``src_ready`` both high. ``src_ready`` does not depend on ``src_valid`` in the
 same cycle. ``src_data``, ``src_sof`` and ``src_qp`` are read only with a
-transfer. ``src_ready`` is low during a core reset, in the first two
-``core_clk`` cycles after the core leaves reset, and while every slot of the
-window is in use (32 CTUs or 16, see `Parts`_). After a core reset, beats are
-accepted and dropped until one with ``src_sof``, which becomes the first beat
-of a CTU. The source sends 16 beats for every CTU, and repeats the picture's
-last row below a picture that ends inside a CTU row.
+transfer. ``src_ready`` is low before a CTU's first beat while every slot of
+the window is in use (32 CTUs or 16, see `Parts`_), during a core reset, and
+in the first two ``core_clk`` cycles after the core leaves reset. After a core
+reset, beats are accepted and dropped until one with ``src_sof``, which
+becomes the first beat of a CTU. The source sends 16 beats for every CTU, and
+repeats the picture's last row below a picture that ends inside a CTU row.
 
 Result port
 -----------
@@ -92,8 +90,9 @@ Configuration ring
 
 The ring's chain layout, status word and update rules are given in
 :doc:`plan` (Configuration ring). The controls are sampled on the rising edge
-of ``ring_clk``. The ring master changes them, ``ring_in`` and ``ring_rst_n``
-away from that edge (the port budget is 20 ns).
+of ``ring_clk``. The ring master changes them and ``ring_in`` away from that
+edge (the port budget is 20 ns). It may assert ``ring_rst_n`` at any time, and
+releases it within 20 ns after a rising edge, as it changes the controls.
 
 ================  ===============  ==========================================
 control           chain bits       effect on the edge
@@ -111,7 +110,8 @@ case                            outcome
 ==============================  ==============================================
 capture, update and shift on    capture alone acts, then update, then shift,
 one edge                        in that priority
-update while one is pending     ignored, sets ``ignored``
+update while one is pending     ignored whatever its width, sets only
+                                ``ignored``
 update with width 0 or above    refused, sets ``refused``, nothing else
 51                              changes
 status read or shifting while   staging register and live table unchanged
@@ -132,7 +132,12 @@ result writes against result    never one address: a CTU writes one result
 reads                           slot while the port reads the other
 core reset during an update     the update stays pending and is served by the
                                 next frame accepted after the reset
-ring reset during an update     the update is lost, the core is unaffected
+ring reset during an update     lost if the ring has not yet decided the
+                                copy, in effect if it has (the copy is made
+                                on the next ``ring_clk`` edge, during or just
+                                after the reset). Status then reads
+                                ``pending`` 0, count 0 and the live width,
+                                which shows whether the update took effect
 ``res_ready`` low for long      processing stops before a CTU whose result
                                 slot is still being sent, then the window
                                 fills and ``src_ready`` falls, no data is lost

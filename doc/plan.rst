@@ -35,10 +35,16 @@ both clocks run at 20 MHz.
 
 ``core_rst_n`` is active low. It is asserted asynchronously and released
 through a two-flop synchronizer, so the core leaves reset on the second
-``core_clk`` rising edge after the pin rises. ``ring_rst_n`` is active low,
-asserted asynchronously and released synchronously to ``ring_clk`` by the ring
-master. The ring has no release synchronizer, so it acts on the first
+``core_clk`` rising edge after the pin rises. ``ring_rst_n`` is active low.
+The ring master may assert it at any time and releases it synchronously to
+``ring_clk``, within 20 ns after a rising edge, as it changes the ring's
+controls. The ring has no release synchronizer, so it acts on the first
 ``ring_clk`` edge after ``ring_rst_n`` rises.
+
+``ring_clk`` may stop while no update is pending. Once ``ring_rst_n`` has been
+asserted, though, it must give one more rising edge before it stops, because a
+copy into the live table that the ring decided before the reset is made on
+that edge (see `Configuration ring`_).
 
 A reset of one domain alone leaves the other domain's state and the live
 configuration untouched (see `Reset of one domain`_).
@@ -184,11 +190,12 @@ references need, also read all four banks. For example, word (6, 1) of the
 CTU in slot 3 lies in bank 3 at address 54, and the last word of slot 15 at
 address 255.
 
-``src_ready`` is low while every slot is in use, during a core reset, and
-in the first two ``core_clk`` cycles after the core leaves reset. The first
-beat after a core reset is therefore taken on the third rising edge after the
-core leaves reset at the earliest, once the request synchronizer (see
-`Configuration ring`_) has sampled the ring's request with its clock running.
+``src_ready`` is low before a CTU's first beat while every slot is in use,
+during a core reset, and in the first two ``core_clk`` cycles after the core
+leaves reset. The first beat after a core reset is therefore taken on the
+third rising edge after the core leaves reset at the earliest, once the
+request synchronizer (see `Configuration ring`_) has sampled the ring's
+request with its clock running.
 A slot is in use from the first beat written into it until it is released.
 The slot of CTU ``k-1`` is released when CTU ``k-1`` has issued its last
 source read and its bottom-row copy to the line buffer is done, and CTU ``k``
@@ -493,42 +500,65 @@ width) more than three ``core_clk`` cycles before the first frame's
 ``src_sof`` beat is accepted. That frame then runs under it, even when the
 update was requested while the core was in reset.
 
-**Update.** An update while pending is ignored and sets ``ignored``. An update
-whose width field is outside 1 to 51 is refused, sets ``refused`` and changes
-nothing else. Any other update copies the chain into the staging register,
-clears ``ignored`` and ``refused``, sets ``pending`` and raises a request to
-the core. A status read or further shifting after that leaves the staging
-register alone.
+**Update.** An update while pending is ignored, whatever its width, and sets
+only ``ignored``. An update whose width field is outside 1 to 51 is refused,
+sets ``refused`` and changes nothing else. Any other update copies the chain
+into the staging register, clears ``ignored`` and ``refused``, sets
+``pending`` and raises a request to the core. A status read or further
+shifting after that leaves the staging register alone.
 
 **Switch-over.** The request crosses into the core through a two-flop
 synchronizer. The loader tags the first CTU with ``src_sof`` that it accepts
 while the synchronized request is high and no CTU carries a tag for it yet.
 When the sequencer reaches the tagged CTU, before reading any configuration
-for it, it raises the acknowledge and waits. The ring, on seeing the
-synchronized acknowledge, copies the staging register into the live table and
-frame width, increments the count and drops the request. The core, on seeing
-the request low, drops the acknowledge and starts the CTU with the new
+for it, it raises the acknowledge and waits. The acknowledge crosses into the
+ring through a two-flop synchronizer of its own. On the first ``ring_clk``
+edge after the synchronized acknowledge rises, the ring decides the copy, and
+on the next edge it copies the staging register into the live table and frame
+width, increments the count and drops the request. The core, on seeing the
+request low, drops the acknowledge and starts the CTU with the new
 configuration. The ring clears ``pending`` once it sees the acknowledge low.
+The ring counts an acknowledge only from a sample taken at least one
+``ring_clk`` cycle after its request rose, so that an acknowledge left over
+from a withdrawn request is never taken for a new one (see below).
 
 So an update takes effect at the first frame whose ``src_sof`` beat is
 accepted more than three ``core_clk`` cycles after the ``ring_clk`` edge that
 took ``ring_update``. A frame whose ``src_sof`` beat is accepted earlier runs
 with the old configuration, and one accepted within those three cycles may run
-with either. The core reads ``lambda[q]`` and ``W`` from the live table only
-at the start of a CTU and never while it acknowledges, so it never reads the
-table while it changes.
+with either. An update taken on the edge that makes a copy decided before a
+ring reset (the first edge after a reset that spans no rising edge) raises its
+request on the following ``ring_clk`` edge, so that the core sees the request
+low in between. That update takes effect at the first frame accepted more than
+three ``core_clk`` cycles after the following edge. The core reads
+``lambda[q]`` and ``W`` from the live table only at the start of a CTU and
+never while it acknowledges, so it never reads the table while it changes.
 
 The loader clears every tag in the window in the cycle after it sees the
 synchronized request fall, whether the fall follows the ring's copy or a ring
 reset. A tag in the window therefore always belongs to the request that is
-high at the time. If a ring reset withdraws the request before the tagged CTU
-is reached, that CTU starts without a handshake and the update is lost. The
-ring master sees this as ``pending`` low with an unchanged count. A later
-update tags the first frame accepted after its own request, even when the
-withdrawn tag's CTU is still waiting in the window. The request stays low for
-at least one ``ring_clk`` cycle after a ring reset, because the ring takes an
-update only on an edge after ``ring_rst_n`` rises, so the core always sees the
-fall.
+high at the time.
+
+A ring reset during an update loses the update if the ring has not yet decided
+the copy. The reset withdraws the request, and the tagged CTU starts with the
+old configuration, either without a handshake or once the core has dropped its
+acknowledge. If the ring has decided the copy, the copy is made whole on the
+next ``ring_clk`` edge, during or just after the reset, and the update is in
+effect. The request line to the core stays high until that edge, so the live
+table still changes only while the core acknowledges. Either way the status
+then reads ``pending`` 0, count 0 (a copy made after the assertion is not
+counted) and the live width, which shows whether the update took effect. A
+later update tags the first frame accepted after its own request, even when
+the withdrawn tag's CTU is still waiting in the window.
+
+After a ring reset the request stays low from the assertion, or from the edge
+of a decided copy, to the first ``ring_clk`` edge after the release. That is at
+least 30 ns, because the release comes at most 20 ns after an edge, and an
+update taken on the edge of a copy raises its request a cycle later. Both are
+more than two ``core_clk`` periods (12.82 and 11.11 ns), so the core always
+sees the fall. It drops any acknowledge within four ``core_clk`` cycles of
+the fall, at most about 51 ns at 78 MHz, and the first sample that the ring
+counts for a new request is taken at least 80 ns after the fall.
 
 Reset of one domain
 -------------------
@@ -542,10 +572,12 @@ CTU's first, with ``res_first``. The ring, the staging register, the live
 table and a pending update are unchanged. A request still pending is served by
 the first frame accepted after the reset.
 
-A ring reset clears the ring's control state and withdraws a pending request.
-The chain, the staging register, the live table and the core are unchanged,
-and the ring shifts on the first ``ring_clk`` edge after ``ring_rst_n``
-rises.
+A ring reset clears the ring's control state and withdraws a pending request,
+unless the ring has already decided its copy (see `Configuration ring`_). It
+does not clear the acknowledge synchronizer, so the ring sees the core's
+acknowledge as it is. The reset itself leaves the chain, the staging register,
+the live table and the core unchanged. During a ring reset, shift and capture
+act on the chain, and ``ring_update`` takes no effect.
 
 Processing schedule
 -------------------
@@ -764,12 +796,20 @@ unless a diode protects it.
 
 Data nets may reach a tenth of the core period of slew, 1.11 ns in the fast
 grade under which the layout is built, which stays inside the 1.5 ns that the
-library is characterized for. The SRAM inputs keep
-the macros' own limit of 0.5 ns, and the clock trees are built as if every net
-were held to 0.5 ns. Until run 010 every net was held to 0.5 ns. At the slow
+library is characterized for. The clock trees are built as if every net were
+held to 0.5 ns. Until run 010 every net was held to 0.5 ns. At the slow
 corner an ordinary driver with a few hundred microns of wire exceeds that, and
 the layout's repair then added about 19,000 buffers and inverters, close to a
 third of the block's cells.
+
+The SRAM inputs are held to 0.5 ns, the SRAM library's default limit. The
+kit's Liberty of each SRAM limits the address and mask pins (``addr0``,
+``addr1``, ``wmask0``) to 0.04 ns and indexes their delay tables at 0.04 ns
+only, which no cell of the library meets. An SDC cannot put a limit on one
+pin, so the 0.5 ns is the layout flow's, set on each SRAM input pin in
+run-time copies of the Liberty. The sign-off reads the kit's Liberty as
+installed and lists the address and mask pins as macro pins with that reason,
+which holds them to the SDC's limit of a tenth of the core period.
 
 Full scan uses ``sdfxtp`` and ``sdfrtp``, swapped in after the floorplan and
 stitched by location after global placement, one clock domain per chain, with
@@ -865,7 +905,7 @@ request synchronizers, the loader's ``src_ready`` and settling flops, and the
 read flag of each RAM wrapper, which drives its capture gate. In the
 ``ring_clk`` domain the configuration's root gate is open while
 ``ring_shift``, ``ring_capture`` or ``ring_update`` is high, while an update
-is pending, and during a ring reset.
+is pending, while a decided copy waits for its edge, and during a ring reset.
 
 RTL freeze
 ----------

@@ -77,7 +77,7 @@ says otherwise.
 | scan chains within 10%, shift through every chain | 10% | 916 to 952 flops, 9 of 9 chains shift | same | 023, 9d7368d | own scan test |
 | no unknown control output after reset | none | none in 1,878 cycles | same | 023, 9d7368d | own four-state run |
 | SRAM read pin to capture flop | 100 um | 49.8 um | same | 023, 9d7368d | placed-design check |
-| manufacturability rules, routed | 0 | 0, 0, 0 | same | 023, 9d7368d | own rules check; compliance report of the hand-off |
+| manufacturability rules, routed (rule 3 is checked outside the SRAM footprints, and 206 of the 661 reserved met4 tracks meet no SRAM) | 0 | 0, 0, 0 | same | 023, 9d7368d | own rules check; compliance report of the hand-off |
 | DRC, LVS, antennas, router violations | 0 | 0 | 0 | 023, 9d7368d | sign-off |
 | placed cells (no fill or taps) | about 37,000 | 44,161 | same | 023, 9d7368d | sign-off |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | 023, 9d7368d | sign-off, `--release` |
@@ -109,7 +109,7 @@ its first pass at the same outline, before closure.
 | scan chains within 10%, shift through every chain | 10% | 601 to 635 flops, 10 of 10 chains shift | 020, 12550d7 | own scan test |
 | no unknown control output after reset | none | none in 2,654 cycles | 020, 12550d7 | own four-state run |
 | SRAM read pin to capture flop | 100 um | 50.7 um | 020, 12550d7 | placed-design check |
-| manufacturability rules, routed | 0 | 0, 0, 0 | 020, 12550d7 | own rules check; compliance report of the hand-off |
+| manufacturability rules, routed (rule 3 is checked outside the SRAM footprints, and 156 of the 512 reserved met4 tracks meet no SRAM) | 0 | 0, 0, 0 | 020, 12550d7 | own rules check; compliance report of the hand-off |
 | DRC, LVS, antennas, router violations | 0 | 0 | 020, 12550d7 | sign-off |
 | hold buffers | | 3 (1,065 before closure) | 020, 12550d7; 018, c1cc170 | cell accounting |
 | global-route congestion, gcells over their derated tracks | | 67, peak 123% (236 and 128% before closure) | 019, 7f68192; 018, c1cc170 | `flow/congestion_map.py` |
