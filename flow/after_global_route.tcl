@@ -8,6 +8,10 @@ unset_case_analysis [get_ports scan_mode]
 estimate_parasitics -global_routing
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
+
+# The reset port nets held since the tree are free again for the port buffers and the antenna
+# repair
+unset_dont_touch [get_nets {core_rst_n ring_rst_n}]
 global_route -start_incremental
 source $::env(DESIGN_FLOW_DIR)/port_buffers.tcl
 detailed_placement

@@ -180,6 +180,14 @@ estimate_parasitics -placement
 # Trunk rule and padding
 source $::env(DESIGN_FLOW_DIR)/rules.tcl
 
+# Port nets of the resets
+# The repairs stacked another buffer on these nets in each of their rounds, at one spot below the
+# pin: 12 in series after the tree and 23 after global routing on core_rst_n, which took 4 ns of
+# the shift mode's bound from core_rst_n to the registers. Their functional paths have
+# nanoseconds to spare and need no repair, so the nets are left alone until the repairs after
+# global routing are done.
+set_dont_touch [get_nets {core_rst_n ring_rst_n}]
+
 # Repair with the built tree
 source $::env(DESIGN_FLOW_DIR)/repair_settings.tcl
 repair_timing_helper
