@@ -43,7 +43,7 @@
       "+test=workload",
       "+test=stalls +seed=2",
       "+test=core_reset",
-      "+test=ring_reset",
+      "+test=ring_reset +phase=short_reset",
       "+test=config",
       "+test=limits",
       "+test=narrow +then=rounding",

@@ -155,6 +155,7 @@ class Case:
         self.beats = []
         self.configs = []
         self.frames = []
+        self.own_readme = False
 
     def add_frame(self, frame, width, qps, config=None, junk_qp=False,
                   late_sof=()):
@@ -710,6 +711,108 @@ def reset_update():
     return case
 
 
+# Short ring resets across the acknowledge
+
+SWEEP_PAIRS = 32
+PATTERN_BITS = 32
+APART = 1024
+
+
+def pattern_config(pattern, offset):
+    """The pattern repeated along the chain from pattern bit offset."""
+    value = sum(((pattern >> ((bit + offset) % PATTERN_BITS)) & 1) << bit
+                for bit in range(model.CHAIN_BITS))
+    config = model.config_from_chain(value)
+    return config.lambdas, config.width
+
+
+def alone(case, frame, config):
+    """Words of one frame of the case, sent on its own under config."""
+    first = case.frames[frame]["beat"]
+    last = first + 16 * case.frames[frame]["ctus"]
+    beats = [(sof, qp, data, number == first) for number, (sof, qp, data, _)
+             in enumerate(case.beats[first:last], first)]
+    return model.process_stream(beats, [config])
+
+
+def short_reset():
+    case = Case("short_reset", 1515, "")
+    case.own_readme = True
+    draw = case.random
+
+    # Widths 1 and 2 sit in pattern bits 21:16 and 5:0
+    for _ in range(100):
+        pattern = draw.getrandbits(PATTERN_BITS) & ~(0x3F << 16) & ~0x3F
+        pattern |= (1 << 16) | 2
+        old = pattern_config(pattern, 0)
+        new = pattern_config(pattern, PATTERN_BITS // 2)
+        apart = [q for q in range(model.MAX_QP + 1)
+                 if abs(old[0][q] - new[0][q]) >= APART]
+        if len({q % 8 for q in apart}) >= 4:
+            break
+    else:
+        raise AssertionError("short_reset: no pattern whose tables differ")
+    assert (old[1], new[1]) == (1, 2)
+
+    case.add_frame(make_frame(1, 2, case.content, MIXED), 1,
+                   case.random_qps(2), old)
+    for _ in range(2 * SWEEP_PAIRS):
+        case.add_frame(make_frame(1, 1, case.content, MIXED), 1,
+                       [draw.choice(apart)])
+    case.add_frame(make_frame(2, 1, case.content, MIXED), 2,
+                   case.random_qps(2), new)
+
+    # A wrong table shows in every frame
+    expected = model.process_stream(case.beats, case.configs)
+    last = len(case.frames) - 1
+    wrong = {0: [(old[0], 2)], last: [(new[0], 1), old]}
+    for frame in range(len(case.frames)):
+        words = frame_words(case, expected, frame)
+        assert alone(case, frame, new if frame == last else old) == words
+        for other in wrong.get(frame, [new]):
+            assert alone(case, frame, other) != words, (frame, other[1])
+
+    q = apart[0]
+    case.summary = (
+        "Frame 0 is 1 by 2 rows under configuration 0 (width 1). %d pairs "
+        "of one-CTU frames follow, each an F and a G under configuration 0, "
+        "and then a last frame of 2 by 1 row under configuration 1 (width "
+        "2). Both configurations repeat the 32-bit pattern ``%08x`` (hex) "
+        "along the chain, configuration 1 starting 16 bits further along "
+        "it. 16 shifts therefore turn the chain from configuration 0 into "
+        "configuration 1, and a status read that feeds the pattern back in "
+        "turns it back. F and G take QPs at which the two lambda tables "
+        "differ by at least %s (%s against %s at QP %d, for example). Every "
+        "F and G gives other words under configuration 1, frame 0 under "
+        "width 2, and the last frame under width 1 or under configuration "
+        "0." % (SWEEP_PAIRS, pattern, "{:,}".format(APART),
+               "{:,}".format(old[0][q]), "{:,}".format(new[0][q]), q))
+    case.usage = (
+        "For each pair the testbench requests configuration 0 again, which "
+        "is the table in effect, turns the chain to configuration 1 and "
+        "sends F and G back to back. A ring reset of a few nanoseconds "
+        "inside one ``ring_clk`` cycle then withdraws the request around the "
+        "core's acknowledge of F, and configuration 1 is requested on the "
+        "first or the second edge after the release. G's ``src_sof`` beat is "
+        "accepted before that edge, so F and G must give the words of "
+        "configuration 0, and configuration 1 stays pending. It is withdrawn "
+        "before the next pair, except after the last pair, when the last "
+        "frame takes it.")
+    return case
+
+
+def write_case_readme(case):
+    lines = [HEADER, "", "``%s``" % case.name, "=" * (len(case.name) + 4),
+             "", "The case has the four files described in the README of "
+             "the folder above, and is listed here instead of in its "
+             "table.", "", case.summary, "", case.usage, ""]
+    wrapped = []
+    for line in lines:
+        wrapped += textwrap.wrap(line, 79, break_on_hyphens=False) or [""]
+    with open(os.path.join(CASES_DIR, case.name, "README.rst"), "w") as handle:
+        handle.write("\n".join(wrapped))
+
+
 # Rate term
 
 def truncating_model():
@@ -907,14 +1010,23 @@ def write_readme(cases):
 
 BUILDERS = (workload, stalls, core_reset, ring_reset, config, limits, narrow,
             borders, withdrawn, half_row, above_rows, reset_update, rounding,
-            lambda_max)
+            lambda_max, short_reset)
 
 
 def main():
+    # Named cases are written alone, and the shared README only with all
+    names = sys.argv[1:]
+    known = [build.__name__ for build in BUILDERS]
+    for name in names:
+        if name not in known:
+            sys.exit("unknown case %s, the cases are %s"
+                     % (name, ", ".join(known)))
     start = time.time()
     os.makedirs(CASES_DIR, exist_ok=True)
     cases = []
     for build in BUILDERS:
+        if names and build.__name__ not in names:
+            continue
         begun = time.time()
         case = build()
         case.write(CASES_DIR)
@@ -930,7 +1042,11 @@ def main():
             print("  width %d, CTU (%d, %d): %s not shown"
                   % (width, cx, cy, name))
     seconds = time.time() - start
-    write_readme(cases)
+    for case in cases:
+        if case.own_readme:
+            write_case_readme(case)
+    if not names:
+        write_readme([case for case in cases if not case.own_readme])
     print("%d CTUs in %.1f s" % (sum(case.ctus for case in cases), seconds))
 
 

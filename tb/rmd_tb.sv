@@ -1078,6 +1078,195 @@ module rmd_tb;
     ring_done = 1'b1;
   endtask
 
+  // Short ring resets across the acknowledge of a tagged CTU
+  localparam int  PATTERN_BITS = 32;
+  localparam int  SWEEP_FIRST_CYCLES = -2;
+  localparam int  SWEEP_LEAD_EDGES = 16;
+  localparam int  SWEEP_PHASES = 10;
+  localparam real RESET_EDGE_LATEST = 18.0;
+  localparam real RESET_AFTER_EDGE = 0.3;
+  localparam real RESET_RELEASE = 20.0;
+
+  string                 phase_name = "";
+  logic [CHAIN_BITS-1:0] pattern_table = '0;
+  int                    chain_offset = 0;
+
+  function automatic string signed_ns(input real value);
+    return $sformatf("%s%0.1f", value < 0.0 ? "-" : "+", value < 0.0 ? -value : value);
+  endfunction
+
+  // The case's two tables repeat one 32-bit pattern 16 bits apart. 16 shifts that continue the pattern
+  // turn the chain from table 0 into table 1, and a status read turns it back, so no pair needs a full load.
+  task automatic pattern_step();
+    ring_in = pattern_table[(chain_offset + CHAIN_BITS) % PATTERN_BITS];
+    ring_shift = 1'b1;
+    ring_wait();
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+    chain_offset = (chain_offset + 1) % PATTERN_BITS;
+  endtask
+
+  task automatic request_update();
+    ring_update = 1'b1;
+    ring_wait();
+    ring_update = 1'b0;
+  endtask
+
+  task automatic pattern_check(input string label, input bit pending, input int count, input int width);
+    logic [STATUS_BITS-1:0] status;
+    logic [STATUS_BITS-1:0] expected;
+    string seen;
+    ring_capture = 1'b1;
+    ring_wait();
+    ring_capture = 1'b0;
+    for (int i = 0; i < STATUS_BITS; i++) begin
+      status[i] = ring_out;
+      pattern_step();
+    end
+    expected = {7'(count), 6'(width), 2'b00, pending};
+    seen = $sformatf("status %04h (pending %0b ignored %0b refused %0b width %0d count %0d)",
+                     status, status[0], status[1], status[2], status[8:3], status[15:9]);
+    if (status != expected)
+      fail($sformatf("short_reset %s: %s, expected pending %0b ignored 0 refused 0 width %0d count %0d", label, seen,
+                     pending, width, count));
+  endtask
+
+  // E0 is the ring edge, out of the next ten, with a core_clk edge closest before E0 + 18 ns. The reset
+  // falls 0.3 ns after that core edge and rises at E0 + 20 ns, the latest the ring master may, so that
+  // the core sees the request fall as late as it can. G's src_sof is taken the given number of core
+  // cycles before that core edge (after it when negative).
+  task automatic sweep_pair(input int pair, input int f, input int cycles, input bit second_edge, input int width);
+    bit      never = 1'b0;
+    int      g_first;
+    string   which;
+    realtime core_edge;
+    realtime ring_edge;
+    realtime candidate;
+    realtime latest;
+    realtime edge_zero;
+    realtime reset_edge;
+    realtime g_edge;
+    realtime g_taken;
+    realtime wait_time;
+    g_first = frame_first_beat[f + 1];
+    which = second_edge ? "second" : "first";
+
+    // Table 0 requested again for F, then the chain turned to table 1
+    request_update();
+    repeat (PATTERN_BITS / 2) pattern_step();
+
+    // E0 and the core edge ahead of the reset
+    @(posedge core_clk);
+    core_edge = $realtime;
+    @(posedge ring_clk);
+    ring_edge = $realtime;
+    edge_zero = 0.0;
+    reset_edge = 0.0;
+    for (int m = 0; m < SWEEP_PHASES; m++) begin
+      candidate = ring_edge + (SWEEP_LEAD_EDGES + m) * RING_PERIOD;
+      latest = core_edge + $floor((candidate + RESET_EDGE_LATEST - core_edge) / core_period) * core_period;
+      if (m == 0 || latest - candidate > reset_edge - edge_zero) begin
+        edge_zero = candidate;
+        reset_edge = latest;
+      end
+    end
+    g_edge = reset_edge - cycles * core_period;
+    wait_time = g_edge - (CTU_BEATS + 1.5) * core_period - $realtime;
+    if (wait_time < 0.0 || g_edge - edge_zero > RING_PERIOD - DRIVE_DELAY)
+      fail($sformatf("short_reset: pair %0d cannot place G's src_sof %0d core cycles before the reset", pair, cycles));
+
+    fork
+      begin
+        #(wait_time);
+        @(posedge core_clk);
+        #(DRIVE_DELAY);
+        for (int beat = frame_first_beat[f]; beat < g_first + CTU_BEATS; beat++) begin
+          source_send(beat, never);
+          if (beat == g_first) g_taken = $realtime - DRIVE_DELAY;
+        end
+      end
+      begin
+        #(reset_edge + RESET_AFTER_EDGE - $realtime);
+        ring_rst_n = 1'b0;
+        #(edge_zero + RESET_RELEASE - $realtime);
+        ring_rst_n = 1'b1;
+        if (second_edge) ring_wait();
+        request_update();
+      end
+    join
+    if (g_taken - g_edge > 0.01 || g_edge - g_taken > 0.01)
+      fail($sformatf("short_reset: pair %0d took G's src_sof at E0 %s ns, aimed at E0 %s ns", pair,
+                     signed_ns(g_taken - edge_zero), signed_ns(g_edge - edge_zero)));
+    $display("short_reset: pair %0d, G's src_sof at E0 %s ns, ring reset from E0 %s to E0 %s ns, table 1 requested on the %s edge after the release",
+             pair, signed_ns(g_edge - edge_zero), signed_ns(reset_edge + RESET_AFTER_EDGE - edge_zero),
+             signed_ns(RESET_RELEASE), which);
+
+    // G's words are table 0's, and table 1 waits for a frame of its own
+    wait (res_index >= frame_first_word[f + 2]);
+    ring_wait();
+    pattern_check($sformatf("pair %0d", pair), 1'b1, 0, width);
+  endtask
+
+  task automatic short_reset_phase();
+    bit  never = 1'b0;
+    int  first_frame;
+    int  first_config;
+    int  pairs;
+    int  last;
+    int  width_old;
+    int  width_new;
+    first_frame = frame_count;
+    first_config = config_count;
+    load_case("short_reset");
+    pairs = (frame_count - first_frame - 2) / 2;
+    last = frame_count - 1;
+
+    // Frame 0 takes table 0, the pairs none, the last frame table 1
+    if (config_count - first_config != 2 || pairs < 2 || (frame_count - first_frame) % 2 != 0
+        || frame_config[last] != first_config + 1)
+      fail("short_reset: the case needs two configurations, frame 0 and the last frame taking them, and two pairs or more");
+    for (int f = first_frame + 1; f < last; f++) begin
+      if (frame_first_beat[f + 1] - frame_first_beat[f] != CTU_BEATS)
+        fail($sformatf("short_reset: frame %0d is not one CTU", f - first_frame));
+    end
+    pattern_table = config_mem[first_config];
+    for (int i = 0; i < CHAIN_BITS; i++) begin
+      if (pattern_table[i] != pattern_table[i % PATTERN_BITS]
+          || config_mem[first_config + 1][i] != pattern_table[(i + PATTERN_BITS / 2) % PATTERN_BITS])
+        fail("short_reset: the two tables are not one 32-bit pattern 16 bits apart");
+    end
+    width_old = int'(config_mem[first_config][629:624]);
+    width_new = int'(config_mem[first_config + 1][629:624]);
+    $display("short_reset: %0d pairs, widths %0d and %0d, from result word %0d", pairs, width_old, width_new,
+             frame_first_word[first_frame]);
+
+    // Table 0 through frame 0, from a cleared count
+    ring_wait();
+    ring_reset_pulse();
+    ring_load(pattern_table);
+    chain_offset = 0;
+    request_update();
+    for (int beat = frame_first_beat[first_frame]; beat < frame_first_beat[first_frame + 1]; beat++)
+      source_send(beat, never);
+    wait (res_index >= frame_first_word[first_frame + 1]);
+    ring_wait();
+    pattern_check("table 0 applied", 1'b0, 1, width_old);
+    repeat (PATTERN_BITS / 2) pattern_step();
+
+    // Pairs from the reset ahead of F to the handshake done, table 1 on the first or second edge after the
+    // release in turn. Each pair but the last withdraws table 1 again, which leaves the chain on table 0.
+    for (int pair = 0; pair < pairs; pair++) begin
+      sweep_pair(pair, first_frame + 1 + 2 * pair, SWEEP_FIRST_CYCLES + pair, pair % 2, width_old);
+      if (pair < pairs - 1) ring_reset_pulse();
+    end
+
+    // The last frame is tagged for table 1
+    for (int beat = frame_first_beat[last]; beat < beat_count; beat++) source_send(beat, never);
+    wait (res_index >= word_count);
+    ring_wait();
+    pattern_check("table 1 through the last frame", 1'b0, 1, width_new);
+  endtask
+
   // Run
   initial begin
     bit    pending;
@@ -1151,6 +1340,10 @@ module rmd_tb;
       hold_word = frame_first_word[1];
     end
 
+    // A phase of its own may follow the run's test once that has passed
+    if ($value$plusargs("phase=%s", phase_name) && phase_name != "short_reset")
+      fail({"unknown phase ", phase_name});
+
     if (test_name == "half_row") check_half_row();
     if (test_name == "above_rows") check_above_rows();
 
@@ -1202,6 +1395,7 @@ module rmd_tb;
 
     ring_wait();
     ring_check("final", 0, 1'b1, pending);
+    if (phase_name == "short_reset") short_reset_phase();
 
     // Run-specific checks
     if (test_name == "stalls" && !window_filled)
