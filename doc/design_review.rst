@@ -721,3 +721,64 @@ before any change, and six points were found.
        to it.
      - power reconciliation on the 2.0 layout (run 021: 44.71 mW of
        standard cells and 79.36 mW of SRAMs in the sign-off's 124.06 mW)
+
+Three faults were found in release 4.0 after it shipped, two in the
+configuration ring's handshake and one in the sign-off's SRAM slew check. A
+fourth came up in the layout of their mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R5-1
+     - After a ring reset that spans no rising ``ring_clk`` edge, an update
+       taken on the first or second edge after the release was copied into
+       the live table on the acknowledge that the core still gave for the
+       withdrawn request. A frame accepted before that update ran with its
+       lambdas and width.
+     - serious
+     - The acknowledge synchronizer keeps the core's acknowledge through a
+       ring reset, and the ring counts it only from a sample taken a
+       ``ring_clk`` cycle after its request rose (262a7ae).
+     - the bench's short-reset phase of the ``ring_reset`` run
+       (``+phase=short_reset``), which fails on the RTL of 0f48044 and
+       passes on 262a7ae in both parts (run 024)
+   * - R5-2
+     - An assertion of ``ring_rst_n`` in the live table's clock-gate setup
+       window could cut the copy's clock short, since the gate's enable came
+       from flops that the reset clears. Part of the table would take the new
+       values.
+     - serious
+     - The copy is decided an edge ahead in a register that no reset clears,
+       which enables the live gate, holds the root gate open and keeps the
+       request line to the core high until the copy is made (262a7ae).
+     - ``make check-ring-reset`` in CI (two paths on 0f48044's netlist, none
+       on 262a7ae's); the sign-off's crossing check with both registers of
+       the request line listed
+   * - R5-3
+     - The sign-off read the flow's SRAM Liberty copies, which drop the
+       kit's 0.04 ns limit on the address and mask pins, so its slew check
+       passed those pins without naming a waiver.
+     - moderate
+     - The sign-off reads the kit's Liberty, and the pins stand under its
+       macro-pin entry with the reason. The flow's copies still hold every
+       SRAM input to 0.5 ns, since an SDC cannot set a limit on one pin.
+     - the sign-off's electrical check (203 and 123 listed pins);
+       ``make sram-slew``, whose worst figures the README gives
+   * - R5-4
+     - On the first layout of the mend the repairs had stacked up to 23
+       buffers in series on the reset port nets, and the shift mode's bound
+       from ``core_rst_n`` failed at 90 MHz by 2.51 ns. The SRAMs' clock
+       came 0.1 ns after the latest register, 3.52 ns at ss against the
+       3.5 ns insertion limit.
+     - serious
+     - The reset port nets are left alone by the repairs after the tree and
+       after global routing, and the SRAM tree may be fed from an earlier tap
+       through a delay buffer.
+     - the ``rmd90`` sign-off's slack check and the own clock check on the
+       layout of run 024

@@ -138,19 +138,51 @@ dict for {source_name iterms} $sram_pins {
   set own [expr {[mean_arrival $pins] - [get_property [timing_pin $input] arrival_max_rise]}]
 
   # Feed
-  # The taps whose arrival plus the tree's own latency lies within 0.3 ns of the registers' mean
-  # are tried (the nearest guess if none does). Each is judged by the latest arrival at the
+  # Each tap whose arrival plus the tree's own latency lies within 0.3 ns of the registers' mean
+  # is tried straight, and each that lies up to 0.7 ns early is tried through a delay buffer too
+  # (the nearest guess if none lies in the window). Each is judged by the latest arrival at the
   # registers and SRAMs, plus the time by which an SRAM leads the earliest register, plus 0.1 ns
-  # per mm of feed, since a long feed loads the register tree.
-  set guesses [lsort -real -index 1 [lmap tap $taps {list [lindex $tap 0] [expr {abs([lindex $tap 1] + $own - $target)}]}]]
-  set candidates [lmap guess $guesses {expr {[lindex $guess 1] <= 0.3 ? [lindex $guess 0] : [continue]}}]
-  if {![llength $candidates]} {
-    set candidates [list [lindex $guesses 0 0]]
+  # per mm of feed, since a long feed loads the register tree. The delay buffer serves where the
+  # tree's levels leave no tap at the right arrival: on the first layout of 262a7ae the best
+  # straight tap clocked the SRAMs 0.1 ns after the latest register, 3.52 ns at ss at sign-off
+  # against the 3.5 ns insertion limit, and an earlier tap through one bufbuf_8 put them inside
+  # the registers' spread.
+  set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__bufbuf_8]
+  set delay [odb::dbInst_create $block $delay_master ${source_name}_sram_delay]
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  set delay_net [odb::dbNet_create $block ${source_name}_sram_delayed]
+  $delay_net setSigType CLOCK
+  [$delay findITerm X] connect $delay_net
+  set delay_input [$delay findITerm A]
+
+  set guesses [lsort -real -index 1 [lmap tap $taps {list [lindex $tap 0] [expr {[lindex $tap 1] + $own - $target}]}]]
+  set trials {}
+  foreach guess $guesses {
+    lassign $guess tap_net offset
+    if {abs($offset) <= 0.3} {
+      lappend trials [list $tap_net 0]
+    }
+    if {$offset >= -0.7 && $offset <= 0.3} {
+      lappend trials [list $tap_net 1]
+    }
   }
+  if {![llength $trials]} {
+    set nearest [lindex [lsort -real -index 1 [lmap guess $guesses {list [lindex $guess 0] [expr {abs([lindex $guess 1])}]}]] 0 0]
+    set trials [list [list $nearest 0]]
+  }
+
   set best {}
-  foreach tap_net $candidates {
+  foreach trial $trials {
+    lassign $trial tap_net delayed
     $input disconnect
-    $input connect $tap_net
+    $delay_input disconnect
+    if {$delayed} {
+      $delay_input connect $tap_net
+      $input connect $delay_net
+    } else {
+      $input connect $tap_net
+    }
     estimate_parasitics -placement
     set register_arrivals [lsort -real [lmap pin $registers {get_property $pin arrival_max_rise}]]
     set sram_arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
@@ -158,17 +190,27 @@ dict for {source_name iterms} $sram_pins {
     set lead [expr {max(0.0, [lindex $register_arrivals 0] - [lindex $sram_arrivals 0])}]
     set cost [expr {$latest + $lead + 0.0001 * [distance_to_net $x $y $tap_net]}]
     if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $tap_net]
+      set best [list $cost $tap_net $delayed]
     }
   }
+
+  lassign $best cost tap_net delayed
   $input disconnect
-  $input connect [lindex $best 1]
+  $delay_input disconnect
+  if {$delayed} {
+    $delay_input connect $tap_net
+    $input connect $delay_net
+  } else {
+    $input connect $tap_net
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+  }
   estimate_parasitics -placement
   set register_arrivals [lsort -real [lmap pin $registers {get_property $pin arrival_max_rise}]]
   set sram_arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
-  utl::info FLW 916 [format "%d SRAM clock pins of %s fed from %s: %.3f to %.3f ns, registers %.3f to %.3f ns." \
-    [llength $pins] $source_name [[lindex $best 1] getName] [lindex $sram_arrivals 0] [lindex $sram_arrivals end] \
-    [lindex $register_arrivals 0] [lindex $register_arrivals end]]
+  utl::info FLW 916 [format "%d SRAM clock pins of %s fed from %s%s: %.3f to %.3f ns, registers %.3f to %.3f ns." \
+    [llength $pins] $source_name [$tap_net getName] [expr {$delayed ? " through a delay buffer" : ""}] \
+    [lindex $sram_arrivals 0] [lindex $sram_arrivals end] [lindex $register_arrivals 0] [lindex $register_arrivals end]]
 }
 
 # Constraints again, with port budgets against the built tree
