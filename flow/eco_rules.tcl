@@ -468,6 +468,7 @@ detailed_route -check_only -output_drc $drc_report
 set violations [route_violations $drc_report]
 set initial_violations $violations
 set seed 0
+set stuck_faults [dict create]
 for {set round 1} {$round <= 8 && $count + $violations > 0} {incr round} {
   utl::info FLW 941 "ECO round $round: [llength $faults] trunk shapes at fault, [llength $padding] cells without padding,\
     $count faults, $violations routing violations."
@@ -523,6 +524,15 @@ for {set round 1} {$round <= 8 && $count + $violations > 0} {incr round} {
       foreach net [crowding_nets $box] {
         dict set touched $net 1
       }
+      # A jog beside a pin that keepouts did not cure in a round taken back moves its cell a row
+      # up or down, so that the pin meets other met3 tracks
+      set stuck_key [list [$trunk getName] $box]
+      if {[dict exists $stuck_faults $stuck_key]} {
+        set inst [pin_cell $trunk $box]
+        if {$inst ne ""} {
+          dict set shifted $inst [list 0 [expr {$seed % 2 ? -1 : 1}]]
+        }
+      }
     } elseif {[$other getSigType] in {POWER GROUND}} {
       lassign $other_box ox1 oy1 ox2 oy2
       set bloat $keepout_bloat($name)
@@ -539,18 +549,20 @@ for {set round 1} {$round <= 8 && $count + $violations > 0} {incr round} {
       set inst [pin_cell $trunk $box]
       if {$inst ne ""} {
         lassign $other_box ox1 oy1 ox2 oy2
-        dict set shifted $inst [expr {$x1 + $x2 >= $ox1 + $ox2 ? 1 : -1}]
+        dict set shifted $inst [list [expr {$x1 + $x2 >= $ox1 + $ox2 ? 1 : -1}] 0]
       }
     }
   }
 
   # Trunk cells whose pin sits beside an SRAM net, which can take no rule, move three sites away
-  # from it, all other cells locked
+  # from it, and those of stuck jogs a row, all other cells locked
   if {[dict size $shifted]} {
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     dict for {inst direction} $shifted {
+      lassign $direction across up
       lassign [$inst getLocation] x y
-      $inst setLocation [expr {$x + 3 * $direction * $site_width}] $y
+      $inst setLocation [expr {$x + 3 * $across * $site_width}] [expr {$y + $up * $row_height}]
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -568,7 +580,7 @@ for {set round 1} {$round <= 8 && $count + $violations > 0} {incr round} {
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
-    utl::info FLW 947 "ECO round $round: [dict size $shifted] trunk cells moved off SRAM nets."
+    utl::info FLW 947 "ECO round $round: [dict size $shifted] trunk cells moved off SRAM nets or stuck jogs."
   }
   set new_trunks {}
   foreach fault $faults {
@@ -625,6 +637,12 @@ for {set round 1} {$round <= 8 && $count + $violations > 0} {incr round} {
     set violations $next_violations
   } else {
     hold_violations $drc_report
+    foreach fault $faults {
+      lassign $fault kind trunk name box
+      if {$kind eq "layer"} {
+        dict set stuck_faults [list [$trunk getName] $box] 1
+      }
+    }
     end_trial -undo
     set keepout_nets $kept_keepout_nets
     utl::info FLW 945 "ECO round $round taken back: $next_violations routing violations, $next_count faults."
