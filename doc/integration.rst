@@ -109,6 +109,13 @@ The release 4.0 views, of the 720p60 part's new layout (run 023), take
 ``u_front.u_tile_path.stage3[2]$_DFF_PP0_/CLK`` for ``core_clk`` and
 ``u_config.live_lambda[23]$_DFF_P_/CLK`` for ``ring_clk``.
 
+The views of run 024 (7d74f2c), both parts laid out anew after the
+configuration ring's mend, take
+``u_front.u_sequencer.next_slot[1]$_DFFE_PP0P_/CLK`` for ``core_clk`` and
+``u_config.staging[415]$_DFF_P_/CLK`` for ``ring_clk``, and those of the
+720p30 part ``u_predictor.u_projection.slope_tap[18]$_DFFE_PP_/CLK`` and
+``u_config.live_lambda[292]$_DFF_P_/CLK``.
+
 The Liberty model needs SDCs of its own because it has no pin for the
 reference register. It times its registers from the clock pin through clock
 tree arcs, so with propagated clocks it sees the same capture edge as the
@@ -188,6 +195,12 @@ ports            check  ss netlist  ss model  ss diff  ff netlist  ff model  ff 
 Every file read cleanly at ss, tt and ff, the shift SDC included, and
 ``build/handoff_read/compare.txt`` holds the tt rows too. No port check reads
 more than 2 ps better in the model at any of the three corners.
+
+The views of run 024 (7d74f2c) read as cleanly at all three corners for
+both grades. No port check reads more than 3 ps better in the model (the
+scan inputs' hold at ss), and outputs read up to 0.13 ns worse, but for
+three scan outputs (``scan_out[0]``, ``[1]`` and ``[5]``), up to 0.28 ns
+worse.
 
 The release 1.1 views of the ECO layout (ccab77e, run 013, ``make
 eco-handoff``) read as cleanly. No port check reads more than 1 ps better in
@@ -376,8 +389,8 @@ rings are joined to the met5 straps above them. The SRAMs' ``vccd1`` and
 
 .. include:: generated/supply.rst
 
-The static drop figures come from the sign-off of release 2.0 (run 016,
-commit 9b83ee4), for each grade with its own SRAM power estimates. The run
+The static drop figures come from the sign-off of run 024 (commit 7d74f2c),
+for each grade with its own SRAM power estimates. The run
 has a source at each of these feed points, 0.8 um inside both ends of every
 strap in the table above, and no others (``signoff/power_sources.toml``,
 written by ``make power-sources``). A chip that feeds fewer strap ends, or
@@ -386,8 +399,8 @@ feeds them through a resistive met5 stub, must add its own drop to it.
 ========================  ===============================  ===============================
 item                      standard grade, 78 MHz           fast grade, 90 MHz
 ========================  ===============================  ===============================
-worst static drop, VDD    0.34% (6.13 mV)                  0.39% (7.05 mV)
-worst static drop, VSS    0.34% (6.10 mV)                  0.39% (7.03 mV)
+worst static drop, VDD    0.34% (6.15 mV)                  0.39% (7.08 mV)
+worst static drop, VSS    0.34% (6.13 mV)                  0.39% (7.05 mV)
 place                     bank 5 pins (983, 776 um)        bank 5 pins (983, 776 um)
 limit                     3% per rail
 ========================  ===============================  ===============================
@@ -478,7 +491,7 @@ compliance report there. The part has one grade, ``rmd_p30`` at 78 MHz
 (12.82 ns), whose SDCs are ``rmd_p30_func.sdc``, ``rmd_p30_shift.sdc`` and
 one ``rmd_p30_func_CORNER.sdc`` for each Liberty model, resolved as described
 under Hand-off constraints. Its die is 2355.2 x 1574.88 um. The tables in this
-section are generated from the release build of 12550d7 (run 020).
+section are generated from the build of 7d74f2c (run 024).
 
 Ports
 ~~~~~
@@ -544,10 +557,10 @@ straps from the west edge to the east edge, fed by the chip at both ends.
 The sign-off's drop analysis has a source 0.8 um inside both ends of every
 strap and no others (``signoff/power_sources_p30.toml``, written by ``make
 PART=p30 power-sources``). The SRAMs are taken at the limits' estimates of 5 mW for each bank and
-the result buffer and 3 mW for the line buffer. In the release run (run 020,
-commit 12550d7) the part draws 75.4 mW at tt in the bench's sustained
-workload, and the worst static drop is 0.26% (4.76 mV) on VDD and 0.24%
-(4.32 mV) on VSS, at the pins of bank 2, against 3% per rail.
+the result buffer and 3 mW for the line buffer. In run 024 (commit 7d74f2c)
+the part draws 75.5 mW at tt in the bench's sustained workload, and the
+worst static drop is 0.26% (4.74 mV) on VDD at the pins of bank 2 and 0.24%
+(4.32 mV) on VSS at those of bank 3, against 3% per rail.
 
 Reserved met4 tracks
 ~~~~~~~~~~~~~~~~~~~~
@@ -570,13 +583,12 @@ Hand-off read
 ~~~~~~~~~~~~~
 
 ``make PART=p30 handoff-read`` reads the part's views at ss, tt and ff as for
-the 720p60 part. In the release build of 12550d7 (run 020) the netlist SDCs
-take ``u_front.u_sequencer.op[10]$_DFFE_PP0P_/CLK`` as the reference
-register of ``core_clk`` (2.420 and 2.675 ns early and late at ss) and
-``u_config.live_lambda[338]$_DFF_P_/CLK`` as that of ``ring_clk`` (2.214 and
-2.447 ns at ss). Every file read cleanly at all three corners, and no port
-check reads more than 2 ps better in the model than in the netlist. Outputs
-read up to 0.17 ns worse in the model (the scan outputs at ss), for the
-reconvergence credit that only the netlist takes, as in the 720p60 part.
+the 720p60 part. In the build of 7d74f2c (run 024) the netlist SDCs take
+``u_predictor.u_projection.slope_tap[18]$_DFFE_PP_/CLK`` as the reference
+register of ``core_clk`` and ``u_config.live_lambda[292]$_DFF_P_/CLK`` as
+that of ``ring_clk``. Every file read cleanly at all three corners, and no
+port check reads more than 2 ps better in the model than in the netlist.
+Outputs read up to 0.11 ns worse in the model (the result port at ss), for
+the reconvergence credit that only the netlist takes, as in the 720p60 part.
 The compliance report of the three rules (``rmd_compliance.txt``) reads no
 violation.
