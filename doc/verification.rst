@@ -71,7 +71,14 @@ run                what it covers
 ``core_reset``     core reset alone in mid-traffic, a beat offered in the first
                    cycle after release, ring state unchanged (review L4)
 ``ring_reset``     ring reset alone in mid-traffic, a shift on the first ring
-                   edge after release, core unaffected (review L5)
+                   edge after release, core unaffected (review L5). Its
+                   ``short_reset`` phase (``+phase=short_reset``) then runs
+                   32 pairs of one-CTU frames F and G, each with a ring reset
+                   that spans no ``ring_clk`` edge placed from before the
+                   core's acknowledge of F to after the copy, and the next
+                   update on the first or second edge after the release. G,
+                   accepted before that update, must run the old table, and
+                   the status must read pending 1, count 0 (review R5-1)
 ``config``         updates between frames with the window full, a status read
                    and a second update while one is pending (review L1, L2)
 ``limits``         QP above 51, width 51, lambda 0 and 4095, and widths 0 and
@@ -552,6 +559,47 @@ passed; at the freeze RTL (7693a1c) the mutant check drew the same mutants
 with the same verdicts. The bench is now locked again for all three
 configurations (the lock compares 64 files), equal to the one described
 here.
+
+The configuration ring's mend
+-----------------------------
+
+Commit 262a7ae mends the ring's handshake (review table, R5-1 and R5-2), and
+both parts were laid out anew from it (run 024). The ``ring_reset`` run's
+``short_reset`` phase fails on the RTL of 0f48044 in both parts (pair 1, 8
+words of G under the new table at 78 MHz; pair 2 at 90 MHz, run by hand) and
+passes on 262a7ae. ``make check-ring-reset``, in CI, finds two paths from
+``ring_rst_n`` to the live table's gate on 0f48044's netlist and none on
+262a7ae's. The release sign-offs of run 024 (7d74f2c, clone with an empty
+build folder) passed every check of the three configurations:
+
+================================  =========================  =========================
+check                             720p60 part                720p30 part
+================================  =========================  =========================
+model unit tests                  87 passed (CI at 4f749f0)  the same run
+design and bench                  both pass, 12 runs,        both pass, 12 runs,
+                                  ``bench_ctu_cycles`` 964   ``bench_ctu_cycles`` 1,736
+mutants, all modules              27 of 30 caught (1 proved  28 of 30 caught (2 set
+                                  equivalent, 1 set aside)   aside)
+mutants, control logic            19 of 20 caught (2 proved  17 of 20 caught (1 proved
+                                  equivalent)                equivalent)
+coverage, lines                   1,416 of 1,420 (99.7%)     1,346 of 1,348 (99.9%)
+coverage, branches                632 of 637 (99.2%)         597 of 599 (99.7%)
+gate simulation                   every run, synthesized     every run, synthesized
+                                  and final netlists, from   and final netlists, from
+                                  three random starts and    three random starts and
+                                  all ones                   all ones
+crossings                         9 of 9                     9 of 9
+equivalence, final netlist        pass                       pass
+================================  =========================  =========================
+
+The uncovered lines and branches are those named under Release 3.0 below.
+The sign-offs of run 024 ran in a clone outside the folder that holds the
+locked files, so their lock check read "not applicable"; the lock check of
+the same commit passed in the main checkout and in CI. The project's own
+checks of both parts passed on the same builds: the scan shift through 9
+and 10 chains, the four-state runs (1,882 and 2,658 cycles), the idle check,
+the rules, the clock check, the capture distance and the 720p30 part's
+reference-copy proof.
 
 Release 4.0
 -----------

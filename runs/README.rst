@@ -41,7 +41,12 @@ trees of 6f9412b (022o of 98eac19), with partial sign-offs (``--only slack,place
 settings of 022n and 022o were then committed (98eac19 and 13a903f), and the
 main builds of those commits gave the same final DEFs. 022o, on the main
 build, and 022p were recorded (``--record --only``). Run 023 is release 4.0,
-with the 720p60 part's figures in its row.
+with the 720p60 part's figures in its row. Runs 024a to 024 are both parts
+laid out anew after the configuration ring's mend, in the main build, with
+partial sign-offs of ``rmd90`` (024a's slack check failed in shift mode, and
+024b, a variant of it that was not committed, failed its slew check); 024 is
+the layout of 7d74f2c, recorded at 4f749f0 and signed off with the release
+bars on a clone, with the 720p60 part's figures in its row.
 
 =====  =======  ==================  =========  ========  =========  ========  =====  ==========  ==================================
 run    commit   stage reached       WNS (ns)   TNS (ns)  hold (ns)  overflow  DRC    area (um2)  record
@@ -94,4 +99,8 @@ run    commit   stage reached       WNS (ns)   TNS (ns)  hold (ns)  overflow  DR
 022o   13a903f  GDS, record         +0.318     0         +0.105     2         n/a    529,180     `022-p60-recovery.rst`
 022p   fed97f4  GDS, record         +0.404     0         +0.107     2         n/a    536,110     `022-p60-recovery.rst`
 023    9d7368d  GDS, SIGNOFF PASS   +0.404     0         +0.107     2         0      536,110     `023-release-4.0.rst`
+024a   72d5973  GDS, partial        n/a        n/a       n/a        n/a       n/a    n/a         `024-ring-mend.rst`
+024c   d24a58d  GDS, partial        +0.362     0         +0.102     n/a        n/a    532,160     `024-ring-mend.rst`
+024d   f7b31c3  GDS, partial        +0.358     0         +0.097     n/a        n/a    536,150     `024-ring-mend.rst`
+024    7d74f2c  GDS, SIGNOFF PASS   +0.358     0         +0.097     2         0      536,149     `024-ring-mend.rst`
 =====  =======  ==================  =========  ========  =========  ========  =====  ==========  ==================================
