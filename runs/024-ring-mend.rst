@@ -44,7 +44,23 @@ while it is high, while a copy is decided and after it.
 ``make check-ring-reset`` lists the paths from ``ring_rst_n`` to the live
 table's clock gate with the timer's clear and preset arcs on: two on the
 synthesized netlist of 0f48044 (through ``request`` and the acknowledge
-synchronizer), none on 262a7ae's, in both parts. The sign-off's crossing
+synchronizer), none on 262a7ae's, in both parts.
+
+.. code-block:: text
+
+  netlist of 0f48044
+  check_ring_reset: clock gate u_config.u_live_gate.u_cell (sky130_fd_sc_hd__sdlclkp_4) clocks 630 of them
+  check_ring_reset: u_config.u_live_gate.u_cell/GATE  2 paths from ring_rst_n
+      1  ring_rst_n > u_config.request$_DFFE_PN0P_ (RESET_B to Q) > _28861_ (A to Y) > _28862_ (A to Y) > u_config.u_live_gate.u_cell/GATE
+      2  ring_rst_n > u_config.u_ack_sync.q$_DFF_PN0_ (RESET_B to Q) > _28861_ (B to Y) > _28862_ (A to Y) > u_config.u_live_gate.u_cell/GATE
+  RING RESET FAIL  2 paths from ring_rst_n to the enables of the live table's clock gate
+
+  netlist of 262a7ae (and of 7d74f2c, both parts)
+  check_ring_reset: u_config.u_live_gate.u_cell/GATE  0 paths from ring_rst_n
+  check_ring_reset: u_config.u_live_gate.u_cell/SCE  0 paths from ring_rst_n
+  RING RESET PASS  no path from ring_rst_n to the enables of the live table's clock gate
+
+The sign-off's crossing
 check passes 9 of 9 with ``request`` and ``copy`` each listed as the
 request line's synchroniser input gated by the other, after it flagged the
 OR of the two as able to glitch. ``make equiv-freeze``, now against the RTL
@@ -213,6 +229,11 @@ What failed or went unchecked
   stages hash, so it began to rebuild the 720p30 part from the floorplan. It
   was stopped and the part rebuilt at eight threads; its final DEF came out
   the same.
+- The SRAM address and mask pins cannot be held to 0.5 ns by the SDC
+  (OpenSTA's ``set_max_transition`` takes no pin); the flow's Liberty copies
+  hold them, the sign-off holds them to the SDC's limit, and the worst slew
+  reached is 0.310 ns. It stands in ``tb/pending`` as the project's row
+  ``constraints:sram_pin_slew``.
 - The setup of the 720p60 part at 90 MHz (+0.358 ns) misses release 4.0's
   goal of +0.40 ns; its placed cells, standard-cell power and global-route
   overflow miss theirs as in 4.0. They stand in ``tb/pending`` as the

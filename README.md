@@ -42,22 +42,22 @@ and in the clone. The 720p60 part's synthesized netlist is proven equal to the
 RTL frozen at 262a7ae (`make equiv-freeze`, in CI). Release 4.0 (tag `v4.0`,
 9d7368d) is the last tagged release; its layouts do not carry the mend. No
 sign-off item is pending. The goals of release 4.0's recovery that the new
-720p60 layout misses stand in `tb/pending` as the project's own rows, which no
-check reads.
+720p60 layout misses, and the SRAM pin slew that the SDC cannot hold to
+0.5 ns, stand in `tb/pending` as the project's own rows with their figures,
+which no check reads.
 
-| goal (720p60 part) | release 2.0 and 3.0 | release 4.0 (run 023, 9d7368d) | run 024, 7d74f2c | 4.0 goal | from |
+| goal (720p60 part) | release 2.0 and 3.0 (run, commit) | release 4.0 (run, commit) | run 024 (run, commit) | 4.0 goal | from |
 |---|---|---|---|---|---|
-| setup at ss, 90 MHz | +0.220 ns | +0.404 ns | +0.358 ns | +0.40 ns, missed by run 024 | sign-off |
-| placed cells (no fill or taps) | 45,308 | 44,161 | 44,225 | 42,300, missed | sign-off |
-| standard-cell power, workload at tt, 78 MHz | 45.145 mW | 43.407 mW | 43.606 mW | 42.88 mW, missed | own power check |
-| same at 90 MHz | 51.345 mW | 49.367 mW | not measured | | own power check |
-| clock trees, power at 78 MHz and cells | 12.1 mW, 986 | 10.1 mW, 746 | 10.1 mW, 506 | lower | cell accounting |
-| hold buffers | 1,010 (1,000 on `ring_clk`) | 6 | 16 | as the margin calls for | cell accounting |
-| gcells over their derated tracks, map peak | 479, 133% | 414, 128% | 357, 128% | lower | `scripts/congestion_nets.py` |
-| global-route overflow at the end | 2 edges, 2 tracks | 2 edges, 2 tracks | 2 edges, 2 tracks | none, missed | router log |
+| setup at ss, 90 MHz | +0.220 ns (016, 9b83ee4) | +0.404 ns (023, 9d7368d) | +0.358 ns (024, 7d74f2c) | +0.40 ns, missed by run 024 | sign-off |
+| placed cells (no fill or taps) | 45,308 (016, 9b83ee4) | 44,161 (023, 9d7368d) | 44,225 (024, 7d74f2c) | 42,300, missed | sign-off |
+| standard-cell power, workload at tt, 78 MHz | 45.145 mW (017, 9b83ee4; 021, 6f9412b) | 43.407 mW (023, 9d7368d) | 43.606 mW (024, 7d74f2c) | 42.88 mW, missed | own power check |
+| same at 90 MHz | 51.345 mW (016, 9b83ee4) | 49.367 mW (023, main build of fed97f4) | not measured | | own power check |
+| clock trees, power at 78 MHz and cells | 12.1 mW, 986 (021, 6f9412b) | 10.1 mW, 746 (023, main build of fed97f4) | 10.1 mW, 506 (024, main build of 7d74f2c) | lower | cell accounting |
+| hold buffers | 1,010, 1,000 on `ring_clk` (021, 6f9412b) | 6 (023, main build of fed97f4) | 16 (024, main build of 7d74f2c) | as the margin calls for | cell accounting |
+| gcells over their derated tracks, map peak | 479, 133% (021, 6f9412b) | 414, 128% (023, main build of fed97f4) | 357, 128% (024, main build of 7d74f2c) | lower | `scripts/congestion_nets.py` |
+| global-route overflow at the end | 2 edges, 2 tracks (016, 9b83ee4) | 2 edges, 2 tracks (023, 9d7368d) | 2 edges, 2 tracks (024, main build of 7d74f2c) | none, missed | router log |
 
-The figures of 2.0 and 4.0 are those of runs 016 to 023 (records 021 and
-023 name each one's run and build). The new layout of run 024 misses four
+The new layout of run 024 misses four
 of release 4.0's recovery goals. Setup at 90 MHz came out at +0.358 ns on a
 new placement of the mended netlist, against 4.0's +0.404 ns, on the DC sum
 of the projection unit again (`dc_part[21]`, where 4.0's worst was
@@ -135,7 +135,8 @@ Open and weak points, as far as they are known:
   copies of their Liberty, since an SDC cannot set a limit on one pin. The
   sign-off reads the kit's Liberty and holds the 203 (720p30: 123) address
   and mask pins, listed as macro pins, to the SDC's limit of a tenth of the
-  core period. The worst slew reached is 0.310 ns at ss (table above).
+  core period. The worst slew reached is 0.310 ns at ss (table above). The
+  row `constraints:sram_pin_slew` of `tb/pending` keeps this open.
 - Setup slack of the 720p60 part at 90 MHz is +0.358 ns on run 024's layout,
   under release 4.0's goal of +0.40 ns (4.0: +0.404 ns), on the DC sum of the
   projection unit (`dc_part[21]`). No lever was tried on the new placement.
@@ -283,13 +284,13 @@ by level and the buffer trees by net with their power, and
 |---|---|
 | `doc/` | specification (`plan.rst`), interface, review table, verification and integration notes, release notes, generated tables |
 | `rtl/` | SystemVerilog, one module per file, sized by `SATD_LANES` |
-| `tb/` | top-level testbench and simulation models of the SRAM macros |
+| `tb/` | top-level testbench, simulation models of the SRAM macros, and the pending list (`tb/pending`) with the project's own open items |
 | `model/` | reference model of both parts, its tests, and the case generator |
 | `tests/` | generated test cases, the idle-check wrapper and the 720p30 part's proof, scan and four-state harnesses |
 | `constraints/` | SDC by mode, with the core period of the grade in one variable |
 | `flow/` | layout settings and hook scripts of both parts |
 | `scripts/` | the project's own checks and report generators |
 | `tools/` | tool paths, synthesis script, equivalence set-up |
-| `signoff/` | sign-off configurations (`rmd.toml`, `rmd90.toml` and `rmd_p30.toml`, with `rmd_layout.toml` and `rmd_common.toml`), locked limits, supply feed points, and the pending list while items are open |
+| `signoff/` | sign-off configurations (`rmd.toml`, `rmd90.toml` and `rmd_p30.toml`, with `rmd_layout.toml` and `rmd_common.toml`), locked limits and supply feed points |
 | `runs/` | table of runs and their records |
 
